@@ -1,0 +1,114 @@
+===============================
+Souris-FFE design review record
+===============================
+
+1 Findings
+==========
+
+The architecture plan was reviewed against the requirements before design
+work began. The reviewers worked concrete cases through the whole design in
+three passes (ordinary operation, then limits, errors and mode changes, then
+budgets), and each finding is given with its failing case.
+Rows S1 to S5 are serious and rows M1 to M6 moderate. Rows R1 to R3 were found
+later by reading the plan and are graded on the same terms.
+
+The plan was corrected for each row, and the Souris-FFE specification and the
+Souris-FFE interface and register map describe the corrected design. Table 1
+lists the findings with the test or run that covers each. Tests named
+test=NAME are runs of the top-level testbench, and the result column records
+the outcome of the covering run.
+
+.. table:: Table 1. Findings
+
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | Row | Failing case                             | Severity | Fix                                      | Covered by                | Result      |
+   +=====+==========================================+==========+==========================================+===========================+=============+
+   | S1  | The slicers sit in the tiles and no tile | serious  | Static tile input thr_data (3 x 14 bits) | test=thresholds           | not run yet |
+   |     | port carried a threshold. A threshold    |          | on the west edge, and soft_dec beside    |                           |             |
+   |     | written over AXI changed no decision.    |          | soft_data for the adaptation.            |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | S2  | A core reset of under 12 cycles with no  | serious  | Each clock gate is enabled during reset, | test=core_reset           | not run yet |
+   |     | tick left the master tables, the tile    |          | and A4 holds tbl_load so that all tiles  |                           |             |
+   |     | tables and the capture valid record as   |          | load the cleared tables.                 |                           |             |
+   |     | they were, or unknown after power-up,    |          |                                          |                           |             |
+   |     | and the unknowns reached dec_data        |          |                                          |                           |             |
+   |     | through the broadcast.                   |          |                                          |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | S3  | A clk_cfg divider inside the block had   | serious  | clk_cfg is received on a separate        | test=core_reset,          | not run yet |
+   |     | no working reset. A free toggle flop is  |          | south-edge port from the chip clock      | test=cfg_reset            |             |
+   |     | unknown in four-state simulation and can |          | generator, rising with clk_core, and the |                           |             |
+   |     | start on either clk_core edge. A reset   |          | block has no divider. A test-mode mux    |                           |             |
+   |     | from s_axi_aresetn is circular, and one  |          | puts clk_core on the cfg flops in shift. |                           |             |
+   |     | from rst_core_n stops the AXI clock      |          |                                          |                           |             |
+   |     | during a core reset.                     |          |                                          |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | S4  | Per-entry saturation at STEP 7, with     | serious  | Saturation per group. A group whose      | test=rail, model/tests/   | not run yet |
+   |     | group samples of +31 and three positive  |          | update would take any entry out of the   |                           |             |
+   |     | ticks from zero, takes T[1], T[2] and    |          | 16-bit range keeps all seven values on   |                           |             |
+   |     | T[4] to 11,904 while T[7] clips at       |          | that tick, in the RTL and the model      |                           |             |
+   |     | 32,767 instead of 35,712. T[7] - T[1] -  |          | alike.                                   |                           |             |
+   |     | T[2] - T[4] then stays at -2,945 for     |          |                                          |                           |             |
+   |     | good.                                    |          |                                          |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | S5  | A 28 um west strip, four 66 um tiles,    | serious  | An 8 um east strip, tiles 0 and 4 fed    | tests/check_floorplan.py, | not run yet |
+   |     | three 10 um channels and a 20 um east    |          | straight from the west strip and a 46 um | trial placement (runs/)   |             |
+   |     | strip add up to 342 um against a 334 um  |          | north strip give about 330 x 236 um at   |                           |             |
+   |     | outline.                                 |          | 1.4:1 with 66 x 86 um tiles.             |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | M1  | Entries 0 to 6 of a capture hold         | moderate | A 263-bit valid record that also covers  | test=capture              | not run yet |
+   |     | decisions of the 7 cycles before the     |          | the 7 cycles before the first entry.     |                           |             |
+   |     | arm, whose valid bits were not kept.     |          |                                          |                           |             |
+   |     | With gaps at 1.6% about one capture in   |          |                                          |                           |             |
+   |     | nine holds an unmarked repeated beat.    |          |                                          |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | M2  | The update-interval figure counted       | moderate | UPDATES counts applied updates. The      | test=workload (FIGURE     | not run yet |
+   |     | ticks, which advance every 12 cycles     |          | figure is measured with TE = 0 while the | update_interval_cycles),  |             |
+   |     | even with adaptation off or a dead loop. |          | testbench checks that the tables change. | test=adapt_off            |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | M3  | At TAPS = 15 the feeder kept only 11     | moderate | All widths follow from TAPS in the       | model/tests/, test=rail   | not run yet |
+   |     | history samples, and five groups need a  |          | package, with TAPS - 1 history samples   | at TAPS 9, 12 and 15,     |             |
+   |     | 21-bit sum (worst case 644,965, above    |          | and a sum of 12 + 6 + clog2(G) bits. The | trial synthesis (runs/)   |             |
+   |     | the 20-bit limit of 524,287).            |          | first form of the fix added 1 to the sum |                           |             |
+   |     |                                          |          | width, one bit more than needed, while   |                           |             |
+   |     |                                          |          | the widths that it stated (20 and 21     |                           |             |
+   |     |                                          |          | bits) are right.                         |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | M4  | Adaptation enabled before the first      | moderate | R2 is cleared by a core reset, and a     | test=early_enable,        | not run yet |
+   |     | valid beat trained on the reset or       |          | tick applies only if R2 has loaded a     | test=gaps                 |             |
+   |     | unknown contents of R2, and a 1 ms loss  |          | valid beat since the previous tick.      |                           |             |
+   |     | of valid trained 93,750 times on one     |          |                                          |                           |             |
+   |     | held beat.                               |          |                                          |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | M5  | The top IR share was sized on the block  | moderate | The share is 2.4% at the top and 0.6% in | static IR-drop check at   | not run yet |
+   |     | average. The tile field runs at about 3  |          | a tile, and the bumps are modelled at a  | sign-off, both levels     |             |
+   |     | W/mm2, which with 50 um bumps gives      |          | 40 um pitch.                             |                           |             |
+   |     | about 2.4% at the top against a share of |          |                                          |                           |             |
+   |     | 2.2%.                                    |          |                                          |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | M6  | The top logic may exceed about 14,000    | moderate | Each shifted sample sum is stored once   | trial synthesis and       | not run yet |
+   |     | cells. SRAM hold buffers (about 2,200 at |          | and the error sign applied in A3. The    | placement (runs/)         |             |
+   |     | five per input), scan hold buffers       |          | SRAM clock pins are clocked early enough |                           |             |
+   |     | (about 950) and the adaptation logic     |          | to meet hold without delay chains.       |                           |             |
+   |     | came to about 17,500.                    |          |                                          |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | R1  | A coefficient load while adaptation runs | serious  | A write of a master entry while ADAPT_EN | test=registers            | not run yet |
+   |     | can put a tick among the seven writes of |          | = 1 and FREEZE = 0 is answered SLVERR    |                           |             |
+   |     | a group. The group then mixes old and    |          | and changes nothing (interface and       |                           |             |
+   |     | new entries, is no longer a set of sums  |          | register map, section 6.2).              |                           |             |
+   |     | of three taps, and no later update       |          |                                          |                           |             |
+   |     | repairs it.                              |          |                                          |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | R2  | A core reset alone could leave an        | serious  | READY is low at each clk_cfg edge at     | test=core_reset           | not run yet |
+   |     | accepted AXI access without a response,  |          | which the core logic is reset, taken     |                           |             |
+   |     | and a registered READY could accept a    |          | from the second stage of the reset       |                           |             |
+   |     | write at the start of a core reset and   |          | synchronizer. An access whose            |                           |             |
+   |     | lose it.                                 |          | application edge is a reset edge is      |                           |             |
+   |     |                                          |          | answered SLVERR (interface and register  |                           |             |
+   |     |                                          |          | map, section 7.1).                       |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | R3  | The scan capture paths between cfg and   | moderate | The shift-mode constraints fix only      | shift-mode timing at      | not run yet |
+   |     | core flops were never timed with the     |          | test_mode at 1 and leave scan_en free.   | sign-off                  |             |
+   |     | test clocks.                             |          | Shift and capture paths are timed at 10  |                           |             |
+   |     |                                          |          | ns with clk_core through the test-mode   |                           |             |
+   |     |                                          |          | mux.                                     |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+

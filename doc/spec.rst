@@ -1,0 +1,708 @@
+========================
+Souris-FFE specification
+========================
+
+1 Design
+========
+
+Souris-FFE is the receive feed-forward equalizer of one 100G PAM4 lane. In each
+clk_core cycle it takes 48 six-bit samples from the ADC interface on the west
+edge, filters them with 48 parallel equalizers built with distributed
+arithmetic, slices each soft output into a Gray-coded PAM4 decision and passes
+the 48 decisions to the FEC decoder on the east edge. At 1.125 GHz the block
+carries 54 GS/s, which is 1.6% more than the 53.125 GBd line rate, and gaps in
+the input valid take up the difference. A sign-error LMS loop with an error
+threshold adapts the coefficient tables on one rotating symbol slot every 12
+cycles.
+
+The block has two levels. The tile (ffe_tile) is a hard macro that computes
+six output slots. It is placed eight times as u_tile0 to u_tile7, and tile t
+computes slots 6t to 6t+5. The top (ffe_top) holds the feeder, the adaptation
+unit, the capture memories, the AXI4-Lite control port and the clock and reset
+logic. All that firmware and the testbench can see at the ports and registers
+is defined, to the clock cycle, in the Souris-FFE interface and register map.
+This specification refers to that document by section where it needs a
+port-level rule.
+
+The method is that of "A Scalable and Hardware-Efficient Architecture for
+Digitally Adaptive Electronic Dispersion Compensation". The tiles use its
+distributed-arithmetic filters (section 3.1), with one table for each group of
+three taps that the bit planes of all six outputs of a tile share. The 48
+equalizers form its parallel equalizer (section 3.2) with P = 48 and share one
+adaptation unit. The adaptation unit follows its section 3.3 with two changes.
+The shifted sample sums are stored once and the error sign is applied at the
+add, where the paper keeps both signs. The update period is 12 cycles for a
+loop of 9 cycles, where the paper starts an update every fifth cycle for a loop
+of five.
+
+The units are listed in Table 1. The flop counts are for TAPS = 12 and are
+derived in section 4.
+
+.. table:: Table 1. Units
+
+   ========  =====  =====================================================  =====
+   Unit      Level  Function                                               Flops
+   ========  =====  =====================================================  =====
+   feeder    top    input register R1, sample window R2, output              741
+                    register R8
+   ffe_tile  tile   six DA equalizers, six slicers, soft output select     1,704
+                    (each of eight)
+   adapt     top    slot capture, error and threshold, sample sums,        1,543
+                    master tables, table broadcast
+   capture   top    256-cycle capture into six fakeram_256x64, valid         659
+                    record
+   csr       top    AXI4-Lite subordinate, registers, update counter         320
+   clk_rst   top    test-mode clock mux, reset synchronizers, clock            6
+                    gates
+   ========  =====  =====================================================  =====
+
+2 Arithmetic
+============
+
+2.1 Equalizer sum
+-----------------
+
+The equalizer arithmetic is defined in section 4.1 of the interface and
+register map. TAPS is a constant of the package ffe_pkg and is never an
+instance parameter, because the tile is hardened once and placed eight times.
+It is 12 for the first synthesis, and 9 or 15 may be chosen after the trial
+synthesis. The taps form G = TAPS/3 groups, and all widths follow from TAPS in
+the package.
+
+A table entry is a 12-bit signed value, so its magnitude is at most 2,048. A
+group adds five bit planes with the weights 1, 2, 4, 8 and 16 and subtracts
+the sign plane with the weight 32. One group therefore contributes at most
+63 x 2,048 = 129,024 in magnitude, and the sum of an output at most
+G x 63 x 2,048. Since G is at most 2^clog2(G) and 63 x 2,048 is less than
+2^17, the magnitude stays below 2^(17 + clog2(G)), and the sum fits a signed
+word of SUM_W bits. ::
+
+   SUM_W = 12 + 6 + clog2(G)
+
+Table 2 compares each worst case with the magnitude that SUM_W bits hold and
+with that of a word one bit narrower. The rule is tight at each allowed size,
+because each worst case exceeds the narrower range. An earlier form of
+the rule, 12 + 6 + clog2(G) + 1, overstates the width by one bit, although the
+widths that were given with it (20 and 21 bits) are right.
+
+.. table:: Table 2. Sum width
+
+   ====  =  ========  =================  =====  ===============  ===============
+   TAPS  G  clog2(G)  G x 63 x 2,048     SUM_W  2^(SUM_W - 1)    2^(SUM_W - 2)
+   ====  =  ========  =================  =====  ===============  ===============
+   9     3  2                   387,072  20             524,288          262,144
+   12    4  2                   516,096  20             524,288          262,144
+   15    5  3                   645,120  21           1,048,576          524,288
+   ====  =  ========  =================  =====  ===============  ===============
+
+2.2 Soft output and slicer
+--------------------------
+
+The soft output is a 14-bit saturated slice of the sum that drops the two
+lowest bits (interface and register map, section 4.1). The slice is placed for
+a main tap near half of the entry range. A group entry holds the sum of three
+taps in 12 bits, and a main tap of about 1,024 leaves room for its neighbours
+in the same entries. With a full-scale sample of 31 that tap gives a sum of
+31,744 and a soft output of 7,936, just inside the 14-bit range. Larger sums
+saturate.
+
+The slicer compares the soft output with three programmable thresholds and
+gives a Gray-coded level (interface and register map, section 4.2). The
+thresholds reach each tile on the static input thr_data and are held in a
+register at the west edge of the tile.
+
+2.3 Adaptation
+--------------
+
+The update rule is defined in section 4.3 of the interface and register map.
+The sample sum S_g[a] adds up to three six-bit samples. It lies between -96 and
+93 and needs 8 bits. Shifted left by STEP, which is at most 7, it needs 15
+bits, and its magnitude is at most 12,288. The 7G shifted sums (28 when TAPS is
+12) are computed before the error is known and are stored once. The error sign
+is applied in A3 as an inversion with a carry-in, and no negated copy is kept.
+
+A master entry has 16 bits, which are the 12 bits sent to the tiles and 4
+fraction bits. The smallest update (a sample sum of 1 at STEP 0) is 1/16 of a
+tile step, and small updates accumulate in the master until they move the
+tile table. One update at STEP 7 can move an entry by up to 768 tile steps.
+The sum of a master entry and a shifted sum needs 17 bits before the range
+check.
+
+Saturation acts on whole groups. An update changes all seven entries of a
+group or none of them. Since S_g[7] = S_g[1] + S_g[2] + S_g[4], and the like
+holds for entries 3, 5 and 6, a group that firmware loads as sums of three
+taps keeps that relation through any number of updates. Clipping single
+entries would break it for good. Firmware must load each group consistently,
+because nothing in the block restores the relation.
+
+The tiles receive the upper 12 bits of each master entry. Each entry is
+truncated separately, and a tile entry can exceed the sum of its parts by up
+to two tile steps (T[7] against T[1] + T[2] + T[4], for example). The reference
+model truncates in the same way. Truncation is used rather than rounding,
+because the loop trains the tile tables as they are and takes up the bias.
+
+The error is the difference of two 14-bit values and needs 15 bits. Its
+magnitude is at most 16,383, which the 14-bit unsigned threshold TE covers.
+
+The widths are collected in Table 3 with their names in ffe_pkg.
+
+.. table:: Table 3. Widths for TAPS = 12
+
+   ==============  ======  ========================================
+   Quantity        Bits    Rule (ffe_pkg)
+   ==============  ======  ========================================
+   sample          6       SMP_W
+   feeder history  66      HIST = TAPS - 1 samples of 6 bits
+   tile samples    102     TILE_SMP = TAPS + 5 samples of 6 bits
+   table entry     12      TBL_W
+   tile table      336     TBL_BITS = 7 x 12 x G
+   sum             20      SUM_W = 12 + 6 + clog2(G)
+   soft output     14      SOFT_W, sum bits from SOFT_SHIFT = 2
+   error           15      ERR_W = SOFT_W + 1
+   sample sum      8       SSUM_W = SMP_W + 2
+   shifted sum     15      DELTA_W = SSUM_W + STEP_MAX (7)
+   master entry    16      MASTER_W, TBL_W and 4 fraction bits
+   ==============  ======  ========================================
+
+3 Pipeline
+==========
+
+3.1 Samples to decisions
+------------------------
+
+The datapath runs without stalls. Only the feeder holds on a gap, and a valid
+bit travels with each beat. Table 4 gives the stages for a beat captured in
+R1 at edge k. Its decisions leave R8 after edge k+7 and the receiver captures
+them at edge k+8, a latency of 8 cycles against the limit of 11. The three
+spare stages are kept for retiming a die crossing if the trial placement needs
+one.
+
+.. table:: Table 4. Sample-to-decision stages
+
+   =====  ===========  ====  ==================================================
+   Stage  Level        Edge  Work
+   =====  ===========  ====  ==================================================
+   R1     top, west    k     input register (smp_data, smp_valid)
+   R2     top, west    k+1   window of TAPS-1 + 48 samples, loaded only on a
+                             valid beat, history held across gaps
+   R3     tile         k+2   input register at the west edge, after the die
+                             crossing
+   R4     tile         k+3   bit-plane select from the table flops, first
+                             carry-save levels
+   R5     tile         k+4   carry-save compression to two vectors per output
+   R6     tile         k+5   carry-propagate add, group sum, soft output slice
+   R7     tile         k+6   slicer to decisions, soft output of lane slot_sel,
+                             at the east edge
+   R8     top, east    k+7   output register (dec_data, dec_valid)
+   =====  ===========  ====  ==================================================
+
+All tile inputs and outputs are registered at the tile edge (R3 and the
+threshold register on the west, the table flops behind their clock gate, R7 on
+the east). A path across the tile boundary therefore has one register inside
+the tile and its long wire outside (section 8).
+
+3.2 Update loop
+---------------
+
+Table 5 gives the update loop from the soft output in R6 to the new tables in
+the table flops of every tile. It takes 6 cycles against the limit of 12. The
+tick order, the choice of slot and the edges at which the masters and the tile
+tables change are defined in section 5.3 of the interface and register map.
+
+.. table:: Table 5. Update loop
+
+   =====  ===========  ================================================  =========
+   Stage  Level        Work                                              After R6
+   =====  ===========  ================================================  =========
+   R7     tile         soft_data and soft_dec of the selected lane       1
+   A1     top, west    select of the tile, after the return crossing     2
+   A2     top          error, threshold compare, sign                    3
+   A3     top          7G saturating 16-bit adds into the master tables  4
+   A4     top          broadcast register of M[15:4], with tbl_load      5
+   table  tile         table flops, loaded on tbl_load through a clock   6
+                       gate
+   =====  ===========  ================================================  =========
+
+The sample sums are formed beside the loop. The samples of the tick slot are
+taken from R2 four cycles before its soft output reaches R6. The sums and the
+shifted sums are registered in the following cycles, well before A3 uses them.
+
+New tables reach R6 three cycles after they are loaded, since R4 reads them
+and R5 and R6 follow. An update is therefore visible in the soft output 9
+cycles after the soft output that caused it. With ticks 12 cycles apart, the
+soft output of each tick already includes the previous update, with 3 cycles
+to spare. The same spacing gives the required rate of one update every 12
+cycles whenever each tick applies.
+
+3.3 Gaps
+--------
+
+On a gap the feeder holds R2, and the datapath computes the held beat again
+with its valid bit low. A tick that falls in a gap therefore trains on the last
+valid beat together with the soft output computed from it. A tick applies only
+when R2 has loaded a valid beat since the previous tick (interface and register
+map, section 5.3). The single-cycle gaps of the ADC interface leave at least 11
+valid beats in any 12 cycles, and each tick finds a new beat in normal traffic.
+
+4 Sizes
+=======
+
+4.1 Flops
+---------
+
+Each tile holds G x 7 x 12 = 336 table flops. Its pipeline flops follow from
+the stages of Table 4, with the carry-save pair of each group in R4 and one
+pair for each output in R5. Table 6 derives them.
+
+.. table:: Table 6. Tile flops for TAPS = 12
+
+   ==================  ==============================================  =====
+   Register            Contents                                        Flops
+   ==================  ==============================================  =====
+   table               4 groups x 7 entries x 12 bits                    336
+   threshold           3 x 14 bits                                        42
+   R3                  17 samples x 6 bits, valid                        103
+   R4                  6 outputs x 4 groups x 2 vectors x 18 bits        864
+   R5                  6 outputs x 2 vectors x 20 bits                   240
+   R6                  6 soft outputs x 14 bits                           84
+   R7                  12 decision bits, 14 soft bits, 2 level bits       28
+   control             valids of R4 to R7, slot_sel                        7
+   total                                                               1,704
+   ==================  ==============================================  =====
+
+The pipeline registers come to 1,368 flops, about 1,400. The top flops follow
+from the registers of each unit, as Table 7 shows.
+
+.. table:: Table 7. Top flops by unit for TAPS = 12
+
+   ========  ==========================================================  =====
+   Unit      Registers                                                   Flops
+   ========  ==========================================================  =====
+   feeder    R1 288 + 1, R2 59 x 6 + 1, R8 96 + 1                          741
+   adapt     tick samples 12 x 6, sample sums 28 x 8, shifted sums       1,543
+             28 x 15, A1 16, A2 2, masters 28 x 16, A4 28 x 12 + 1,
+             slot_sel 3, tick control 21
+   capture   valid record 263, staging 6 x 64, address and state 12        659
+   csr       registers 149, AXI write side 53, read side 49, read          320
+             staging 65, apply control 4
+   clk_rst   reset synchronizer stages 4 + 2                                 6
+   total                                                                 3,269
+   ========  ==========================================================  =====
+
+4.2 Cells
+---------
+
+The tile is dominated by the bit-plane selects and the compressor trees. Table
+8 gives the planning estimate of its cells. The last row is the allowance for
+timing repair, hold buffers and the clock tree, and the trial synthesis
+replaces all rows.
+
+.. table:: Table 8. Tile cell estimate
+
+   ===========================  ==========================================  ======
+   Part                         Basis                                       Cells
+   ===========================  ==========================================  ======
+   bit-plane selects            6 x 24 selects x 12 bits at about 4 cells,   8,000
+                                144 address decoders
+   compressor trees             about 250 full adders per output at about    6,000
+                                4 cells
+   carry-propagate adds, slice  6 x 20 bits                                   1,000
+   slicers, soft output select  6 x 3 compares of 14 bits                       800
+   flops                        Table 6                                       1,700
+   table-bit buffers            336 bits at a fanout of 36 select inputs      1,300
+   repair, hold, clock tree     about 22%                                     5,200
+   total                                                                     24,000
+   ===========================  ==========================================  ======
+
+The top estimate is given in Table 9 on the same terms.
+
+.. table:: Table 9. Top cell estimate
+
+   ================================  ======================================  ======
+   Part                              Basis                                    Cells
+   ================================  ======================================  ======
+   flops                             Table 7                                  3,300
+   tick sample select                12 of 59 samples by slot, 72 bits        1,700
+   sample sums and step shifters     16 adds of 8 bits, 28 shifters           2,100
+   master adds and group saturation  28 adds of 17 bits with carry-in         2,500
+   error, threshold, reference       15-bit subtract and compare                300
+   register decode and read select   32 bits from about 50 sources            1,600
+   capture steering, SRAM wrapper    6 words of 64 bits                         500
+   clock tree, hold buffers, repair  SRAM pins clocked early (section 6.3)    2,000
+   total                                                                     14,000
+   ================================  ======================================  ======
+
+The block then has 8 x 24,000 + 14,000 = 206,000 cells and six macros. The
+top estimate holds only if the SRAM inputs meet hold without delay chains,
+since about five hold buffers on each SRAM input would add over 2,000 cells.
+
+5 Floorplan
+===========
+
+The figures of this section are planning figures. The trial placement
+replaces them, and the outline is fixed at RTL freeze.
+
+5.1 Tile
+--------
+
+The ports of the tile are listed in Table 10 for TAPS = 12.
+
+.. table:: Table 10. Tile ports
+
+   ==============  ===  =====  =====  ==============================================
+   Port            Dir  Width  Edge   Function
+   ==============  ===  =====  =====  ==============================================
+   clk_core        in   1      south  core clock (tile frame)
+   rst_core_n      in   1      west   synchronized core reset from the top
+   smp_data        in   102    west   TAPS + 5 samples of the window
+   smp_valid       in   1      west   window holds a valid beat
+   tbl_data        in   336    west   tile tables, M[15:4] of each entry
+   tbl_load        in   1      west   load the tile tables
+   slot_sel        in   3      west   lane of the soft output
+   thr_data        in   42     west   three slicer thresholds, static
+   scan_en         in   1      west   scan shift enable
+   scan_in         in   2      west   scan chain inputs
+   dec_data        out  12     east   six decisions
+   dec_valid       out  1      east   decisions valid
+   soft_data       out  14     east   soft output of lane slot_sel
+   soft_dec        out  2      east   level of lane slot_sel
+   scan_out        out  2      east   scan chain outputs
+   ==============  ===  =====  =====  ==============================================
+
+The outline follows from the cell area and the west pins. About 24,000 cells
+after scan and repair take about 3,060 um2, an average of 0.1275 um2 with the
+scan flops at 0.36 um2 included. At the required 54% utilization they need
+5,670 um2, which an outline of 66 x 86 um gives (5,676 um2). The height is set
+by the west edge. Its 489 pins on M4 at three-track spacing (3 x 48 nm) take
+70.4 um, about 71 um of the 86 um edge. The east edge carries 31 pins and the
+south edge the clock.
+
+The table and soft output pins are placed at the end of their edges next to
+the central channel, where the adaptation unit sits in the west strip. This
+keeps the crossings to and from it within about 300 um (section 8). The south
+row is mirrored, and one pin order serves both rows.
+
+The west edge grows with TAPS. At TAPS = 9 it carries 387 pins in 55.7 um. At
+TAPS = 15 it carries 591 pins in 85.1 um, which leaves almost nothing of the
+86 um edge, while the fifth group adds about a quarter to the selects and the
+compressor trees. TAPS = 15 therefore needs a taller tile and a new top
+outline before RTL freeze.
+
+5.2 Top
+-------
+
+The top is a rectangle of 1.4:1. The eight tiles stand in two rows of four
+with 10 um channels, within the limit of 12 um. Tiles 0 to 3 run west to east
+in the north row and tiles 4 to 7 in the south row. The north row is placed
+R0 and the south row MX, which turns each tile clock pin toward the central
+channel. The channels hold only routing, repeaters and clock buffers.
+
+The width is four tiles, three channels and the west and east strips. ::
+
+   W = 4 x 66 + 3 x 10 + 28 + 8 = 330 um
+
+The height is two tiles, the central channel and the north and south strips. ::
+
+   H = 2 x 86 + 10 + 46 + 6 = 234 um
+
+The ratio of 1.4:1 sets H = 330 / 1.4 = 236 um, and the 2 um left over go to
+the north strip. The strips are listed in Table 11.
+
+.. table:: Table 11. Strips of the top
+
+   ======  ======  ===========================================================
+   Strip   Size    Contents
+   ======  ======  ===========================================================
+   west    28 um   smp pins, R1, R2, adaptation unit at mid-height, A4
+   east    8 um    R8, dec pins
+   north   48 um   six SRAMs in a row, capture staging, csr, AXI and scan pins
+   south   6 um    clk_core, clk_cfg and rst_core_n at the middle, test-mode
+                   clock mux, reset synchronizers
+   ======  ======  ===========================================================
+
+A fakeram_256x64 is 16.72 x 42 um, and its height sets the north strip at 46
+um before the 2 um are added. The six SRAMs stand in mirrored pairs whose pin
+edges face a shared channel. The west strip holds about 2,200 flops and 6,600
+other cells of the feeder and the adaptation unit in 28 x 182 um, about 30%
+utilization, which leaves room for the buffers of the sample nets and the
+broadcast. Tiles 0 and 4 take their
+west pins straight from the strip.
+
+The top pins are counted by edge in Table 12.
+
+.. table:: Table 12. Top pins by edge
+
+   =====  =====  ==============================================================
+   Edge   Pins   Ports
+   =====  =====  ==============================================================
+   west   289    smp_data, smp_valid
+   east   97     dec_data, dec_valid
+   north  165    s_axi_* (114), s_axi_aresetn, scan_en, test_mode, scan_in,
+                 scan_out
+   south  3      clk_core, clk_cfg, rst_core_n
+   =====  =====  ==============================================================
+
+5.3 Routing
+-----------
+
+Tiles route M1 to M5, with signal pins on M4 and supply pins on M5. The top
+routes signals up to M7 and carries power on M8 and M9. The sample nets and
+the broadcast run east over the tiles on M6 and drop to the west pins of each
+tile in the channel before it. The decisions and the soft outputs return on M6
+from the east edges.
+
+Tiles 0 and 4 carry the most. Over tile 0 pass the samples of tiles 1 to 3 (29
+samples, 174 nets), the broadcast with the static and control inputs (384
+nets) and the soft outputs of tiles 1 to 3 (48 nets). These 606 nets take
+about 39 um of M6 at its 64 nm pitch, 45% of the tracks over an 86 um tile.
+
+6 Clocks
+========
+
+6.1 Clocks and modes
+--------------------
+
+Both clocks enter on the south edge. clk_core runs at 889 ps. clk_cfg is
+divided by two from clk_core in the clock generator of the chip and reaches
+the block on a separate port, with each rising edge aligned to a rising edge of
+clk_core. The block therefore has no divider that could start on the wrong
+edge or need a reset. The constraints define both clocks on their ports with
+aligned rising edges, and the paths between them are timed as synchronous. A
+test-mode clock mux wrapper replaces clk_cfg with clk_core when test_mode is 1.
+Table 13 gives the clocking in each mode.
+
+.. table:: Table 13. Modes
+
+   =====  ========  ==============================  ==============  =========
+   Mode   clk_core  cfg flops                       scan_en         test_mode
+   =====  ========  ==============================  ==============  =========
+   func   889 ps    clk_cfg, 1,778 ps               0               0
+   shift  10 ns     clk_core through the test mux   free in timing  1
+   =====  ========  ==============================  ==============  =========
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV and an uncertainty of 27 ps,
+and hold at SS and FF with 8 ps.
+
+6.2 Clock gates
+---------------
+
+Clock gates use the wrapper ffe_clock_gate, an ICGx2 with SE on scan_en. They
+gate the capture staging outside a capture, the adaptation registers between
+ticks and master writes, and the table flops of each tile, which load only on
+tbl_load. Each gate is forced on during reset (section 7).
+
+6.3 Clock tree
+--------------
+
+The clock enters at the middle of the south edge and runs north in the channel
+between tile columns 1 and 2 to the central channel. There a balanced trunk
+feeds the eight tile clock pins, and branches from the same trunk feed the
+west, east and north strips. The insertion delay of a tile, taken from its
+timing model, is subtracted when the top balances its flops against the tile
+flops. A tile clock pin is therefore reached earlier than a top flop by that
+delay, and the mean arrival at the tile flops equals the arrival at the top
+flops. The tile port budgets of section 8 are measured from that arrival.
+
+The cfg tree starts at the test-mode mux next to the clock pins. It is
+balanced against clk_core at the cfg flops in the north strip, because the
+paths between the two domains are timed as synchronous. The SRAM clock pins
+hang on the register tree rather than on a separate macro tree, early enough
+that hold at the SRAM inputs is met with few or no delay buffers.
+
+7 Resets
+========
+
+Both resets are asynchronous at the pins and synchronous inside, because no
+ASAP7 scan flop has an asynchronous reset. Each is synchronized in the domain
+that it resets, behind a synchronizer wrapper, as Table 14 shows. The
+port-level outcome of each reset alone is defined in section 7 of the
+interface and register map.
+
+.. table:: Table 14. Reset synchronizers
+
+   =============  ======================  ===================================
+   Pin            Synchronizer            Resets
+   =============  ======================  ===================================
+   rst_core_n     4 stages on clk_core    datapath valids, R2, adaptation,
+                                          masters, registers, capture state,
+                                          tile valids
+   s_axi_aresetn  2 stages on clk_cfg     AXI handshake state and pending
+                                          responses
+   =============  ======================  ===================================
+
+The fourth stage of the core synchronizer resets the core logic of the top and
+of the tiles. The second stage drives the READY outputs of the control port.
+It leads the fourth by two clk_core edges, one clk_cfg period, which is what a
+registered READY on clk_cfg needs to be low at every clk_cfg edge at which the
+core logic is reset. No transfer is accepted while the core logic is in
+reset, and READY returns at the first clk_cfg edge after the reset ends. When
+the first reset edge is not a clk_cfg edge, an access can still be accepted
+one clk_core edge before it, and that access is answered SLVERR.
+
+The read staging and the response registers of the control port are not
+cleared by a core reset. A read sampled before the first reset edge must
+still return its data, and clearing those registers would lose it.
+
+A synchronous reset acts only on a clock edge, and each clock gate is
+therefore enabled during reset. A4 holds tbl_load during reset, and all tiles
+load the cleared master tables on the edge after the first reset edge. The
+first stage of each synchronizer is left out of the scan chains (section 9).
+
+8 Port budgets
+==============
+
+8.1 Top ports
+-------------
+
+The port budgets of the top are the specification's limits and are given in
+Table 15. The time left is the period less the external delay and the 27 ps
+setup uncertainty.
+
+.. table:: Table 15. Top port budgets
+
+   ===========  ========  ======================  =========  ===================
+   Ports        Clock     External delay          Time left  Register
+   ===========  ========  ======================  =========  ===================
+   smp_*        clk_core  400 ps input            462 ps     R1, west strip
+   dec_*        clk_core  355 ps output           507 ps     R8, east strip
+   s_axi_*      clk_cfg   890 ps input, output    861 ps     csr, north strip
+   other ports  any       half the period
+   ===========  ========  ======================  =========  ===================
+
+8.2 Tile ports
+--------------
+
+The input and output delays of the tile are 550 ps of the 889 ps period,
+measured from the mean clock arrival at the tile flops. That leaves 339 ps in
+the tile, or 312 ps after the 27 ps setup uncertainty, for a pin-to-flop or a
+flop-to-pin path. The uncertainty is charged once, inside the tile, and the
+top gets about 550 ps for a crossing from a top flop to a tile pin, or from a
+tile pin to a top flop.
+
+The split gives the wire the larger share, because each boundary path has
+one register inside the tile and up to 300 um of wire outside it. Table 16
+estimates both parts from the SS Liberty and the M6 values of the kit (11.9
+ohm and 0.176 fF per um, 3.6 kohm and 53 fF over 300 um), with a BUFx4
+repeater about every 75 um.
+
+.. table:: Table 16. Boundary path estimate at SS
+
+   ==============================  ================================  ======  ======
+   Path                            Parts                             Needs   Budget
+   ==============================  ================================  ======  ======
+   tile flop to tile pin           clock to output 100, buffer 60    160 ps  312 ps
+   tile pin to tile flop           buffer 60, setup 35, or 60 at a   120 ps  312 ps
+                                   clock gate
+   top flop to far tile pin        clock to output 100, 300 um of    400 ps  550 ps
+                                   repeated wire 260, branches 40
+   far tile pin to A1              wire 260, tile select 60,         355 ps  550 ps
+                                   setup 35
+   ==============================  ================================  ======  ======
+
+The margin inside the tile covers the clock skew of the tile. The margin at
+the top covers detours, the 5% OCV and the distance beyond 300 um that a poor
+pin order would add. The minimum delays are 0 ps on both sides until the trial
+placement gives measured values, which may cost hold buffers on the tile
+inputs.
+
+9 Scan
+======
+
+The design is fully scanned with the ASAP7 SDFH flop, which has only an
+inverted output. Each chain therefore inverts at each flop, and the shift
+simulation and the patterns account for the polarity at each chain output.
+The 24 chains are listed in Table 17.
+
+.. table:: Table 17. Scan chains
+
+   ========  ==============  ================
+   Chains    Through         Flops per chain
+   ========  ==============  ================
+   2t, 2t+1  tile t          852
+   16 to 23  top             about 410
+   ========  ==============  ================
+
+Shift runs at 100 MHz, and loading the longest chain takes 852 cycles, or
+8.5 us. In test mode the cfg flops run on clk_core through the test-mode mux,
+and the clock gates are open while scan_en is 1. The first stage of each reset
+synchronizer is left out of the chains because its input is the asynchronous
+pin. The later stages are scanned, which is safe because the resets act
+through the D path that scan_en bypasses.
+
+The shift-mode constraints set only test_mode to 1 and leave scan_en free.
+Static timing therefore covers both the shift paths through SI and the capture
+paths through D at 10 ns. That includes the capture paths between cfg and core
+flops, which in test mode share clk_core through the test-mode mux. The mux
+delay lies on the cfg branch only, and the clock tree balances that branch in
+test mode as well, to meet hold at FF.
+
+The capture SRAMs are not scanned. No scan flop observes the logic between
+the capture staging and the SRAM inputs, and the SRAM outputs are not
+controlled in capture. Those paths are covered by the functional tests only.
+
+10 Power and IR drop
+====================
+
+The static drop limit is 3% of the supply for each rail, and the drops of the
+two levels add. The limit is therefore shared. A tile may drop 0.6% from its
+M5 supply pins to its cells, and the top 2.4% from the bumps to the tile
+supply pins. At the 0.7 V of the typical corner these are 4.2 mV and
+16.8 mV.
+
+The tile field runs at about 3 W/mm2, above the average of the block, and the
+top share is sized for it. A 66 x 86 um tile draws about 17 mW. The top is fed
+at bump sites on M9 at a 40 um pitch for each rail, and each bump is modelled
+as the strap points under a 16 um pad. At that pitch each site serves 1,600
+um2 of tile field, about 4.8 mW or 7 mA at 0.7 V, and the M8 and M9 mesh over
+the tiles is sized for it. Each fakeram_256x64 counts as 2.0 mW, which makes
+12 mW in the north strip.
+
+11 Vt and leakage
+=================
+
+Synthesis and repair use RVT, LVT and SLVT cells. The frozen design keeps
+SLVT at or below 25% of the cells at each level. The leakage recovery is an
+ECO on the frozen database that swaps cells with slack to RVT until RVT makes
+up at least 35% of the cells at each level and in total, with setup and hold
+still met at SS and FF. The TT leakage of each level before and after the ECO
+is reported in its run record.
+
+Each step of threshold costs about ten times the leakage in the TT Liberty of
+the kit, as Table 18 shows for one small gate (averaged over its input
+states).
+
+.. table:: Table 18. TT leakage of NAND2xp33
+
+   ======  ========
+   Vt      Leakage
+   ======  ========
+   RVT        15 pW
+   LVT       142 pW
+   SLVT    1,423 pW
+   ======  ========
+
+With these ratios and a mix of 25% SLVT, 40% LVT and 35% RVT, the SLVT cells
+carry about 85% of the leakage. A swap from SLVT to RVT saves about eleven
+times as much as a swap from LVT, and the ECO should take SLVT cells with slack
+first, although both kinds count toward the RVT floor.
+
+12 Sign-off names and figures
+=============================
+
+The levels are ffe_tile and ffe_top, the clocks clk_core and clk_cfg and the
+modes func and shift. The sustained workload run of the testbench prints the
+figures of Table 19, which the sign-off limits bound.
+
+.. table:: Table 19. Testbench figures
+
+   ======================  ====================================================  ========
+   Figure                  Definition                                            Limit
+   ======================  ====================================================  ========
+   symbols_per_cycle       decisions per clk_core cycle over a stretch without   >= 48
+                           gaps
+   update_interval_cycles  cycles per applied update with TE = 0, from the       <= 12
+                           UPDATES register
+   latency_cycles          clk_core edges from the one that captures a beat in   <= 11
+                           R1 to the one at which the receiver captures its
+                           decisions
+   ======================  ====================================================  ========
