@@ -1,0 +1,176 @@
+// ============================================================================
+// ffe_adapt.sv : sign-error LMS adaptation and table broadcast
+// ============================================================================
+
+module ffe_adapt
+  import ffe_pkg::*;
+#(
+  localparam int GROUP_W = $clog2(GROUPS)
+)
+(
+  input  logic                                 clk_core,
+  input  logic                                 core_reset_n,
+  input  logic                                 scan_en,
+  input  logic [WINDOW*SMP_W-1:0]              window,
+  input  logic                                 window_load,
+  input  logic [TILES-1:0][SOFT_W-1:0]         tile_soft,
+  input  logic [TILES-1:0][DEC_W-1:0]          tile_dec,
+  output logic [LANE_SEL_W-1:0]                slot_sel,
+  output logic [TBL_BITS-1:0]                  tbl_data,
+  output logic                                 tbl_load,
+
+  input  logic                                 adapt_enable,
+  input  logic                                 freeze,
+  input  logic [STEP_W-1:0]                    step,
+  input  logic [SOFT_W-1:0]                    error_threshold,
+  input  logic [REF_COUNT*SOFT_W-1:0]          references,
+  output logic                                 update_applied,
+
+  input  logic                                 master_write,
+  input  logic [GROUP_W-1:0]                   master_write_group,
+  input  logic [2:0]                           master_write_entry,
+  input  logic [MASTER_W-1:0]                  master_write_data,
+  input  logic                                 master_read,
+  input  logic [GROUP_W-1:0]                   master_read_group,
+  input  logic [2:0]                           master_read_entry,
+  output logic [MASTER_W-1:0]                  master_read_data
+);
+
+  localparam int CMP_W   = ERR_W + 1;
+  localparam int PHASE_W = $clog2(UPDATE_PERIOD);
+  localparam logic [PHASE_W-1:0] TICK_PHASE  = PHASE_W'(UPDATE_PERIOD - 1);
+  localparam logic [PHASE_W-1:0] SUM_PHASE   = PHASE_W'(1);
+  localparam logic [PHASE_W-1:0] APPLY_PHASE = PHASE_W'(6);
+
+  logic [PHASE_W-1:0]                            phase;
+  logic                                          tick;
+  logic [TILE_SEL_W-1:0]                         slot_tile;
+  logic [LANE_SEL_W-1:0]                         slot_lane;
+  logic                                          fresh;
+  logic [TILE_SEL_W-1:0]                         tile_select;
+  logic                                          slot_fresh;
+  logic [GROUPS-1:0][ENTRIES-1:0][DELTA_W-1:0]   deltas;
+  logic [SOFT_W-1:0]                             slot_soft;
+  logic [DEC_W-1:0]                              slot_dec;
+  logic [1:0]                                    level;
+  logic [SOFT_W-1:0]                             reference;
+  logic [ERR_W-1:0]                              error;
+  logic [CMP_W-1:0]                              above;
+  logic [CMP_W-1:0]                              below;
+  logic                                          apply;
+  logic                                          negative;
+  logic [GROUPS-1:0][ENTRIES-1:0][MASTER_W-1:0]  masters;
+  logic                                          changed;
+  logic                                          broadcast_clk;
+
+  // ---------------------------------------------------------------- tick and slot
+  // The phase is 0 after the tick edge E and k after edge E+k.
+  assign tick = (phase == TICK_PHASE);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      phase <= '0;
+      slot_tile <= '0;
+      slot_lane <= '0;
+      fresh <= 1'b0;
+    end else begin
+      phase <= tick ? '0 : phase + 1'b1;
+      fresh <= window_load || (fresh && !tick);
+      if (tick) begin
+        if (slot_lane == LANE_SEL_W'(TILE_LANES - 1)) begin
+          slot_lane <= '0;
+          slot_tile <= slot_tile + 1'b1;
+        end else begin
+          slot_lane <= slot_lane + 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- E to E+2
+  ffe_adapt_precompute u_precompute (
+    .clk_core     (clk_core),
+    .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
+    .window       (window),
+    .tick         (tick),
+    .sum_phase    (phase <= SUM_PHASE),
+    .slot_tile    (slot_tile),
+    .slot_lane    (slot_lane),
+    .fresh        (fresh),
+    .step         (step),
+    .tile_select  (tile_select),
+    .lane_select  (slot_sel),
+    .slot_fresh   (slot_fresh),
+    .deltas       (deltas)
+  );
+
+  // ---------------------------------------------------------------- A1
+  always_ff @(posedge clk_core) begin
+    slot_soft <= tile_soft[tile_select];
+    slot_dec <= tile_dec[tile_select];
+  end
+
+  // ---------------------------------------------------------------- A2
+  // |e| >= Te is taken as (e - Te >= 0) or (e + Te - 1 < 0), two sums that
+  // need no absolute value and no second adder in series.
+  assign level = {slot_dec[1], slot_dec[1] ^ slot_dec[0]};
+  assign reference = references[level*SOFT_W +: SOFT_W];
+  assign error = ERR_W'($signed(reference)) - ERR_W'($signed(slot_soft));
+  assign above = CMP_W'($signed(reference)) - CMP_W'($signed(slot_soft)) - CMP_W'(error_threshold);
+  assign below = CMP_W'($signed(reference)) + CMP_W'($signed(~slot_soft)) + CMP_W'(error_threshold);
+
+  always_ff @(posedge clk_core) begin
+    negative <= error[ERR_W-1];
+    apply <= (phase == APPLY_PHASE - 1'b1) && slot_fresh && (!above[CMP_W-1] || below[CMP_W-1]);
+  end
+
+  // ---------------------------------------------------------------- A3
+  assign update_applied = apply && adapt_enable && !freeze;
+
+  ffe_adapt_master u_master (
+    .clk_core     (clk_core),
+    .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
+    .update       (update_applied),
+    .negative     (negative),
+    .deltas       (deltas),
+    .write        (master_write),
+    .write_group  (master_write_group),
+    .write_entry  (master_write_entry),
+    .write_data   (master_write_data),
+    .read         (master_read),
+    .read_group   (master_read_group),
+    .read_entry   (master_read_entry),
+    .read_data    (master_read_data),
+    .masters      (masters),
+    .changed      (changed)
+  );
+
+  // ---------------------------------------------------------------- A4
+  ffe_clock_gate u_broadcast_gate (
+    .clk       (clk_core),
+    .enable    (changed || !core_reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int a = 0; a < ENTRIES; a++) begin
+        if (!core_reset_n) begin
+          tbl_data[(g*ENTRIES+a)*TBL_W +: TBL_W] <= '0;
+        end else begin
+          tbl_data[(g*ENTRIES+a)*TBL_W +: TBL_W] <= masters[g][a][MASTER_W-1 -: TBL_W];
+        end
+      end
+    end
+  end
+
+  // The tiles load at every edge after a reset edge, so that a reset clears
+  // their tables too.
+  always_ff @(posedge clk_core) begin
+    tbl_load <= changed || !core_reset_n;
+  end
+
+endmodule
