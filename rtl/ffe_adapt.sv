@@ -8,39 +8,39 @@ module ffe_adapt
   localparam int GROUP_W = $clog2(GROUPS)
 )
 (
-  input  logic                                 clk_core,
-  input  logic                                 core_reset_n,
-  input  logic                                 scan_en,
-  input  logic [WINDOW*SMP_W-1:0]              window,
-  input  logic                                 window_load,
-  input  logic [TILES-1:0][SOFT_W-1:0]         tile_soft,
-  input  logic [TILES-1:0][DEC_W-1:0]          tile_dec,
-  output logic [LANE_SEL_W-1:0]                slot_sel,
-  output logic [TBL_BITS-1:0]                  tbl_data,
-  output logic                                 tbl_load,
+  input  logic                         clk_core,
+  input  logic                         core_reset_n,
+  input  logic                         scan_en,
+  input  logic [WINDOW*SMP_W-1:0]      window,
+  input  logic                         window_load,
+  input  logic [TILES-1:0][SOFT_W-1:0] tile_soft,
+  input  logic [TILES-1:0][DEC_W-1:0]  tile_dec,
+  output logic [LANE_SEL_W-1:0]        slot_sel,
+  output logic [TBL_BITS-1:0]          tbl_data,
+  output logic                         tbl_load,
 
-  input  logic                                 adapt_enable,
-  input  logic                                 freeze,
-  input  logic [STEP_W-1:0]                    step,
-  input  logic [SOFT_W-1:0]                    error_threshold,
-  input  logic [REF_COUNT*SOFT_W-1:0]          references,
-  output logic                                 update_applied,
+  input  logic                         adapt_enable,
+  input  logic                         freeze,
+  input  logic [STEP_W-1:0]            step,
+  input  logic [SOFT_W-1:0]            error_threshold,
+  input  logic [REF_COUNT*SOFT_W-1:0]  references,
+  output logic                         update_applied,
 
-  input  logic                                 master_write,
-  input  logic [GROUP_W-1:0]                   master_write_group,
-  input  logic [2:0]                           master_write_entry,
-  input  logic [MASTER_W-1:0]                  master_write_data,
-  input  logic                                 master_read,
-  input  logic [GROUP_W-1:0]                   master_read_group,
-  input  logic [2:0]                           master_read_entry,
-  output logic [MASTER_W-1:0]                  master_read_data
+  input  logic                         master_write,
+  input  logic [GROUP_W-1:0]           master_write_group,
+  input  logic [2:0]                   master_write_entry,
+  input  logic [MASTER_W-1:0]          master_write_data,
+  input  logic                         master_read,
+  input  logic [GROUP_W-1:0]           master_read_group,
+  input  logic [2:0]                   master_read_entry,
+  output logic [MASTER_W-1:0]          master_read_data
 );
 
-  localparam int CMP_W   = ERR_W + 1;
-  localparam int PHASE_W = $clog2(UPDATE_PERIOD);
+  localparam int                 CMP_W       = ERR_W + 1;
+  localparam int                 PHASE_W     = $clog2(UPDATE_PERIOD);
   localparam logic [PHASE_W-1:0] TICK_PHASE  = PHASE_W'(UPDATE_PERIOD - 1);
   localparam logic [PHASE_W-1:0] SUM_PHASE   = PHASE_W'(1);
-  localparam logic [PHASE_W-1:0] APPLY_PHASE = PHASE_W'(6);
+  localparam logic [PHASE_W-1:0] ERROR_PHASE = PHASE_W'(5);
 
   logic [PHASE_W-1:0]                            phase;
   logic                                          tick;
@@ -60,6 +60,7 @@ module ffe_adapt
   logic                                          apply;
   logic                                          negative;
   logic [GROUPS-1:0][ENTRIES-1:0][MASTER_W-1:0]  masters;
+  logic [GROUPS*ENTRIES*MASTER_W-1:0]            master_bits;
   logic                                          changed;
   logic                                          broadcast_clk;
 
@@ -113,7 +114,8 @@ module ffe_adapt
 
   // ---------------------------------------------------------------- A2
   // |e| >= Te is taken as (e - Te >= 0) or (e + Te - 1 < 0), two sums that
-  // need no absolute value and no second adder in series.
+  // need no absolute value and no second adder in series. The apply flag is
+  // set only at E+6, so A3 acts at E+7 alone.
   assign level = {slot_dec[1], slot_dec[1] ^ slot_dec[0]};
   assign reference = references[level*SOFT_W +: SOFT_W];
   assign error = ERR_W'($signed(reference)) - ERR_W'($signed(slot_soft));
@@ -122,7 +124,7 @@ module ffe_adapt
 
   always_ff @(posedge clk_core) begin
     negative <= error[ERR_W-1];
-    apply <= (phase == APPLY_PHASE - 1'b1) && slot_fresh && (!above[CMP_W-1] || below[CMP_W-1]);
+    apply <= (phase == ERROR_PHASE) && slot_fresh && (!above[CMP_W-1] || below[CMP_W-1]);
   end
 
   // ---------------------------------------------------------------- A3
@@ -148,6 +150,8 @@ module ffe_adapt
   );
 
   // ---------------------------------------------------------------- A4
+  assign master_bits = masters;
+
   ffe_clock_gate u_broadcast_gate (
     .clk       (clk_core),
     .enable    (changed || !core_reset_n),
@@ -156,19 +160,17 @@ module ffe_adapt
   );
 
   always_ff @(posedge broadcast_clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int a = 0; a < ENTRIES; a++) begin
-        if (!core_reset_n) begin
-          tbl_data[(g*ENTRIES+a)*TBL_W +: TBL_W] <= '0;
-        end else begin
-          tbl_data[(g*ENTRIES+a)*TBL_W +: TBL_W] <= masters[g][a][MASTER_W-1 -: TBL_W];
-        end
+    if (!core_reset_n) begin
+      tbl_data <= '0;
+    end else begin
+      for (int k = 0; k < GROUPS*ENTRIES; k++) begin
+        tbl_data[k*TBL_W +: TBL_W] <= master_bits[k*MASTER_W + MASTER_W-TBL_W +: TBL_W];
       end
     end
   end
 
-  // The tiles load at every edge after a reset edge, so that a reset clears
-  // their tables too.
+  // The tiles also load at the edge after every reset edge, which clears
+  // their tables.
   always_ff @(posedge clk_core) begin
     tbl_load <= changed || !core_reset_n;
   end

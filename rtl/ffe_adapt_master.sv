@@ -26,55 +26,50 @@ module ffe_adapt_master
   output logic                                         changed
 );
 
-  logic [GROUPS-1:0][ENTRIES-1:0]                entry_clk;
-  logic [GROUPS-1:0][ENTRIES-1:0]                entry_write;
-  logic [GROUPS-1:0][ENTRIES-1:0][MASTER_W:0]    sums;
-  logic [GROUPS-1:0]                             overflow;
+  logic [GROUPS*ENTRIES*MASTER_W-1:0] master_bits;
 
-  // ---------------------------------------------------------------- A3 sums
-  // The sign is applied as an inversion with a carry-in. A group whose
-  // update would take any entry out of range keeps all seven entries.
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      overflow[g] = 1'b0;
-      for (int a = 0; a < ENTRIES; a++) begin
-        sums[g][a] = (MASTER_W+1)'($signed(masters[g][a]))
-                   + ((MASTER_W+1)'($signed(deltas[g][a])) ^ {(MASTER_W+1){negative}})
-                   + (MASTER_W+1)'(negative);
-        overflow[g] = overflow[g] || (sums[g][a][MASTER_W] != sums[g][a][MASTER_W-1]);
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------- tables
-  // Each entry has its own clock gate. The overflow of a group then only
-  // reaches seven gate enables and stays off the data inputs.
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int a = 0; a < ENTRIES; a++) begin
-        entry_write[g][a] = write && (write_group == GROUP_W'(g)) && (write_entry == 3'(a + 1));
-      end
-    end
-  end
-
+  // ---------------------------------------------------------------- A3 and tables
+  // Both M + D and M - D are formed, and the sign of the error selects one at
+  // the end, because it arrives late with a fanout of several hundred. A group
+  // whose update would take any entry out of range keeps all seven entries, so
+  // its overflow only drives the seven clock gate enables of the group.
   for (genvar g = 0; g < GROUPS; g++) begin : group_gen
-    for (genvar a = 0; a < ENTRIES; a++) begin : entry_gen
-      ffe_clock_gate u_entry_gate (
-        .clk       (clk_core),
-        .enable    (entry_write[g][a] || (update && !overflow[g]) || !core_reset_n),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk[g][a])
-      );
+    logic [ENTRIES-1:0]             raised_over;
+    logic [ENTRIES-1:0]             lowered_over;
+    logic                           overflow;
+    logic [ENTRIES-1:0][MASTER_W:0] raised;
+    logic [ENTRIES-1:0][MASTER_W:0] lowered;
 
+    for (genvar a = 0; a < ENTRIES; a++) begin : sum_gen
+      assign raised[a] = (MASTER_W+1)'($signed(masters[g][a])) + (MASTER_W+1)'($signed(deltas[g][a]));
+      assign lowered[a] = (MASTER_W+1)'($signed(masters[g][a])) - (MASTER_W+1)'($signed(deltas[g][a]));
+      assign raised_over[a] = raised[a][MASTER_W] ^ raised[a][MASTER_W-1];
+      assign lowered_over[a] = lowered[a][MASTER_W] ^ lowered[a][MASTER_W-1];
+    end
+
+    assign overflow = negative ? (|lowered_over) : (|raised_over);
+
+    for (genvar a = 0; a < ENTRIES; a++) begin : entry_gen
+      logic                written;
+      logic                entry_clk;
       logic [MASTER_W-1:0] value;
 
-      always_ff @(posedge entry_clk[g][a]) begin
+      assign written = write && (write_group == GROUP_W'(g)) && (write_entry == 3'(a + 1));
+
+      ffe_clock_gate u_entry_gate (
+        .clk       (clk_core),
+        .enable    (written || (update && !overflow) || !core_reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
         if (!core_reset_n) begin
           value <= '0;
         end else if (write) begin
           value <= write_data;
         end else begin
-          value <= sums[g][a][MASTER_W-1:0];
+          value <= negative ? lowered[a][MASTER_W-1:0] : raised[a][MASTER_W-1:0];
         end
       end
 
@@ -87,13 +82,15 @@ module ffe_adapt_master
   end
 
   // ---------------------------------------------------------------- read port
+  assign master_bits = masters;
+
   always_ff @(posedge clk_core) begin
     if (read) begin
       read_data <= '0;
       for (int g = 0; g < GROUPS; g++) begin
         for (int a = 0; a < ENTRIES; a++) begin
           if ((read_group == GROUP_W'(g)) && (read_entry == 3'(a + 1))) begin
-            read_data <= masters[g][a];
+            read_data <= master_bits[(g*ENTRIES+a)*MASTER_W +: MASTER_W];
           end
         end
       end

@@ -5,19 +5,19 @@
 module ffe_adapt_precompute
   import ffe_pkg::*;
 (
-  input  logic                                     clk_core,
-  input  logic                                     core_reset_n,
-  input  logic                                     scan_en,
-  input  logic [WINDOW*SMP_W-1:0]                  window,
-  input  logic                                     tick,
-  input  logic                                     sum_phase,
-  input  logic [TILE_SEL_W-1:0]                    slot_tile,
-  input  logic [LANE_SEL_W-1:0]                    slot_lane,
-  input  logic                                     fresh,
-  input  logic [STEP_W-1:0]                        step,
-  output logic [TILE_SEL_W-1:0]                    tile_select,
-  output logic [LANE_SEL_W-1:0]                    lane_select,
-  output logic                                     slot_fresh,
+  input  logic                                        clk_core,
+  input  logic                                        core_reset_n,
+  input  logic                                        scan_en,
+  input  logic [WINDOW*SMP_W-1:0]                     window,
+  input  logic                                        tick,
+  input  logic                                        sum_phase,
+  input  logic [TILE_SEL_W-1:0]                       slot_tile,
+  input  logic [LANE_SEL_W-1:0]                       slot_lane,
+  input  logic                                        fresh,
+  input  logic [STEP_W-1:0]                           step,
+  output logic [TILE_SEL_W-1:0]                       tile_select,
+  output logic [LANE_SEL_W-1:0]                       lane_select,
+  output logic                                        slot_fresh,
   output logic [GROUPS-1:0][ENTRIES-1:0][DELTA_W-1:0] deltas
 );
 
@@ -76,8 +76,9 @@ module ffe_adapt_precompute
     end
   end
 
-  // Both stages load at E+1 and E+2. The shift is right from E+1 and the
-  // sums from E+2, and both hold until the next tick.
+  // The step shift is applied to the twelve samples ahead of the sums, which
+  // gives the same sums with fewer shifters. Both stages load at E+1 and
+  // E+2, the shift is right from E+1 and the sums from E+2.
   ffe_clock_gate u_sum_gate (
     .clk       (clk_core),
     .enable    (sum_phase || !core_reset_n),
@@ -91,13 +92,17 @@ module ffe_adapt_precompute
     end
   end
 
-  always_ff @(posedge sum_clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int a = 1; a <= ENTRIES; a++) begin
-        deltas[g][a-1] <= (a[0] ? DELTA_W'($signed(shifted[3*g])) : '0)
-                        + (a[1] ? DELTA_W'($signed(shifted[3*g+1])) : '0)
-                        + (a[2] ? DELTA_W'($signed(shifted[3*g+2])) : '0);
+  for (genvar g = 0; g < GROUPS; g++) begin : group_gen
+    for (genvar a = 1; a <= ENTRIES; a++) begin : entry_gen
+      logic [DELTA_W-1:0] sum;
+
+      always_ff @(posedge sum_clk) begin
+        sum <= (a[0] ? DELTA_W'($signed(shifted[3*g])) : '0)
+             + (a[1] ? DELTA_W'($signed(shifted[3*g+1])) : '0)
+             + (a[2] ? DELTA_W'($signed(shifted[3*g+2])) : '0);
       end
+
+      assign deltas[g][a-1] = sum;
     end
   end
 

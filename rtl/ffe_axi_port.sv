@@ -65,8 +65,8 @@ module ffe_axi_port
   assign read_next = (read_held || ar_take) && !r_take;
   assign write_accept = (aw_take || w_take) && (aw_held || aw_take) && (w_held || w_take);
 
-  // READY stays low for one more edge after a response handshake, and at
-  // every edge at which the core logic will be in reset.
+  // READY stays low for the cycle after a response handshake, and at every
+  // clk_cfg edge at which the core logic will be in reset.
   assign ready_block = b_take || r_take || !core_reset_early_n;
 
   // ---------------------------------------------------------------- state

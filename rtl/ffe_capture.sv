@@ -5,33 +5,33 @@
 module ffe_capture
   import ffe_pkg::*;
 (
-  input  logic                           clk_core,
-  input  logic                           core_reset_n,
-  input  logic                           scan_en,
-  input  logic [BEAT_W-1:0]              r1_data,
-  input  logic                           r1_valid,
-  input  logic [DEC_BITS-1:0]            dec_data,
-  input  logic                           arm,
-  output logic                           busy,
-  output logic                           done,
-  input  logic                           valid_read,
-  input  logic [3:0]                     valid_word,
-  output logic [AXI_DATA_W-1:0]          valid_read_data,
-  input  logic                           ram_read,
-  input  logic [2:0]                     ram_index,
-  input  logic [CAP_ADDR_W-1:0]          ram_word,
-  input  logic                           ram_half,
-  output logic [AXI_DATA_W-1:0]          ram_read_data
+  input  logic                  clk_core,
+  input  logic                  core_reset_n,
+  input  logic                  scan_en,
+  input  logic [BEAT_W-1:0]     r1_data,
+  input  logic                  r1_valid,
+  input  logic [DEC_BITS-1:0]   dec_data,
+  input  logic                  arm,
+  output logic                  busy,
+  output logic                  done,
+  input  logic                  valid_read,
+  input  logic [3:0]            valid_word,
+  output logic [AXI_DATA_W-1:0] valid_read_data,
+  input  logic                  ram_read,
+  input  logic [2:0]            ram_index,
+  input  logic [CAP_ADDR_W-1:0] ram_word,
+  input  logic                  ram_half,
+  output logic [AXI_DATA_W-1:0] ram_read_data
 );
 
-  localparam int SMP_PART   = CAP_SYMBOLS * SMP_W;
-  localparam int DEC_PART   = CAP_SYMBOLS * DEC_W;
+  localparam int SMP_PART    = CAP_SYMBOLS * SMP_W;
+  localparam int DEC_PART    = CAP_SYMBOLS * DEC_W;
   localparam int VALID_WORDS = (CAP_VALID_BITS + AXI_DATA_W - 1) / AXI_DATA_W;
-  localparam int EARLY_BITS = 5;
-  localparam int SHIFT_BITS = CAP_VALID_BITS - EARLY_BITS;
-  localparam int FIRST_STAGE = 2;
-  localparam int LAST_COUNT = CAP_DEPTH + FIRST_STAGE;
-  localparam int COUNT_W    = $clog2(LAST_COUNT + 1);
+  localparam int EARLY_BITS  = 5;
+  localparam int LATER_BITS  = CAP_VALID_BITS - EARLY_BITS;
+  localparam int ENTRY_LAG   = 2;
+  localparam int LAST_COUNT  = CAP_DEPTH + ENTRY_LAG;
+  localparam int COUNT_W     = $clog2(LAST_COUNT + 1);
 
   logic [COUNT_W-1:0]                    count;
   logic [CAP_ADDR_W-1:0]                 entry;
@@ -41,21 +41,22 @@ module ffe_capture
   logic                                  record_clk;
   logic [CAP_RAMS-1:0][CAP_WORD_W-1:0]   stage;
   logic [CAP_RAMS-1:0][CAP_WORD_W-1:0]   ram_out;
+  logic [CAP_RAMS*CAP_WORD_W-1:0]        ram_bits;
   logic [CAP_RAMS-1:0]                   ram_enable;
   logic                                  ram_write;
   logic [CAP_ADDR_W-1:0]                 ram_address;
   logic [2:0]                            read_index;
   logic                                  read_half;
-  logic [EARLY_BITS-2:0]                   history;
+  logic [EARLY_BITS-2:0]                 history;
   logic [EARLY_BITS-1:0]                 early;
-  logic [SHIFT_BITS-1:0]                 shifted;
+  logic [LATER_BITS-1:0]                 later;
   logic [VALID_WORDS*AXI_DATA_W-1:0]     record;
 
   // ---------------------------------------------------------------- sequence
-  // After the ARM edge W the count equals the number of edges since W. Entry
-  // i is staged at count i+2 (edge C0+i+1) and written one edge later.
-  assign entry = CAP_ADDR_W'(count - COUNT_W'(FIRST_STAGE));
-  assign write_now = busy && (count >= COUNT_W'(FIRST_STAGE)) && (count < COUNT_W'(LAST_COUNT));
+  // The count is j after edge W+j. Entry i is staged at the edge where the
+  // count reads i+2 (edge C0+i+1) and written to the memories one edge later.
+  assign entry = CAP_ADDR_W'(count - COUNT_W'(ENTRY_LAG));
+  assign write_now = busy && (count >= COUNT_W'(ENTRY_LAG)) && (count < COUNT_W'(LAST_COUNT));
   assign record_shift = busy && (count < COUNT_W'(LAST_COUNT));
 
   always_ff @(posedge clk_core) begin
@@ -180,11 +181,13 @@ module ffe_capture
   );
 
   // Read data is valid only in the cycle after a read, when it is taken.
+  assign ram_bits = ram_out;
+
   always_comb begin
     ram_read_data = '0;
     for (int m = 0; m < CAP_RAMS; m++) begin
       if (read_index == 3'(m)) begin
-        ram_read_data = ram_out[m][read_half*AXI_DATA_W +: AXI_DATA_W];
+        ram_read_data = ram_bits[m*CAP_WORD_W + read_half*AXI_DATA_W +: AXI_DATA_W];
       end
     end
   end
@@ -210,16 +213,16 @@ module ffe_capture
   always_ff @(posedge record_clk) begin
     if (!core_reset_n) begin
       early <= '0;
-      shifted <= '0;
+      later <= '0;
     end else begin
-      shifted <= {r1_valid, shifted[SHIFT_BITS-1:1]};
+      later <= {r1_valid, later[LATER_BITS-1:1]};
       if (arm) begin
         early <= {r1_valid, history};
       end
     end
   end
 
-  assign record = {{(VALID_WORDS*AXI_DATA_W - CAP_VALID_BITS){1'b0}}, shifted, early};
+  assign record = {{(VALID_WORDS*AXI_DATA_W - CAP_VALID_BITS){1'b0}}, later, early};
 
   always_ff @(posedge clk_core) begin
     if (valid_read) begin

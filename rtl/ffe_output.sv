@@ -5,12 +5,12 @@
 module ffe_output
   import ffe_pkg::*;
 (
-  input  logic                                 clk_core,
-  input  logic                                 core_reset_n,
-  input  logic [TILES-1:0][TILE_DEC_W-1:0]     tile_dec_data,
-  input  logic [TILES-1:0]                     tile_dec_valid,
-  output logic [DEC_BITS-1:0]                  dec_data,
-  output logic                                 dec_valid
+  input  logic                             clk_core,
+  input  logic                             core_reset_n,
+  input  logic [TILES-1:0][TILE_DEC_W-1:0] tile_dec_data,
+  input  logic [TILES-1:0]                 tile_dec_valid,
+  output logic [DEC_BITS-1:0]              dec_data,
+  output logic                             dec_valid
 );
 
   // ---------------------------------------------------------------- R8

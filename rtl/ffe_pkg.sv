@@ -5,7 +5,7 @@
 package ffe_pkg;
 
   // ---------------------------------------------------------------- size
-  localparam int TAPS       = 12;
+  localparam int TAPS       = 9;
   localparam int GROUPS     = TAPS / 3;
   localparam int ENTRIES    = 7;
   localparam int LANES      = 48;
