@@ -39,9 +39,15 @@ TILE_RESULTS = $(TILE_WORK)/results/asap7/ffe_tile/base
 TILE_REPORTS = $(TILE_WORK)/reports/asap7/ffe_tile/base
 TILE_PLACED  = $(TILE_RESULTS)/3_3_place_gp.odb
 TILE_VIEWS   = $(TILE_WORK)/views
-TILE_ORFS    = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
+TILE_ORFS    = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) FILL_CELLS="$(TILE_FILL)"
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check tile-floorplan-test tile-views tile-early tile-ci tile-clean
+# Filler cells only, in each flavour, since the filler placer matches the
+# implant of the neighbours. The platform appends decap cells unless the list
+# is set here, and their M1 shapes can come too close to wires when they are
+# placed after routing.
+TILE_FILL = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-floorplan-test tile-views tile-early tile-ci tile-signoff tile-clean
 
 # ---------------------------------------------------------------- stages
 # Netlist: $(TILE_RESULTS)/1_2_yosys.v
@@ -55,6 +61,18 @@ tile-floorplan:
 # Global placement, chains and placed timing report: 3_3_place_gp.odb
 tile-place:
 	$(TILE_ORFS) $(TILE_PLACED)
+
+# Clock tree, port budgets and repair: 4_cts.odb
+tile-cts:
+	$(TILE_ORFS) cts
+
+# Global and detailed routing with fill: 5_route.odb
+tile-route:
+	$(TILE_ORFS) route
+
+# Final database, report and GDS: 6_final.odb, 6_final.gds
+tile-final:
+	$(TILE_ORFS) finish
 
 # ---------------------------------------------------------------- checks
 # Constraints, macros and supplies, with the functional SDC as sign-off reads
@@ -87,16 +105,23 @@ tile-ci: tile-check tile-early
 
 # ---------------------------------------------------------------- views
 # Each corner is written in a session of its own, so that the fast view
-# keeps its own clock-to-output.
-tile-views: tile-place
+# keeps its own clock-to-output. The SPEF is the final report's extraction.
+TILE_FINAL = $(TILE_RESULTS)/6_final.odb
+TILE_VIEW  = VIEW_ODB=$(TILE_FINAL) VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
+             VIEW_SDC=flow/ffe_tile/ffe_tile_func.sdc VIEW_REPORT=$(TILE_VIEWS)/insertion_delay.txt
+
+tile-views: tile-final
 	mkdir -p $(TILE_VIEWS)
-	VIEW_ODB=$(TILE_PLACED) VIEW_SDC=flow/ffe_tile/ffe_tile_func.sdc VIEW_RC=$(PLATFORM_RC) \
-	VIEW_LIBS="$(call kit_libs,SS)" VIEW_LIB_OUT=$(TILE_VIEWS)/ffe_tile_slow.lib \
+	rm -f $(TILE_VIEWS)/insertion_delay.txt
+	$(TILE_VIEW) VIEW_LIBS="$(call kit_libs,SS)" VIEW_LIB_OUT=$(TILE_VIEWS)/ffe_tile_slow.lib \
 	VIEW_LEF_OUT=$(TILE_VIEWS)/ffe_tile.lef VIEW_OBSTRUCT="M1 M2 M3 M4 M5" \
-	  $(OPENROAD) flow/scripts/write_views.tcl
-	VIEW_ODB=$(TILE_PLACED) VIEW_SDC=flow/ffe_tile/ffe_tile_func.sdc VIEW_RC=$(PLATFORM_RC) \
-	VIEW_LIBS="$(call kit_libs,FF)" VIEW_LIB_OUT=$(TILE_VIEWS)/ffe_tile_fast.lib \
-	  $(OPENROAD) flow/scripts/write_views.tcl
+	  $(OPENROAD) flow/ffe_tile/views.tcl
+	$(TILE_VIEW) VIEW_LIBS="$(call kit_libs,FF)" VIEW_LIB_OUT=$(TILE_VIEWS)/ffe_tile_fast.lib \
+	  $(OPENROAD) flow/ffe_tile/views.tcl
+
+# ---------------------------------------------------------------- sign-off
+tile-signoff: tile-final
+	signoff run signoff/ffe_tile.toml -j $(NUM_CORES) --out $(TILE_WORK)/signoff
 
 tile-clean:
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_VIEWS)
@@ -106,3 +131,43 @@ tile-clean:
 # ============================================================================
 
 -include flow/ffe_top/top.mk
+
+# ============================================================================
+# Own checks, CI and pictures
+# ============================================================================
+
+-include tests/checks.mk
+
+# Views of the placed tile, in their own folder, so that the top can be
+# synthesized and floorplanned without routing the tile (CI does this).
+# Their timing rests on estimated wires and an ideal clock.
+TILE_PLACED_VIEWS = $(TILE_WORK)/placed_views
+
+.PHONY: tile-placed-views test pictures
+
+tile-placed-views: tile-place
+	mkdir -p $(TILE_PLACED_VIEWS)
+	VIEW_ODB=$(TILE_PLACED) VIEW_SDC=flow/ffe_tile/ffe_tile_func.sdc VIEW_RC=$(PLATFORM_RC) \
+	VIEW_LIBS="$(call kit_libs,SS)" VIEW_LIB_OUT=$(TILE_PLACED_VIEWS)/ffe_tile_slow.lib \
+	VIEW_LEF_OUT=$(TILE_PLACED_VIEWS)/ffe_tile.lef VIEW_OBSTRUCT="M1 M2 M3 M4 M5" \
+	  $(OPENROAD) flow/scripts/write_views.tcl
+	VIEW_ODB=$(TILE_PLACED) VIEW_SDC=flow/ffe_tile/ffe_tile_func.sdc VIEW_RC=$(PLATFORM_RC) \
+	VIEW_LIBS="$(call kit_libs,FF)" VIEW_LIB_OUT=$(TILE_PLACED_VIEWS)/ffe_tile_fast.lib \
+	  $(OPENROAD) flow/scripts/write_views.tcl
+	VIEW_ODB=$(TILE_PLACED) VIEW_SDC=flow/ffe_tile/ffe_tile_func.sdc VIEW_RC=$(PLATFORM_RC) \
+	VIEW_LIBS="$(call kit_libs,TT)" VIEW_LIB_OUT=$(TILE_PLACED_VIEWS)/ffe_tile_typical.lib \
+	  $(OPENROAD) flow/scripts/write_views.tcl
+
+# The checks that CI runs (.ci/run)
+test:
+	NUM_CORES=$(NUM_CORES) bash tests/run_checks.sh
+
+# Small layout pictures of the newest database of each level
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init flow/scripts/save_picture.tcl
+
+pictures:
+	mkdir -p doc/images build/pictures
+	PICTURE_ODB=$(TILE_PLACED) PICTURE_PNG=build/pictures/ffe_tile_placed.png $(PICTURE)
+	convert build/pictures/ffe_tile_placed.png -resize 360x360 doc/images/ffe_tile_placed.png
+	PICTURE_ODB=$(FFE_TOP_RESULTS)/3_3_place_gp.odb PICTURE_PNG=build/pictures/ffe_top_placed.png $(PICTURE)
+	convert build/pictures/ffe_top_placed.png -resize 640x640 doc/images/ffe_top_placed.png

@@ -2,6 +2,16 @@
 include = "signoff/ffe_tile.limits.toml"
 design  = "designs/ffe_tile.json"
 
+[files]
+synth = "build/ffe_tile/results/asap7/ffe_tile/base/1_2_yosys.v"
+odb   = "build/ffe_tile/results/asap7/ffe_tile/base/6_final.odb"
+gds   = "build/ffe_tile/results/asap7/ffe_tile/base/6_final.gds"
+
+# The tile holds no macro. The top's bench, which tests the tile in place,
+# simulates the capture SRAMs from the kit's model.
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc  = ["flow/ffe_tile/ffe_tile_func.sdc"]
@@ -33,3 +43,13 @@ input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4.0
+
+# ---------------------------------------------------------------- scan
+# The RTL declares the chain ports and ties scan_out low. The back end swaps
+# every flop for its scan twin and stitches two chains by location, so the
+# netlists are compared with scan_en held at 0.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the floorplan and placement steps"

@@ -72,9 +72,13 @@ export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW)/global_place.tcl
 # ---------------------------------------------------------------- clock tree and repair
 # Port budgets follow the tree, so repair runs in the hook after the SDC has
 # been read again.
+export PRE_CTS_TCL            = $(TILE_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW)/cts.tcl
 export TILE_SDC               = $(SDC_FILE)
 
-# Hold inside a tile reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside a tile reads a few ps worse in flat timing than alone. The
+# setup margin only reaches the table gate's enable, whose clock is early.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 20
+

@@ -1,0 +1,121 @@
+# =============================================================================
+# config.mk : ORFS settings of ffe_top
+# =============================================================================
+
+FFE_TOP_DIR  := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+FFE_ROOT     := $(abspath $(FFE_TOP_DIR)/../..)
+
+export PLATFORM    = asap7
+export DESIGN_NAME = ffe_top
+
+# =============================================================================
+# Views of the hardened tile and the capture SRAM
+# =============================================================================
+
+FFE_TILE_VIEWS ?= $(FFE_ROOT)/build/ffe_tile/views
+FFE_TILE_LEF   ?= $(FFE_TILE_VIEWS)/ffe_tile.lef
+FFE_TILE_SLOW  ?= $(FFE_TILE_VIEWS)/ffe_tile_slow.lib
+FFE_TILE_FAST  ?= $(FFE_TILE_VIEWS)/ffe_tile_fast.lib
+
+FFE_SRAM_LEF   = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+FFE_SRAM_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(FFE_TILE_LEF) $(FFE_SRAM_LEF)
+export ADDITIONAL_LIBS = $(FFE_TILE_SLOW) $(FFE_SRAM_LIB)
+
+# =============================================================================
+# Corners
+# =============================================================================
+
+# Synthesis and the single-corner steps use SS, the timed steps SS and FF.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(FFE_TILE_SLOW) $(FFE_SRAM_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(FFE_TILE_FAST) $(FFE_SRAM_LIB)
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# The tile's RTL stays out: it is a black box here, read from its Liberty.
+FFE_RTL = $(wildcard $(FFE_ROOT)/rtl/ffe_*.sv)
+export VERILOG_FILES = $(FFE_ROOT)/rtl/ffe_pkg.sv \
+                       $(filter-out %/ffe_pkg.sv %/ffe_tile.sv %/ffe_tile_%.sv,$(FFE_RTL))
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+export POST_SYNTH_TCL          = $(FFE_TOP_DIR)/synth.tcl
+
+# ORFS drops SDC_FILE after synthesis, so the steps that read the SDC again
+# once the clock tree is built take it as FFE_TOP_SDC. FLOW_SCAN_FREE leaves
+# scan_en free in the flow.
+export SDC_FILE       = $(FFE_TOP_DIR)/ffe_top_func.sdc
+export FFE_TOP_SDC    = $(SDC_FILE)
+export FLOW_SCAN_FREE = 1
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Outline from the tile abstract: width, height, west and north strips (um)
+FFE_OUTLINE := $(shell python3 $(FFE_TOP_DIR)/outline.py $(FFE_TILE_LEF))
+
+export FFE_DIE_WIDTH    = $(word 1,$(FFE_OUTLINE))
+export FFE_DIE_HEIGHT   = $(word 2,$(FFE_OUTLINE))
+export FFE_WEST_STRIP   = $(word 3,$(FFE_OUTLINE))
+export FFE_NORTH_STRIP  = $(word 4,$(FFE_OUTLINE))
+export FFE_SOUTH_STRIP  = 6
+export FFE_CHANNEL      = 10
+export FFE_CORE_MARGIN  = 1.08
+
+# Channel between the pin edges of an SRAM pair (um)
+export FFE_SRAM_CHANNEL = 12
+
+# West edge and width of the control logic's area in the north strip (um).
+# The rest of the strip beside the SRAM row is blocked.
+FFE_CONTROL_WEST ?= 1.08
+FFE_CONTROL_AREA ?= 60
+export FFE_CONTROL_WEST
+export FFE_CONTROL_AREA
+
+FFE_CORE_RIGHT := $(shell python3 -c "print(round($(FFE_DIE_WIDTH) - $(FFE_CORE_MARGIN), 3))")
+FFE_CORE_TOP   := $(shell python3 -c "print(round($(FFE_DIE_HEIGHT) - $(FFE_CORE_MARGIN), 3))")
+
+export DIE_AREA  = 0 0 $(FFE_DIE_WIDTH) $(FFE_DIE_HEIGHT)
+export CORE_AREA = $(FFE_CORE_MARGIN) $(FFE_CORE_MARGIN) $(FFE_CORE_RIGHT) $(FFE_CORE_TOP)
+
+# Every flop but the synchronizers' first stages becomes a scan flop.
+export POST_FLOORPLAN_TCL = $(FFE_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_ENABLE_PORT   = scan_en
+export SCAN_EXCLUDE       = *first_stage*
+
+export FOOTPRINT_TCL       = $(FFE_TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FFE_TOP_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export PDN_TCL               = $(FFE_TOP_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FFE_TOP_DIR)/layer_rc.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+# The strips are large for their logic, and a denser target keeps each unit
+# together: 0.75 met timing at global placement where 0.60 missed by 28 ps.
+export PLACE_DENSITY         = 0.75
+
+# The placer's congestion estimate counts the nets that cross the tiles on
+# M6 and M7 as if they competed for the strips' cells. Spreading cells
+# cannot relieve that, and with it on the placement did not converge.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FFE_TOP_DIR)/place.tcl

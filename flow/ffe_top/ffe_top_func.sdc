@@ -1,0 +1,99 @@
+# =============================================================================
+# ffe_top_func.sdc : ffe_top constraints in functional mode
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+set core_period 889
+set cfg_period  1778
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# clk_cfg is clk_core divided by two in the chip's clock generator, rising
+# with a clk_core rising edge, so the paths between the two are synchronous.
+create_clock -name clk_cfg -period $cfg_period -waveform [list 0 $core_period] [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# test_mode at 0 puts clk_cfg on the control port's registers.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is 0 in this mode. The flow leaves it free, so that its net is
+# buffered and the shift paths get their hold repair. Its setup is not timed
+# there, because scan_en only changes between modes, while its hold is.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# =============================================================================
+# Derates
+# =============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The capture SRAM has a typical view only, so it takes 10% both ways.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+
+set clock_ports [get_ports {clk_core clk_cfg}]
+set data_inputs [all_inputs -no_clocks]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 4.0 [all_outputs]
+
+# =============================================================================
+# clk_core ports
+# =============================================================================
+
+set core_outside [at_mean_arrival clk_core]
+set core_half    [expr {0.5 * $core_period}]
+
+# ADC interface, abutting on the west
+set sample_ports [get_ports {smp_data[*] smp_valid}]
+set_input_delay -max 400 {*}$core_outside $sample_ports
+set_input_delay -min 0   {*}$core_outside $sample_ports
+
+# FEC decoder, abutting on the east
+set decision_ports [get_ports {dec_data[*] dec_valid}]
+set_output_delay -max 355 {*}$core_outside $decision_ports
+set_output_delay -min 0   {*}$core_outside $decision_ports
+
+# Reset, scan and test pins
+set core_inputs [get_ports {rst_core_n scan_en test_mode scan_in[*]}]
+set_input_delay  -max $core_half {*}$core_outside $core_inputs
+set_input_delay  -min 0          {*}$core_outside $core_inputs
+set_output_delay -max $core_half {*}$core_outside [get_ports {scan_out[*]}]
+set_output_delay -min 0          {*}$core_outside [get_ports {scan_out[*]}]
+
+# =============================================================================
+# clk_cfg ports
+# =============================================================================
+
+set cfg_outside [at_mean_arrival clk_cfg]
+
+# AXI4-Lite subordinate port, s_axi_aresetn included
+set axi_inputs  [get_ports -filter "direction == input" {s_axi_*}]
+set axi_outputs [get_ports -filter "direction == output" {s_axi_*}]
+set_input_delay  -max 890 {*}$cfg_outside $axi_inputs
+set_input_delay  -min 0   {*}$cfg_outside $axi_inputs
+set_output_delay -max 890 {*}$cfg_outside $axi_outputs
+set_output_delay -min 0   {*}$cfg_outside $axi_outputs

@@ -1,0 +1,10 @@
+# =============================================================================
+# layer_rc.tcl : ffe_top layer parasitics, power layers included
+# =============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021) on a grid that uses them. Values from the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

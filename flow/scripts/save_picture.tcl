@@ -1,0 +1,11 @@
+# ============================================================================
+# save_picture.tcl : layout picture of a database
+# ============================================================================
+# Run as: PICTURE_ODB=X.odb PICTURE_PNG=Y.png QT_QPA_PLATFORM=offscreen
+#         openroad -no_init flow/scripts/save_picture.tcl
+
+read_db $::env(PICTURE_ODB)
+
+# The GUI draws only once it is shown, so the picture is taken in its event loop.
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+gui::show "save_image -resolution $resolution $::env(PICTURE_PNG); exit" false

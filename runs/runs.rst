@@ -1,0 +1,18 @@
+=========
+Run table
+=========
+
+Each row is one run of the flow that decided something. WNS and TNS are setup
+at SS and hold is at FF, with the timing of the stage reached (at global
+placement: estimated wires and ideal clocks). Area is the standard-cell area
+without fill. A dash means that the stage gives no such figure.
+
+.. csv-table:: Table 1. Runs
+   :header: "Run", "Commit", "Stage", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area (um2)", "Record"
+
+   "tile, TAPS 9", "ae331f3", "synthesis", "-", "-", "-", "-", "-", "2,474", "taps_trial.rst"
+   "tile, TAPS 12", "ae331f3", "synthesis", "-", "-", "-", "-", "-", "3,236", "taps_trial.rst"
+   "tile, TAPS 15", "ae331f3", "synthesis", "-", "-", "-", "-", "-", "4,080", "taps_trial.rst"
+   "tile, TAPS 12, 72.1 x 96.1 um", "ae331f3", "global placement", "+109.8", "0", "-0.4", "-", "-", "3,322", "tile_place.rst"
+   "tile, TAPS 9, 64.4 x 84.2 um", "88aff27", "global placement", "+128.5", "0", "-0.5", "-", "-", "2,543", "tile_place.rst"
+   "tile, TAPS 9, 64.4 x 82.6 um", "88aff27", "global placement", "+134.7", "0", "-0.4", "-", "-", "2,543", "tile_place.rst"

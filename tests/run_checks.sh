@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_checks.sh : the checks that CI runs on every landing
+# ============================================================================
+# Two groups run side by side: the function checks (model, cases, testbench,
+# coverage and mutants) and the flow checks (tile through global placement,
+# top synthesis and floorplan, early sign-off of both levels). Each step
+# writes its log to build/ci/ and counts as passed or failed.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+logs=build/ci
+mkdir -p "$logs"
+rm -f "$logs"/*.result
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "pass $name ($((SECONDS - start)) s)" | tee "$logs/$name.result"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:" | tee "$logs/$name.result"
+    tail -n 25 "$logs/$name.log"
+  fi
+}
+
+# ---------------------------------------------------------------- function
+same_cases() {
+  rm -rf "$logs/cases"
+  python3 tests/gen_cases.py --out "$logs/cases" || return 1
+  for case in tests/cases/*.hex; do
+    cmp "$case" "$logs/cases/$(basename "$case")" || return 1
+  done
+}
+
+function_checks() {
+  step model python3 -m pytest -q model/tests
+  step cases same_cases
+  step signoff_function signoff run signoff/ffe_top.toml --only lock,design,bench,coverage,mutants \
+    -j $((cores / 2)) --out build/signoff/ci_function
+}
+
+# ---------------------------------------------------------------- flow
+top_netlist=build/ffe_top/results/asap7/ffe_top/base/1_2_yosys.v
+placed_views=build/ffe_tile/placed_views
+
+flow_checks() {
+  step tile_place make tile-ci NUM_CORES="$cores"
+  step tile_floorplan_test make tile-floorplan-test NUM_CORES="$cores"
+  step tile_placed_views make tile-placed-views NUM_CORES="$cores"
+  step top_synth make top-synth FFE_TILE_VIEWS="$PWD/$placed_views"
+  step top_early signoff run signoff/ffe_top.toml --early "$top_netlist" \
+    -D tile_views="$placed_views" --out build/signoff/ci_top_early
+  step top_floorplan make top-floorplan-check FFE_TILE_VIEWS="$PWD/$placed_views"
+}
+
+function_checks &
+flow_checks &
+wait
+
+# ---------------------------------------------------------------- summary
+passed=$(grep -l '^pass' "$logs"/*.result | wc -l)
+failed=$(grep -l '^FAIL' "$logs"/*.result | wc -l)
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
