@@ -228,7 +228,9 @@ A write accepted at edge A is applied at clk_core edge A+1, and BVALID
 rises at edge A+2 with its response. A read accepted at edge A samples the
 register at edge A+1 (it returns the value held before a write or update
 applied at that same edge) and RVALID rises at edge A+4 with its data and
-response. Each response is held until its READY handshake. The READY
+response. Each response is held until its READY handshake. BRESP, RRESP
+and RDATA keep the last response after it, and are 0 from a control port
+reset until the first response. The READY
 signals of the port rise again at the clk_cfg edge after the response
 handshake.
 

@@ -446,10 +446,10 @@ class FfeModel:
         self._wready = 0
         self._arready = 0
         self._bvalid = 0
-        self._bresp = None
+        self._bresp = 0
         self._rvalid = 0
-        self._rdata = None
-        self._rresp = None
+        self._rdata = 0
+        self._rresp = 0
         self._aw_addr = None
         self._w_beat = None
         self._write_edge = None
@@ -496,7 +496,6 @@ class FfeModel:
         # ------------------------------------------------ responses
         if b_handshake:
             self._bvalid = 0
-            self._bresp = None
             self._write_edge = None
             self._aw_addr = None
             self._w_beat = None
@@ -506,8 +505,6 @@ class FfeModel:
 
         if r_handshake:
             self._rvalid = 0
-            self._rdata = None
-            self._rresp = None
             self._read_edge = None
         elif read_busy and edge == self._read_edge + READ_RESPONSE:
             self._rvalid = 1
@@ -530,7 +527,7 @@ class FfeModel:
         outputs["s_axi_wready"] = self._wready
         outputs["s_axi_arready"] = self._arready
         outputs["s_axi_bvalid"] = self._bvalid
-        outputs["s_axi_bresp"] = self._bresp if self._bvalid else None
+        outputs["s_axi_bresp"] = self._bresp
         outputs["s_axi_rvalid"] = self._rvalid
-        outputs["s_axi_rdata"] = self._rdata if self._rvalid else None
-        outputs["s_axi_rresp"] = self._rresp if self._rvalid else None
+        outputs["s_axi_rdata"] = self._rdata
+        outputs["s_axi_rresp"] = self._rresp

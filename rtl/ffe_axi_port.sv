@@ -113,14 +113,22 @@ module ffe_axi_port
   end
 
   // ---------------------------------------------------------------- responses
-  // The core side answers a write at A+1 and a read at A+3.
+  // The core side answers a write at A+1 and a read at A+3. The response
+  // fields hold their last value, and are cleared by the port's reset so
+  // that no output of the port is unknown after it.
   always_ff @(posedge clk_cfg) begin
-    if (write_request) begin
-      s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
-    end
-    if (read_wait) begin
-      s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
-      s_axi_rdata <= read_data;
+    if (!cfg_reset_n) begin
+      s_axi_bresp <= RESP_OKAY;
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_rdata <= '0;
+    end else begin
+      if (write_request) begin
+        s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+      end
+      if (read_wait) begin
+        s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+        s_axi_rdata <= read_data;
+      end
     end
   end
 

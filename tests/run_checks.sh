@@ -27,6 +27,14 @@ step() {
   fi
 }
 
+# A check's own test: the command must fail on the bad input it is given.
+expect_failure() {
+  if "$@"; then
+    echo "expect_failure: '$*' passed on a bad input"
+    return 1
+  fi
+}
+
 # ---------------------------------------------------------------- function
 same_cases() {
   rm -rf "$logs/cases"
@@ -41,6 +49,10 @@ function_checks() {
   step cases same_cases
   step signoff_function signoff run signoff/ffe_top.toml --only lock,design,bench,coverage,mutants \
     -j $((cores / 2)) --out build/signoff/ci_function
+  step xcheck make xcheck
+  step xcheck_fault make xcheck-fault
+  step taps_sweep bash tests/taps_sweep.sh
+  step taps_sweep_fault expect_failure env TAPS_SWEEP_FAULT=1 bash tests/taps_sweep.sh 12
 }
 
 # ---------------------------------------------------------------- flow
@@ -50,6 +62,8 @@ placed_views=build/ffe_tile/placed_views
 flow_checks() {
   step tile_place make tile-ci NUM_CORES="$cores"
   step tile_floorplan_test make tile-floorplan-test NUM_CORES="$cores"
+  step scan_tile make scan-tile
+  step scan_fault make scan-fault
   step tile_placed_views make tile-placed-views NUM_CORES="$cores"
   step top_synth make top-synth FFE_TILE_VIEWS="$PWD/$placed_views"
   step top_early signoff run signoff/ffe_top.toml --early "$top_netlist" \

@@ -1,0 +1,190 @@
+# ============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ============================================================================
+# Included by the root Makefile after its tile section, whose kit_libs it
+# uses. Each *-fault target plants one fault in a scratch copy under
+# build/checks and passes only when its check fails on it for that fault.
+
+CHECK_WORK     = build/checks
+CHECK_MODELS   = $(CHECK_WORK)/models
+KIT_VERILOG    = $(FLOW_HOME)/platforms/asap7/verilog
+KIT_NLDM       = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FAKERAM_MODEL  = $(CHECK_MODELS)/fakeram_256x64.v
+CELL_MODELS    = $(CHECK_MODELS)/asap7_cells.v
+CHECK_OPENROAD = timeout 900 openroad -exit -no_init -threads 2
+
+# Databases under check. Placed ones until the levels are routed.
+CHECK_TILE_ODB ?= build/ffe_tile/results/asap7/ffe_tile/base/3_3_place_gp.odb
+CHECK_TOP_ODB  ?= build/ffe_top/results/asap7/ffe_top/base/3_3_place_gp.odb
+CHECK_ORDER    ?= build/ffe_tile/reports/asap7/ffe_tile/base/scan_chains.txt
+
+export FAKERAM_MODEL CELL_MODELS
+
+.PHONY: checks checks-faults xcheck xcheck-fault scan-tile scan-top scan-fault \
+        vt-mix vt-mix-fault flat-timing-inputs flat-timing flat-timing-fault
+
+checks: xcheck scan-tile scan-top vt-mix flat-timing
+
+checks-faults: xcheck-fault scan-fault vt-mix-fault flat-timing-fault
+
+# ============================================================================
+# Simulation models
+# ============================================================================
+
+# The kit's fakeram model ORs each write into the old word, and Icarus cannot
+# read its specify block. The copy writes the new word and has no timing.
+$(FAKERAM_MODEL): $(KIT_VERILOG)/fakeram_256x64.v
+	mkdir -p $(@D)
+	sed -e 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' -e '/^\s*specify/,/^\s*endspecify/d' $< > $@.new
+	grep -q 'mem\[addr_in\] <= (wd_in);' $@.new
+	! grep -q specify $@.new
+	mv $@.new $@
+
+$(CELL_MODELS): tests/scan/cell_models.py
+	mkdir -p $(@D)
+	python3 tests/scan/cell_models.py --kit $(KIT_VERILOG)/stdcell --out $@
+
+# ============================================================================
+# Four-state reset check
+# ============================================================================
+
+xcheck: $(FAKERAM_MODEL)
+	bash tests/xcheck/run_xcheck.sh rtl $(CHECK_WORK)/xcheck
+
+# Fault: the control port reset no longer clears BVALID.
+XCHECK_FAULT = $(CHECK_WORK)/xcheck_fault
+
+xcheck-fault: $(FAKERAM_MODEL)
+	rm -rf $(XCHECK_FAULT)
+	mkdir -p $(XCHECK_FAULT)
+	cp -r rtl $(XCHECK_FAULT)/rtl
+	sed -i '/^\s*s_axi_bvalid <= 1.b0;$$/d' $(XCHECK_FAULT)/rtl/ffe_axi_port.sv
+	test $$(diff rtl/ffe_axi_port.sv $(XCHECK_FAULT)/rtl/ffe_axi_port.sv | grep -c '^<') -eq 1
+	! bash tests/xcheck/run_xcheck.sh $(XCHECK_FAULT)/rtl $(XCHECK_FAULT) > $(XCHECK_FAULT)/run.log 2>&1
+	grep 'UNKNOWN after edge .*: s_axi_bvalid$$' $(XCHECK_FAULT)/xcheck.log | head -n 3
+	@echo "xcheck-fault: the check failed on the planted fault"
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+scan-tile: $(CELL_MODELS)
+	SCAN_TILE_ODB=$(CHECK_TILE_ODB) SCAN_ORDER=$(CHECK_ORDER) bash tests/scan/run_scan.sh tile
+
+scan-top: $(CELL_MODELS) $(FAKERAM_MODEL)
+	SCAN_TILE_ODB=$(CHECK_TILE_ODB) SCAN_TOP_ODB=$(CHECK_TOP_ODB) bash tests/scan/run_scan.sh top
+
+# Fault: the table clock gate of the tile ignores scan_en
+# (tests/cases/ffe_tile_bad_scan_gate.tcl).
+SCAN_FAULT = $(CHECK_WORK)/scan_fault
+
+scan-fault: $(CELL_MODELS)
+	rm -rf $(SCAN_FAULT)
+	mkdir -p $(SCAN_FAULT)
+	BAD_INPUT=$(CHECK_TILE_ODB) BAD_OUTPUT=$(SCAN_FAULT)/bad_scan_gate.odb \
+	  $(CHECK_OPENROAD) tests/cases/ffe_tile_bad_scan_gate.tcl > $(SCAN_FAULT)/plant.log 2>&1
+	! SCAN_TILE_ODB=$(SCAN_FAULT)/bad_scan_gate.odb SCAN_ORDER=$(CHECK_ORDER) SCAN_WORK=$(SCAN_FAULT)/scan \
+	  bash tests/scan/run_scan.sh tile > $(SCAN_FAULT)/run.log 2>&1
+	grep -q '^pass .* chains traced' $(SCAN_FAULT)/run.log
+	grep 'bits wrong' $(SCAN_FAULT)/scan/scan.log
+	@echo "scan-fault: the shift failed on the planted fault"
+
+# ============================================================================
+# Vt mix and TT leakage
+# ============================================================================
+
+# Add VT_ARGS=--recovered once the leakage recovery has run.
+vt-mix:
+	python3 flow/scripts/vt_mix.py --tile-odb $(CHECK_TILE_ODB) --top-odb $(CHECK_TOP_ODB) \
+	  --work $(CHECK_WORK)/vt_mix $(VT_ARGS)
+
+# Fault: a third of the tile's cells moved to SLVT (tests/cases/ffe_tile_bad_vt.tcl).
+VT_FAULT = $(CHECK_WORK)/vt_fault
+
+vt-mix-fault:
+	rm -rf $(VT_FAULT)
+	mkdir -p $(VT_FAULT)
+	BAD_INPUT=$(CHECK_TILE_ODB) BAD_OUTPUT=$(VT_FAULT)/bad_vt.odb \
+	  $(CHECK_OPENROAD) tests/cases/ffe_tile_bad_vt.tcl > $(VT_FAULT)/plant.log 2>&1
+	! python3 flow/scripts/vt_mix.py --tile-odb $(VT_FAULT)/bad_vt.odb --top-odb $(CHECK_TOP_ODB) \
+	  --work $(VT_FAULT) > $(VT_FAULT)/run.log 2>&1
+	grep '^FAIL tile: SLVT' $(VT_FAULT)/run.log
+	@echo "vt-mix-fault: the check failed on the planted fault"
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# Until both levels are routed, each placed database is written out as a
+# netlist with parasitics estimated from placement, and the clocks stay
+# ideal. With FLAT_STAGE=final the final netlists and SPEF are read instead,
+# and the clocks are propagated.
+FLAT_STAGE ?= placed
+FLAT_WORK   = $(CHECK_WORK)/flat
+FLAT_SDC   ?= flow/ffe_top/ffe_top_func.sdc
+FLAT_SRAM   = $(KIT_NLDM)/fakeram_256x64.lib
+
+FLAT_RUN = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+           FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+           FLAT_PROPAGATED=$(FLAT_PROPAGATED)
+
+ifeq ($(FLAT_STAGE),placed)
+FLAT_TILE_NETLIST = $(FLAT_WORK)/ffe_tile.v
+FLAT_TOP_NETLIST  = $(FLAT_WORK)/ffe_top.v
+FLAT_TILE_SPEF    = $(FLAT_WORK)/ffe_tile.spef
+FLAT_TOP_SPEF     = $(FLAT_WORK)/ffe_top.spef
+FLAT_PROPAGATED   = 0
+FLAT_INPUT        = NETLIST_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+                    $(CHECK_OPENROAD) tests/scan/write_netlist.tcl
+
+$(FLAT_TILE_NETLIST): $(CHECK_TILE_ODB) tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_OUT=$@ NETLIST_SPEF=$(FLAT_TILE_SPEF) NETLIST_LIBS="$(call kit_libs,SS)" \
+	  $(FLAT_INPUT) > $(FLAT_WORK)/tile_inputs.log 2>&1 || { rm -f $@; exit 1; }
+
+$(FLAT_TOP_NETLIST): $(CHECK_TOP_ODB) tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_OUT=$@ NETLIST_SPEF=$(FLAT_TOP_SPEF) NETLIST_LIBS="$(call kit_libs,SS) $(FLAT_SRAM)" \
+	  $(FLAT_INPUT) > $(FLAT_WORK)/top_inputs.log 2>&1 || { rm -f $@; exit 1; }
+
+flat-timing-inputs: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
+else
+FLAT_TILE_NETLIST ?= build/ffe_tile/results/asap7/ffe_tile/base/6_final.v
+FLAT_TOP_NETLIST  ?= build/ffe_top/results/asap7/ffe_top/base/6_final.v
+FLAT_TILE_SPEF    ?= build/ffe_tile/results/asap7/ffe_tile/base/6_final.spef
+FLAT_TOP_SPEF     ?= build/ffe_top/results/asap7/ffe_top/base/6_final.spef
+FLAT_PROPAGATED   = 1
+
+flat-timing-inputs:
+endif
+
+# Setup is judged at SS, hold at SS and FF. Both corners run before the
+# verdict.
+flat-timing: flat-timing-inputs
+	@status=0; \
+	for corner in slow fast; do \
+	  libs="$(call kit_libs,SS) $(FLAT_SRAM)"; \
+	  [ $$corner = fast ] && libs="$(call kit_libs,FF) $(FLAT_SRAM)"; \
+	  $(FLAT_RUN) FLAT_SDC=$(FLAT_SDC) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	  FLAT_REPORT=$(FLAT_WORK)/$$corner.rpt \
+	    timeout 900 sta -no_init -exit flow/scripts/flat_timing.tcl > $(FLAT_WORK)/$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(flat timing|FLAT )' $(FLAT_WORK)/$$corner.log \
+	    || { echo "flat timing $$corner: no result, see $(FLAT_WORK)/$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# Fault: the tile netlist loses its port tbl_load, as a tile rebuilt apart
+# from the top would.
+FLAT_FAULT = $(CHECK_WORK)/flat_fault
+
+flat-timing-fault: flat-timing-inputs
+	rm -rf $(FLAT_FAULT)
+	mkdir -p $(FLAT_FAULT)
+	sed 's/\btbl_load\b/tbl_load_renamed/g' $(FLAT_TILE_NETLIST) > $(FLAT_FAULT)/ffe_tile.v
+	grep -q 'input tbl_load_renamed;' $(FLAT_FAULT)/ffe_tile.v
+	! $(FLAT_RUN) FLAT_TILE_NETLIST=$(FLAT_FAULT)/ffe_tile.v FLAT_SDC=$(FLAT_SDC) FLAT_CORNER=slow \
+	  FLAT_LIBS="$(call kit_libs,SS) $(FLAT_SRAM)" FLAT_REPORT=$(FLAT_FAULT)/slow.rpt \
+	  timeout 900 sta -no_init -exit flow/scripts/flat_timing.tcl > $(FLAT_FAULT)/slow.log 2>&1
+	grep '^flat timing: .* tile connections do not match the tile netlist' $(FLAT_FAULT)/slow.log
+	@echo "flat-timing-fault: the check failed on the planted fault"
