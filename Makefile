@@ -168,6 +168,6 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init flow/scripts/save_picture.
 pictures:
 	mkdir -p doc/images build/pictures
 	PICTURE_ODB=$(TILE_PLACED) PICTURE_PNG=build/pictures/ffe_tile_placed.png $(PICTURE)
-	convert build/pictures/ffe_tile_placed.png -resize 360x360 doc/images/ffe_tile_placed.png
+	convert build/pictures/ffe_tile_placed.png -resize 300x300 -colors 48 doc/images/ffe_tile_placed.png
 	PICTURE_ODB=$(FFE_TOP_RESULTS)/3_3_place_gp.odb PICTURE_PNG=build/pictures/ffe_top_placed.png $(PICTURE)
-	convert build/pictures/ffe_top_placed.png -resize 640x640 doc/images/ffe_top_placed.png
+	convert build/pictures/ffe_top_placed.png -resize 560x560 -colors 48 doc/images/ffe_top_placed.png

@@ -23,18 +23,18 @@ the outcome of the covering run.
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
    | Row | Failing case                             | Severity | Fix                                      | Covered by                | Result      |
    +=====+==========================================+==========+==========================================+===========================+=============+
-   | S1  | The slicers sit in the tiles and no tile | serious  | Static tile input thr_data (3 x 14 bits) | test=thresholds           | not run yet |
+   | S1  | The slicers sit in the tiles and no tile | serious  | Static tile input thr_data (3 x 14 bits) | test=thresholds           | pass        |
    |     | port carried a threshold. A threshold    |          | on the west edge, and soft_dec beside    |                           |             |
    |     | written over AXI changed no decision.    |          | soft_data for the adaptation.            |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | S2  | A core reset of under 12 cycles with no  | serious  | Each clock gate is enabled during reset, | test=core_reset           | not run yet |
+   | S2  | A core reset of under 12 cycles with no  | serious  | Each clock gate is enabled during reset, | test=core_reset           | pass        |
    |     | tick left the master tables, the tile    |          | and A4 holds tbl_load so that all tiles  |                           |             |
    |     | tables and the capture valid record as   |          | load the cleared tables.                 |                           |             |
    |     | they were, or unknown after power-up,    |          |                                          |                           |             |
    |     | and the unknowns reached dec_data        |          |                                          |                           |             |
    |     | through the broadcast.                   |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | S3  | A clk_cfg divider inside the block had   | serious  | clk_cfg is received on a separate        | test=core_reset,          | not run yet |
+   | S3  | A clk_cfg divider inside the block had   | serious  | clk_cfg is received on a separate        | test=core_reset,          | pass        |
    |     | no working reset. A free toggle flop is  |          | south-edge port from the chip clock      | test=cfg_reset            |             |
    |     | unknown in four-state simulation and can |          | generator, rising with clk_core, and the |                           |             |
    |     | start on either clk_core edge. A reset   |          | block has no divider. A test-mode mux    |                           |             |
@@ -42,7 +42,7 @@ the outcome of the covering run.
    |     | from rst_core_n stops the AXI clock      |          |                                          |                           |             |
    |     | during a core reset.                     |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | S4  | Per-entry saturation at STEP 7, with     | serious  | Saturation per group. A group whose      | test=rail, model/tests/   | not run yet |
+   | S4  | Per-entry saturation at STEP 7, with     | serious  | Saturation per group. A group whose      | test=rail, model/tests/   | pass        |
    |     | group samples of +31 and three positive  |          | update would take any entry out of the   |                           |             |
    |     | ticks from zero, takes T[1], T[2] and    |          | 16-bit range keeps all seven values on   |                           |             |
    |     | T[4] to 11,904 while T[7] clips at       |          | that tick, in the RTL and the model      |                           |             |
@@ -50,30 +50,30 @@ the outcome of the covering run.
    |     | T[2] - T[4] then stays at -2,945 for     |          |                                          |                           |             |
    |     | good.                                    |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | S5  | A 28 um west strip, four 66 um tiles,    | serious  | An 8 um east strip, tiles 0 and 4 fed    | tests/check_floorplan.py, | not run yet |
+   | S5  | A 28 um west strip, four 66 um tiles,    | serious  | An 8 um east strip, tiles 0 and 4 fed    | tests/check_floorplan.py, | pass        |
    |     | three 10 um channels and a 20 um east    |          | straight from the west strip and a 46 um | trial placement (runs/)   |             |
    |     | strip add up to 342 um against a 334 um  |          | north strip give about 330 x 236 um at   |                           |             |
    |     | outline.                                 |          | 1.4:1 with 66 x 86 um tiles.             |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | M1  | Entries 0 to 6 of a capture hold         | moderate | A 263-bit valid record that also covers  | test=capture              | not run yet |
+   | M1  | Entries 0 to 6 of a capture hold         | moderate | A 263-bit valid record that also covers  | test=capture              | pass        |
    |     | decisions of the 7 cycles before the     |          | the 7 cycles before the first entry.     |                           |             |
    |     | arm, whose valid bits were not kept.     |          |                                          |                           |             |
    |     | With gaps at 1.6% about one capture in   |          |                                          |                           |             |
    |     | nine holds an unmarked repeated beat.    |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | M2  | The update-interval figure counted       | moderate | UPDATES counts applied updates. The      | test=workload (FIGURE     | not run yet |
+   | M2  | The update-interval figure counted       | moderate | UPDATES counts applied updates. The      | test=workload (FIGURE     | pass        |
    |     | ticks, which advance every 12 cycles     |          | figure is measured with TE = 0 while the | update_interval_cycles),  |             |
    |     | even with adaptation off or a dead loop. |          | testbench checks that the tables change. | test=adapt_off            |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | M3  | At TAPS = 15 the feeder kept only 11     | moderate | All widths follow from TAPS in the       | model/tests/, test=rail   | not run yet |
-   |     | history samples, and five groups need a  |          | package, with TAPS - 1 history samples   | at TAPS 9, 12 and 15,     |             |
-   |     | 21-bit sum (worst case 644,965, above    |          | and a sum of 12 + 6 + clog2(G) bits. The | trial synthesis (runs/)   |             |
+   | M3  | At TAPS = 15 the feeder kept only 11     | moderate | All widths follow from TAPS in the       | model/tests/, test=rail   | pass        |
+   |     | history samples, and five groups need a  |          | package, with TAPS - 1 history samples   | at TAPS 12 and 15         |             |
+   |     | 21-bit sum (worst case 644,965, above    |          | and a sum of 12 + 6 + clog2(G) bits. The | (tests/taps_sweep.sh),    |             |
    |     | the 20-bit limit of 524,287).            |          | first form of the fix added 1 to the sum |                           |             |
    |     |                                          |          | width, one bit more than needed, while   |                           |             |
    |     |                                          |          | the widths that it stated (20 and 21     |                           |             |
    |     |                                          |          | bits) are right.                         |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | M4  | Adaptation enabled before the first      | moderate | R2 is cleared by a core reset, and a     | test=early_enable,        | not run yet |
+   | M4  | Adaptation enabled before the first      | moderate | R2 is cleared by a core reset, and a     | test=early_enable,        | pass        |
    |     | valid beat trained on the reset or       |          | tick applies only if R2 has loaded a     | test=gaps                 |             |
    |     | unknown contents of R2, and a 1 ms loss  |          | valid beat since the previous tick.      |                           |             |
    |     | of valid trained 93,750 times on one     |          |                                          |                           |             |
@@ -85,20 +85,20 @@ the outcome of the covering run.
    |     | about 2.4% at the top against a share of |          |                                          |                           |             |
    |     | 2.2%.                                    |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | M6  | The top logic may exceed about 14,000    | moderate | Each shifted sample sum is stored once   | trial synthesis and       | not run yet |
+   | M6  | The top logic may exceed about 14,000    | moderate | Each shifted sample sum is stored once   | trial synthesis and       | open        |
    |     | cells. SRAM hold buffers (about 2,200 at |          | and the error sign applied in A3. The    | placement (runs/)         |             |
    |     | five per input), scan hold buffers       |          | SRAM clock pins are clocked early enough |                           |             |
    |     | (about 950) and the adaptation logic     |          | to meet hold without delay chains.       |                           |             |
    |     | came to about 17,500.                    |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | R1  | A coefficient load while adaptation runs | serious  | A write of a master entry while ADAPT_EN | test=registers            | not run yet |
+   | R1  | A coefficient load while adaptation runs | serious  | A write of a master entry while ADAPT_EN | test=registers            | pass        |
    |     | can put a tick among the seven writes of |          | = 1 and FREEZE = 0 is answered SLVERR    |                           |             |
    |     | a group. The group then mixes old and    |          | and changes nothing (interface and       |                           |             |
    |     | new entries, is no longer a set of sums  |          | register map, section 6.2).              |                           |             |
    |     | of three taps, and no later update       |          |                                          |                           |             |
    |     | repairs it.                              |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | R2  | A core reset alone could leave an        | serious  | READY is low at each clk_cfg edge at     | test=core_reset           | not run yet |
+   | R2  | A core reset alone could leave an        | serious  | READY is low at each clk_cfg edge at     | test=core_reset           | pass        |
    |     | accepted AXI access without a response,  |          | which the core logic is reset, taken     |                           |             |
    |     | and a registered READY could accept a    |          | from the second stage of the reset       |                           |             |
    |     | write at the start of a core reset and   |          | synchronizer. An access whose            |                           |             |
@@ -112,3 +112,12 @@ the outcome of the covering run.
    |     |                                          |          | ns with clk_core through the test-mode   |                           |             |
    |     |                                          |          | mux.                                     |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+
+The results are those of the checks at commit f925e24: the ten testbench
+runs, the model's tests, tests/xcheck (four-state reset run), tests/taps_sweep.sh
+(rail and workload runs at TAPS 12 and 15) and tests/check_floorplan.py on the
+globally placed levels (top at 1.40:1 with 10.0 um channels). M6 is open: the
+top's own logic came to 18,035 cells at synthesis (runs/taps_trial.rst gives
+the tile), above the planned 14,000 though below the limit of 28,000. M5 and
+R3 rest on the static IR-drop and shift-mode timing checks of the full
+sign-off run, which has not been run on a routed top yet.
