@@ -77,23 +77,23 @@ tables are in the core domain and are cleared by a core reset.
 
 .. table:: Table 2. Registers
 
-   ==============  ===============  ======  ==============================================
-   Address         Name             Access  Contents
-   ==============  ===============  ======  ==============================================
-   0x0000          ID               R       0x46464500 + TAPS
-   0x0004          CTRL             RW      [0] ADAPT_EN, [1] FREEZE, [6:4] STEP
-   0x0008          TE               RW      [13:0] error threshold Te, unsigned
-   0x0010 + 4k     THRk, k = 0..2   RW      [13:0] slicer threshold k, signed
-   0x0020 + 4k     REFk, k = 0..3   RW      [13:0] reference of level k, signed
-   0x0030          UPDATES          R       [31:0] applied updates, wraps
-   0x0040          CAP_CTRL         RW      write [0] ARM; read [0] BUSY, [1] DONE
-   0x0100 + 4k     CAP_VALIDk       R       k = 0..8, bits 32k to 32k+31 of the
-                                            263-bit capture valid record
-   0x1000 + 32g    MASTERg_a        RW      g = 0..G-1, a = 1..7: [15:0] master
-   + 4a                                     entry M_g[a], signed, read sign-extended
-   0x2000 + 8(256m RAMm_i_LO/HI     R       m = 0..5, i = 0..255, h = 0 (LO) or 1 (HI):
-   + i) + 4h                                bits [32h+31:32h] of capture word i of SRAM m
-   ==============  ===============  ======  ==============================================
+   ==================  ===============  ======  ==============================================
+   Address             Name             Access  Contents
+   ==================  ===============  ======  ==============================================
+   0x0000              ID               R       0x46464500 + TAPS
+   0x0004              CTRL             RW      [0] ADAPT_EN, [1] FREEZE, [6:4] STEP
+   0x0008              TE               RW      [13:0] error threshold Te, unsigned
+   0x0010 + 4k         THRk, k = 0..2   RW      [13:0] slicer threshold k, signed
+   0x0020 + 4k         REFk, k = 0..3   RW      [13:0] reference of level k, signed
+   0x0030              UPDATES          R       [31:0] applied updates, wraps
+   0x0040              CAP_CTRL         RW      write [0] ARM; read [0] BUSY, [1] DONE
+   0x0100 + 4k         CAP_VALIDk       R       k = 0..8, bits 32k to 32k+31 of the
+                                                263-bit capture valid record
+   0x1000 + 32g + 4a   MASTERg_a        RW      g = 0..G-1, a = 1..7: [15:0] master
+                                                entry M_g[a], signed, read sign-extended
+   0x2000 + 8(256m     RAMm_i_LO/HI     R       m = 0..5, i = 0..255, h = 0 (LO) or 1 (HI):
+   + i) + 4h                                    bits [32h+31:32h] of capture word i of SRAM m
+   ==================  ===============  ======  ==============================================
 
 Writes to ID, UPDATES, CAP_VALIDk and the RAM words are answered SLVERR and
 change nothing. The address 0x1000 + 32g (entry 0 of a group) is not a
@@ -105,7 +105,7 @@ register, because T_g[0] is the constant zero.
 4.1 Equalizer
 -------------
 
-The size parameter TAPS is 12, and the taps form G = TAPS/3 groups. For
+The size parameter TAPS is 9 (rtl/ffe_pkg.sv), and the taps form G = TAPS/3 groups. For
 output slot j (0 to 47) of a beat, x_(j-m) is sample j-m of the same beat
 when j-m >= 0, and sample 48+j-m of the previous valid beat otherwise.
 For group g and bit plane b (0 to 5) the table address is
@@ -118,7 +118,7 @@ of the output is
 
     y_j = sum over g of ( sum over b = 0..4 of 2^b * T_g[a(g, b)]  -  32 * T_g[a(g, 5)] )
 
-computed exactly in SUM_W = 12 + 6 + clog2(G) bits (20 bits for TAPS = 12).
+computed exactly in SUM_W = 12 + 6 + clog2(G) bits (20 bits for TAPS = 9).
 The soft output is
 
     soft_j = clamp(floor(y_j / 4), -8192, 8191)
@@ -145,7 +145,7 @@ tables are T_g[a] = floor(M_g[a] / 16), the upper 12 bits.
 
 An update tick takes one output slot j, its soft output s and its level d.
 The error is e = REFd - s (15 bits, signed). The tick applies an update
-when all of the following hold: |e| >= TE, CTRL.ADAPT_EN = 1, CTRL.FREEZE = 0,
+when all of the following hold: abs(e) >= TE, CTRL.ADAPT_EN = 1, CTRL.FREEZE = 0,
 and the feeder has loaded a valid beat since the previous tick (section
 5.3). For an applied update, the sample sums of the slot are
 
@@ -191,7 +191,7 @@ beats captured at edges k >= n-4.
 After the last edge at which the core logic is reset (section 7), tick
 t = 0, 1, 2 and so on falls at edge E_t = 12(t+1) counted from that reset
 edge. Tick t takes slot j = t mod 48, that is tile j div 6 and lane
-j mod 6. It takes the 12 samples x_(j) to x_(j-11) of the beat that the
+j mod 6. It takes the TAPS samples x_(j) to x_(j-TAPS+1) of the beat that the
 feeder holds before edge E_t (the beat most recently loaded, including the
 previous beat's samples that it needs), and the soft output and level that
 the equalizer computes from the same beat. If the update is applied, the
@@ -306,12 +306,12 @@ SRAM m holds symbols 8m to 8m+7:
 
 .. table:: Table 4. Capture word of SRAM m
 
-   ============  ====================================================
-   Bits          Contents
-   ============  ====================================================
-   [6k+5:6k]     sample 8m+k, k = 0..7 (input register)
-   [48+2k+1:48+2k]  decision 8m+k, k = 0..7 (output register)
-   ============  ====================================================
+   ===================  ====================================================
+   Bits                 Contents
+   ===================  ====================================================
+   [6k+5:6k]            sample 8m+k, k = 0..7 (input register)
+   [48+2k+1:48+2k]      decision 8m+k, k = 0..7 (output register)
+   ===================  ====================================================
 
 The decisions of a beat stand 7 entries after its samples. Bit n (0 to
 262) of the capture valid record is the input register's valid after edge

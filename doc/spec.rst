@@ -17,12 +17,12 @@ cycles.
 
 The block has two levels. The tile (ffe_tile) is a hard macro that computes
 six output slots. It is placed eight times as u_tile0 to u_tile7, and tile t
-computes slots 6t to 6t+5. The top (ffe_top) holds the feeder, the adaptation
-unit, the capture memories, the AXI4-Lite control port and the clock and reset
-logic. All that firmware and the testbench can see at the ports and registers
-is defined, to the clock cycle, in the Souris-FFE interface and register map.
-This specification refers to that document by section where it needs a
-port-level rule.
+computes slots 6t to 6t+5. The top (ffe_top) holds the feeder, the output
+register, the adaptation unit, the capture memories, the AXI4-Lite control port
+and the clock and reset logic. All that firmware and the testbench can see at
+the ports and registers is defined, to the clock cycle, in the Souris-FFE
+interface and register map. This specification refers to that document by
+section where it needs a port-level rule.
 
 The method is that of "A Scalable and Hardware-Efficient Architecture for
 Digitally Adaptive Electronic Dispersion Compensation". The tiles use its
@@ -30,30 +30,30 @@ distributed-arithmetic filters (section 3.1), with one table for each group of
 three taps that the bit planes of all six outputs of a tile share. The 48
 equalizers form its parallel equalizer (section 3.2) with P = 48 and share one
 adaptation unit. The adaptation unit follows its section 3.3 with two changes.
-The shifted sample sums are stored once and the error sign is applied at the
-add, where the paper keeps both signs. The update period is 12 cycles for a
-loop of 9 cycles, where the paper starts an update every fifth cycle for a loop
-of five.
+The shifted sample sums are stored once and the error sign selects between
+the sum and the difference in A3, where the paper stores both signs. The
+update period is 12 cycles for a loop of 9 cycles, where the paper starts an
+update every fifth cycle for a loop of five.
 
-The units are listed in Table 1. The flop counts are for TAPS = 12 and are
-derived in section 4.
+The units are listed in Table 1. The design is built for TAPS = 9, and the
+flop counts are those of the synthesis at that size, derived in section 4.
 
 .. table:: Table 1. Units
 
    ========  =====  =====================================================  =====
    Unit      Level  Function                                               Flops
    ========  =====  =====================================================  =====
-   feeder    top    input register R1, sample window R2, output              741
-                    register R8
-   ffe_tile  tile   six DA equalizers, six slicers, soft output select     1,704
+   feeder    top    input register R1, sample window R2                      626
+   output    top    output register R8                                        97
+   ffe_tile  tile   six DA equalizers, six slicers, soft output select     1,272
                     (each of eight)
-   adapt     top    slot capture, error and threshold, sample sums,        1,543
+   adapt     top    slot capture, error and threshold, sample sums,        1,134
                     master tables, table broadcast
-   capture   top    256-cycle capture into six fakeram_256x64, valid         659
+   capture   top    256-cycle capture into six fakeram_256x64, valid         713
                     record
-   csr       top    AXI4-Lite subordinate, registers, update counter         320
-   clk_rst   top    test-mode clock mux, reset synchronizers, clock            6
-                    gates
+   csr       top    registers, update counter, read staging                  222
+   axi_port  top    AXI4-Lite subordinate                                     94
+   clk_rst   top    test-mode clock mux, reset synchronizers                   6
    ========  =====  =====================================================  =====
 
 2 Arithmetic
@@ -65,9 +65,9 @@ derived in section 4.
 The equalizer arithmetic is defined in section 4.1 of the interface and
 register map. TAPS is a constant of the package ffe_pkg and is never an
 instance parameter, because the tile is hardened once and placed eight times.
-It is 12 for the first synthesis, and 9 or 15 may be chosen after the trial
-synthesis. The taps form G = TAPS/3 groups, and all widths follow from TAPS in
-the package.
+It is 9. The tile was synthesized at 9, 12 and 15, and 9 gave the tile nearest
+to the planned size (run record Trial synthesis and TAPS choice). The taps form
+G = TAPS/3 = 3 groups, and all widths follow from TAPS in the package.
 
 A table entry is a 12-bit signed value, so its magnitude is at most 2,048. A
 group adds five bit planes with the weights 1, 2, 4, 8 and 16 and subtracts
@@ -83,7 +83,8 @@ Table 2 compares each worst case with the magnitude that SUM_W bits hold and
 with that of a word one bit narrower. The rule is tight at each allowed size,
 because each worst case exceeds the narrower range. An earlier form of
 the rule, 12 + 6 + clog2(G) + 1, overstates the width by one bit, although the
-widths that were given with it (20 and 21 bits) are right.
+widths that were given with it (20 and 21 bits) are right. At TAPS = 9 the sum
+has 20 bits, as it would at 12, and only TAPS = 15 would widen it to 21.
 
 .. table:: Table 2. Sum width
 
@@ -117,9 +118,15 @@ register at the west edge of the tile.
 The update rule is defined in section 4.3 of the interface and register map.
 The sample sum S_g[a] adds up to three six-bit samples. It lies between -96 and
 93 and needs 8 bits. Shifted left by STEP, which is at most 7, it needs 15
-bits, and its magnitude is at most 12,288. The 7G shifted sums (28 when TAPS is
-12) are computed before the error is known and are stored once. The error sign
-is applied in A3 as an inversion with a carry-in, and no negated copy is kept.
+bits, and its magnitude is at most 12,288. The 7G = 21 shifted sums are
+computed before the error is known and are stored once. The shift is applied
+to the TAPS samples of the slot (13 bits each) before they are added, which
+gives the same sums with 9 shifters in place of 21.
+
+No negated copy of the sums is stored. A3 forms both M + D and M - D for every
+entry, where D is its shifted sum, and the error sign selects one of them at
+the end. The sign arrives late and drives several hundred loads, so it is kept
+off the adder inputs.
 
 A master entry has 16 bits, which are the 12 bits sent to the tiles and 4
 fraction bits. The smallest update (a sample sum of 1 at STEP 0) is 1/16 of a
@@ -144,25 +151,29 @@ because the loop trains the tile tables as they are and takes up the bias.
 The error is the difference of two 14-bit values and needs 15 bits. Its
 magnitude is at most 16,383, which the 14-bit unsigned threshold TE covers.
 
-The widths are collected in Table 3 with their names in ffe_pkg.
+The widths are collected in Table 3 with their rules, named as in ffe_pkg.
+Only the shifted sample is sized locally, in the adaptation unit.
 
-.. table:: Table 3. Widths for TAPS = 12
+.. table:: Table 3. Widths for TAPS = 9
 
-   ==============  ======  ========================================
-   Quantity        Bits    Rule (ffe_pkg)
-   ==============  ======  ========================================
+   ==============  ======  ==============================================
+   Quantity        Bits    Rule
+   ==============  ======  ==============================================
    sample          6       SMP_W
-   feeder history  66      HIST = TAPS - 1 samples of 6 bits
-   tile samples    102     TILE_SMP = TAPS + 5 samples of 6 bits
+   feeder history  48      HIST = TAPS - 1 = 8 samples of 6 bits
+   feeder window   336     WINDOW = HIST + 48 = 56 samples of 6 bits
+   tile samples    84      TILE_SMP = TAPS + 5 = 14 samples of 6 bits
    table entry     12      TBL_W
-   tile table      336     TBL_BITS = 7 x 12 x G
+   tile table      252     TBL_BITS = G x 7 x 12
    sum             20      SUM_W = 12 + 6 + clog2(G)
    soft output     14      SOFT_W, sum bits from SOFT_SHIFT = 2
    error           15      ERR_W = SOFT_W + 1
    sample sum      8       SSUM_W = SMP_W + 2
-   shifted sum     15      DELTA_W = SSUM_W + STEP_MAX (7)
+   shifted sample  13      SHIFT_W = SMP_W + STEP_MAX (7)
+   shifted sum     15      DELTA_W = SSUM_W + STEP_MAX
    master entry    16      MASTER_W, TBL_W and 4 fraction bits
-   ==============  ======  ========================================
+   master tables   336     21 entries of MASTER_W
+   ==============  ======  ==============================================
 
 3 Pipeline
 ==========
@@ -174,7 +185,7 @@ The datapath runs without stalls. Only the feeder holds on a gap, and a valid
 bit travels with each beat. Table 4 gives the stages for a beat captured in
 R1 at edge k. Its decisions leave R8 after edge k+7 and the receiver captures
 them at edge k+8, a latency of 8 cycles against the limit of 11. The three
-spare stages are kept for retiming a die crossing if the trial placement needs
+spare stages are kept for retiming a die crossing if the placed top needs
 one.
 
 .. table:: Table 4. Sample-to-decision stages
@@ -183,14 +194,14 @@ one.
    Stage  Level        Edge  Work
    =====  ===========  ====  ==================================================
    R1     top, west    k     input register (smp_data, smp_valid)
-   R2     top, west    k+1   window of TAPS-1 + 48 samples, loaded only on a
-                             valid beat, history held across gaps
+   R2     top, west    k+1   window of TAPS-1 + 48 = 56 samples, loaded only on
+                             a valid beat, history held across gaps
    R3     tile         k+2   input register at the west edge, after the die
                              crossing
-   R4     tile         k+3   bit-plane select from the table flops, first
+   R4     tile         k+3   bit-plane select from the table flops, first two
                              carry-save levels
    R5     tile         k+4   carry-save compression to two vectors per output
-   R6     tile         k+5   carry-propagate add, group sum, soft output slice
+   R6     tile         k+5   carry-propagate add, saturation to the soft output
    R7     tile         k+6   slicer to decisions, soft output of lane slot_sel,
                              at the east edge
    R8     top, east    k+7   output register (dec_data, dec_valid)
@@ -217,15 +228,18 @@ tables change are defined in section 5.3 of the interface and register map.
    R7     tile         soft_data and soft_dec of the selected lane       1
    A1     top, west    select of the tile, after the return crossing     2
    A2     top          error, threshold compare, sign                    3
-   A3     top          7G saturating 16-bit adds into the master tables  4
+   A3     top          M + D and M - D for the 21 entries, sign select,  4
+                       group saturation, 16-bit master tables
    A4     top          broadcast register of M[15:4], with tbl_load      5
    table  tile         table flops, loaded on tbl_load through a clock   6
                        gate
    =====  ===========  ================================================  =========
 
-The sample sums are formed beside the loop. The samples of the tick slot are
-taken from R2 four cycles before its soft output reaches R6. The sums and the
-shifted sums are registered in the following cycles, well before A3 uses them.
+The sample sums are formed beside the loop. At the tick edge the adaptation
+unit registers the 14-sample window of the slot's tile from R2, which is the
+beat that R3 of the tiles takes at the same edge. The 9 samples of the slot are
+shifted by STEP at the next edge, and the 21 sums are registered at the edge
+after that, well before A3 uses them.
 
 New tables reach R6 three cycles after they are loaded, since R4 reads them
 and R5 and R6 follow. An update is therefore visible in the soft output 9
@@ -250,102 +264,138 @@ valid beats in any 12 cycles, and each tick finds a new beat in normal traffic.
 4.1 Flops
 ---------
 
-Each tile holds G x 7 x 12 = 336 table flops. Its pipeline flops follow from
-the stages of Table 4, with the carry-save pair of each group in R4 and one
-pair for each output in R5. Table 6 derives them.
+Each tile holds G x 7 x 12 = 252 table flops. Its pipeline flops follow from
+the stages of Table 4. An output adds 6 planes x 3 groups = 18 selected
+operands and one constant that removes the offset of the inverted sign bits,
+19 vectors of 20 bits. Two levels of 3:2 compression reduce them to 13 and then
+9 vectors before R4, and four more levels reduce the 9 to the two vectors of
+R5. Each operand fills only 12 of the 20 bits, at an offset set by its plane,
+so many bits of these vectors are constant. Synthesis removes their flops,
+which leaves 98 of the 180 bits of R4 and 31 of the 40 bits of R5 in each
+output. Table 6 derives the tile flops, and the total agrees with the
+synthesis at TAPS = 9.
 
-.. table:: Table 6. Tile flops for TAPS = 12
+.. table:: Table 6. Tile flops for TAPS = 9
 
    ==================  ==============================================  =====
    Register            Contents                                        Flops
    ==================  ==============================================  =====
-   table               4 groups x 7 entries x 12 bits                    336
+   table               3 groups x 7 entries x 12 bits                    252
    threshold           3 x 14 bits                                        42
-   R3                  17 samples x 6 bits, valid                        103
-   R4                  6 outputs x 4 groups x 2 vectors x 18 bits        864
-   R5                  6 outputs x 2 vectors x 20 bits                   240
+   R3                  14 samples x 6 bits, valid                         85
+   R4                  6 outputs x 9 vectors x 20 bits, 98 left in       588
+                       each output
+   R5                  6 outputs x 2 vectors x 20 bits, 31 left in       186
+                       each output
    R6                  6 soft outputs x 14 bits                           84
    R7                  12 decision bits, 14 soft bits, 2 level bits       28
    control             valids of R4 to R7, slot_sel                        7
-   total                                                               1,704
+   total                                                               1,272
    ==================  ==============================================  =====
 
-The pipeline registers come to 1,368 flops, about 1,400. The top flops follow
-from the registers of each unit, as Table 7 shows.
+The pipeline registers come to 978 flops, where the plan counted about 1,400
+at TAPS = 12. Each tile scan chain holds half of the 1,272 flops. The top flops
+follow from the registers of each unit, as Table 7 shows, and their total
+agrees with the synthesis.
 
-.. table:: Table 7. Top flops by unit for TAPS = 12
+.. table:: Table 7. Top flops by unit for TAPS = 9
 
    ========  ==========================================================  =====
    Unit      Registers                                                   Flops
    ========  ==========================================================  =====
-   feeder    R1 288 + 1, R2 59 x 6 + 1, R8 96 + 1                          741
-   adapt     tick samples 12 x 6, sample sums 28 x 8, shifted sums       1,543
-             28 x 15, A1 16, A2 2, masters 28 x 16, A4 28 x 12 + 1,
-             slot_sel 3, tick control 21
-   capture   valid record 263, staging 6 x 64, address and state 12        659
-   csr       registers 149, AXI write side 53, read side 49, read          320
-             staging 65, apply control 4
+   feeder    R1 288 + 1, R2 56 x 6 + 1                                     626
+   output    R8 96 + 1                                                      97
+   adapt     slot window 14 x 6, slot tile, lane, step and fresh 10,     1,134
+             shifted samples 9 x 13, shifted sums 21 x 15 less 27,
+             A1 16, A2 2, masters 21 x 16, master read 16,
+             A4 21 x 12 + 1, tick control 12
+   capture   valid record 263, valids before the arm 4, staging             713
+             6 x 64, read staging 32, address and state 30
+   csr       registers 149, read staging 71, write control 2               222
+   axi_port  write side 40, read side 54                                    94
    clk_rst   reset synchronizer stages 4 + 2                                 6
-   total                                                                 3,269
+   total                                                                 2,892
    ========  ==========================================================  =====
+
+A sum of one or two shifted samples needs 13 or 14 bits, and synthesis drops
+the 27 flops that would hold copies of its sign. The unit report of the top
+synthesis counts the 26 clock gates with the flops (24 in the adaptation unit
+and 2 in the capture), which gives 2,918.
 
 4.2 Cells
 ---------
 
-The tile is dominated by the bit-plane selects and the compressor trees. Table
-8 gives the planning estimate of its cells. The last row is the allowance for
-timing repair, hold buffers and the clock tree, and the trial synthesis
-replaces all rows.
+Table 8 compares the cell counts of the flow's synthesis at TAPS = 9 with the
+planned counts for TAPS = 12 and with the limits. The counts include buffers
+and ties. They are taken before the scan swap, which replaces flops one for
+one, and before timing repair, the clock tree and hold buffers, which add
+cells.
 
-.. table:: Table 8. Tile cell estimate
+.. table:: Table 8. Cells at synthesis
 
-   ===========================  ==========================================  ======
-   Part                         Basis                                       Cells
-   ===========================  ==========================================  ======
-   bit-plane selects            6 x 24 selects x 12 bits at about 4 cells,   8,000
-                                144 address decoders
-   compressor trees             about 250 full adders per output at about    6,000
-                                4 cells
-   carry-propagate adds, slice  6 x 20 bits                                   1,000
-   slicers, soft output select  6 x 3 compares of 14 bits                       800
-   flops                        Table 6                                       1,700
-   table-bit buffers            336 bits at a fanout of 36 select inputs      1,300
-   repair, hold, clock tree     about 22%                                     5,200
-   total                                                                     24,000
-   ===========================  ==========================================  ======
+   ==========  ===================  ==========  ======
+   Level       Planned, TAPS = 12   TAPS = 9    Limit
+   ==========  ===================  ==========  ======
+   ffe_tile                 24,000      21,191  48,000
+   ffe_top                  14,000      18,035  28,000
+   block                   206,000     187,563
+   ==========  ===================  ==========  ======
 
-The top estimate is given in Table 9 on the same terms.
+The tile has 21,191 cells in 2,474 um2, an average of 0.117 um2, with 1,272
+flops (run record Trial synthesis and TAPS choice). The plan allowed 24,000
+cells after repair, about 5,200 of them for repair, hold buffers and the clock
+tree. The tile at TAPS = 12 already had 27,645 cells at synthesis, while the
+tile at TAPS = 9 leaves about 2,800 cells for that growth. The block has
+8 x 21,191 + 18,035 = 187,563 cells and six macros, against the planned
+206,000.
 
-.. table:: Table 9. Top cell estimate
+The top has 18,035 cells of its own, which is above the planned 14,000 but
+within the limit of 28,000. Table 9 gives them by unit from the top synthesis
+at TAPS = 9.
 
-   ================================  ======================================  ======
-   Part                              Basis                                    Cells
-   ================================  ======================================  ======
-   flops                             Table 7                                  3,300
-   tick sample select                12 of 59 samples by slot, 72 bits        1,700
-   sample sums and step shifters     16 adds of 8 bits, 28 shifters           2,100
-   master adds and group saturation  28 adds of 17 bits with carry-in         2,500
-   error, threshold, reference       15-bit subtract and compare                300
-   register decode and read select   32 bits from about 50 sources            1,600
-   capture steering, SRAM wrapper    6 words of 64 bits                         500
-   clock tree, hold buffers, repair  SRAM pins clocked early (section 6.3)    2,000
-   total                                                                     14,000
-   ================================  ======================================  ======
+.. table:: Table 9. Top cells by unit at synthesis
 
-The block then has 8 x 24,000 + 14,000 = 206,000 cells and six macros. The
-top estimate holds only if the SRAM inputs meet hold without delay chains,
-since about five hold buffers on each SRAM input would add over 2,000 cells.
+   ========  ======  =====  ===========
+   Unit      Cells   Flops  Clock gates
+   ========  ======  =====  ===========
+   adapt     10,690  1,134           24
+   capture    2,787    713            2
+   feeder     2,374    626
+   csr        1,449    222
+   axi_port     402     94
+   output       309     97
+   clk_rst       15      6
+   ffe_top        9
+   total     18,035  2,892           26
+   ========  ======  =====  ===========
+
+The plan gave the top about 12,000 cells of logic and flops and 2,000 for the
+clock tree, hold buffers and repair, and the synthesis holds none of the
+latter yet. Three causes of the difference are known. The kit's flop has only
+an inverted output, and synthesis puts an inverter on the output of 2,415 of
+the 2,892 flops, which the plan did not count. A3 forms M + D and M - D for
+every entry (42 adders of 17 bits with their selects, section 2.3), where the
+plan counted one adder for each entry, and the adaptation unit has 10,690
+cells against about 8,100 planned at TAPS = 12. The flow also maps without
+ABC, which gives more cells than an ABC mapping (in the trial synthesis a
+cruder ABC mapping gave the tile 12,958 cells against the 21,191 of the flow,
+run record Trial synthesis and TAPS choice).
+
+The counts hold no hold buffers. About five on each SRAM input would add over
+2,000 cells, which would still leave the top within its limit, and the clock
+plan avoids them (section 6.3).
 
 5 Floorplan
 ===========
 
-The figures of this section are planning figures. The trial placement
-replaces them, and the outline is fixed at RTL freeze.
+The tile outline is sized from the synthesis and the global placement at
+TAPS = 9, and the top outline follows from the abstract of that tile. Both
+are fixed at RTL freeze.
 
 5.1 Tile
 --------
 
-The ports of the tile are listed in Table 10 for TAPS = 12.
+The ports of the tile are listed in Table 10 for TAPS = 9.
 
 .. table:: Table 10. Tile ports
 
@@ -354,9 +404,9 @@ The ports of the tile are listed in Table 10 for TAPS = 12.
    ==============  ===  =====  =====  ==============================================
    clk_core        in   1      south  core clock (tile frame)
    rst_core_n      in   1      west   synchronized core reset from the top
-   smp_data        in   102    west   TAPS + 5 samples of the window
+   smp_data        in   84     west   TAPS + 5 samples of the window
    smp_valid       in   1      west   window holds a valid beat
-   tbl_data        in   336    west   tile tables, M[15:4] of each entry
+   tbl_data        in   252    west   tile tables, M[15:4] of each entry
    tbl_load        in   1      west   load the tile tables
    slot_sel        in   3      west   lane of the soft output
    thr_data        in   42     west   three slicer thresholds, static
@@ -369,24 +419,42 @@ The ports of the tile are listed in Table 10 for TAPS = 12.
    scan_out        out  2      east   scan chain outputs
    ==============  ===  =====  =====  ==============================================
 
-The outline follows from the cell area and the west pins. About 24,000 cells
-after scan and repair take about 3,060 um2, an average of 0.1275 um2 with the
-scan flops at 0.36 um2 included. At the required 54% utilization they need
-5,670 um2, which an outline of 66 x 86 um gives (5,676 um2). The height is set
-by the west edge. Its 489 pins on M4 at three-track spacing (3 x 48 nm) take
-70.4 um, about 71 um of the 86 um edge. The east edge carries 31 pins and the
-south edge the clock.
+The outline follows from the cell area. The 2,474 um2 of the synthesis grow
+with the scan swap, the placement buffers, the clock tree and hold repair. The
+tile reached 2,543 um2 at global placement, and a run to the clock tree at
+TAPS = 12 grew by about 8% up to hold repair, which puts the tile at about
+2,750 um2. At the required 54% that needs a core of about 5,100 um2. A first
+core of 62.208 x 82.08 um (5,106 um2) read 49.8% at global placement, below
+the lowest figure that the floorplan check allows a globally placed tile (54%
+with a tolerance of 4%). The core
+height was cut to 80.46 um. The tile now has a core of 62.208 x 80.46 um
+(5,005 um2) with a margin of 1.08 um in a die of 64.368 x 82.62 um, and it
+reads 50.8% at global placement (run record Tile through global placement).
+With the expected growth it comes to about 55% after hold repair. Both die
+sides lie on the placement grid of the top (0.432 and 0.54 um), and their
+ratio brings the top within 2% of 1.4:1 with the strips and channels of
+section 5.2.
 
-The table and soft output pins are placed at the end of their edges next to
-the central channel, where the adaptation unit sits in the west strip. This
-keeps the crossings to and from it within about 300 um (section 8). The south
-row is mirrored, and one pin order serves both rows.
+The west edge carries 387 pins on M4 at three-track spacing (3 x 48 nm),
+which take 55.7 um of the 82.62 um edge. At TAPS = 9 the pins no longer set
+the height. They are centred on the edge and run from south to north in the
+order scan_in[0], scan_en, rst_core_n, smp_valid, smp_data, tbl_load, tbl_data,
+slot_sel, thr_data, scan_in[1]. The scan inputs take the two ends, so chain 0
+starts in the south half and chain 1 in the north half. The table pins lie 26
+to 63 um from the south edge of the tile. The east edge carries 31 pins,
+centred at a pitch of 21 tracks (about 1 um), and the south edge carries
+clk_core on M5, in a gap between two supply strap pairs near the middle.
 
-The west edge grows with TAPS. At TAPS = 9 it carries 387 pins in 55.7 um. At
-TAPS = 15 it carries 591 pins in 85.1 um, which leaves almost nothing of the
-86 um edge, while the fifth group adds about a quarter to the selects and the
-compressor trees. TAPS = 15 therefore needs a taller tile and a new top
-outline before RTL freeze.
+The south row is mirrored, so one pin order serves both rows, and the table
+pins of every tile lie 26 to 63 um from the central channel. The table pins of
+the farthest tiles (3 and 7) lie about 223 um east of the west strip, which
+keeps the crossings from A4 within about 300 um (section 8).
+
+The west edge grows by 102 pins with each step of three taps. At TAPS = 12 it
+would carry 489 pins in 70.4 um, which still fits the edge, but that tile
+synthesized to 3,236 um2, 31% more than at TAPS = 9, and would need a larger
+core. At TAPS = 15 the 591 pins need 85.1 um, more than the whole edge. Either
+value needs a new tile and a new top outline before RTL freeze.
 
 5.2 Top
 -------
@@ -397,38 +465,58 @@ in the north row and tiles 4 to 7 in the south row. The north row is placed
 R0 and the south row MX, which turns each tile clock pin toward the central
 channel. The channels hold only routing, repeaters and clock buffers.
 
-The width is four tiles, three channels and the west and east strips. ::
+The outline is computed by flow/ffe_top/outline.py from the size in the tile
+abstract. The width is four tiles, three channels and the west and east
+strips, and the height is two tiles, the central channel and the north and
+south strips. ::
 
-   W = 4 x 66 + 3 x 10 + 28 + 8 = 330 um
+   W = 4 x 64.368 + 3 x 10 + 28 + 8 = 323.472 um
+   H = 2 x 82.62 + 10 + 46 + 6 = 227.24 um
 
-The height is two tiles, the central channel and the north and south strips. ::
-
-   H = 2 x 86 + 10 + 46 + 6 = 234 um
-
-The ratio of 1.4:1 sets H = 330 / 1.4 = 236 um, and the 2 um left over go to
-the north strip. The strips are listed in Table 11.
+The width is raised to the next multiple of the 0.432 um grid of sites and M5
+tracks, 323.568 um, and the 0.096 um go to the west strip. The ratio then sets
+H = 323.568 / 1.4 = 231.12 um, which lies on the 0.54 um grid of row pairs,
+and the 3.88 um above 227.24 um go to the north strip. The die is 323.568 x
+231.12 um (1.400:1). The strips are listed in Table 11.
 
 .. table:: Table 11. Strips of the top
 
-   ======  ======  ===========================================================
-   Strip   Size    Contents
-   ======  ======  ===========================================================
-   west    28 um   smp pins, R1, R2, adaptation unit at mid-height, A4
-   east    8 um    R8, dec pins
-   north   48 um   six SRAMs in a row, capture staging, csr, AXI and scan pins
-   south   6 um    clk_core, clk_cfg and rst_core_n at the middle, test-mode
-                   clock mux, reset synchronizers
-   ======  ======  ===========================================================
+   ======  =======  ==========================================================
+   Strip   Size     Contents
+   ======  =======  ==========================================================
+   west    28.1 um  smp pins, R1, R2, adaptation unit, A4
+   east    8 um     R8, dec pins
+   north   49.9 um  six SRAMs at the east end, control area at the west end
+                    (csr, control port, capture control), AXI and scan pins
+   south   6 um     clk_core, clk_cfg and rst_core_n below the channel
+                    between tile columns 1 and 2, test-mode clock mux, reset
+                    synchronizers
+   ======  =======  ==========================================================
 
-A fakeram_256x64 is 16.72 x 42 um, and its height sets the north strip at 46
-um before the 2 um are added. The six SRAMs stand in mirrored pairs whose pin
-edges face a shared channel. The west strip holds about 2,200 flops and 6,600
-other cells of the feeder and the adaptation unit in 28 x 182 um, about 30%
-utilization, which leaves room for the buffers of the sample nets and the
-broadcast. Tiles 0 and 4 take their
+A fakeram_256x64 is 16.72 x 42 um. The six SRAMs stand in a row flush with the
+east end of the north strip, inside the core by their 2 um halo, and are
+centred in the height of the strip. They form three mirrored pairs whose pin
+edges face a 12 um channel, and the pairs stand back to back. The row is 3 x (2
+x 16.72 + 12) = 136.32 um long, and SRAM m holds symbols 8m to 8m+7 with SRAM 0
+at the west end. The control area takes the 60 um at the west end of the strip,
+under the north pins.
+
+Soft blockages keep the channels and most of the north strip free of logic,
+while repeaters and clock buffers can still be legalized in them. In the north
+strip the blockage covers the part between the control area and the SRAM row.
+Left open, that part draws the adaptation unit out of the west strip and
+funnels the table broadcast and the soft outputs into one channel.
+
+The west strip holds the feeder and the adaptation unit, 13,064 cells with
+1,760 flops at synthesis, in 27.0 x 175.2 um of core. Their cell area with
+scan flops is about 1,750 um2, about 37% of the strip, which leaves room for
+the buffers of the sample nets and the broadcast. Tiles 0 and 4 take their
 west pins straight from the strip.
 
-The top pins are counted by edge in Table 12.
+The top pins are counted by edge in Table 12. The west and east pins are
+spread over the height of the tile field, with the samples and decisions of
+the north row in its upper half, and the north pins lie over the control
+area.
 
 .. table:: Table 12. Top pins by edge
 
@@ -451,10 +539,10 @@ the broadcast run east over the tiles on M6 and drop to the west pins of each
 tile in the channel before it. The decisions and the soft outputs return on M6
 from the east edges.
 
-Tiles 0 and 4 carry the most. Over tile 0 pass the samples of tiles 1 to 3 (29
-samples, 174 nets), the broadcast with the static and control inputs (384
-nets) and the soft outputs of tiles 1 to 3 (48 nets). These 606 nets take
-about 39 um of M6 at its 64 nm pitch, 45% of the tracks over an 86 um tile.
+Tiles 0 and 4 carry the most. Over tile 0 pass the samples of tiles 1 to 3 (26
+samples, 156 nets), the broadcast with the static and control inputs (300
+nets) and the soft outputs of tiles 1 to 3 (48 nets). These 504 nets take
+about 32 um of M6 at its 64 nm pitch, 39% of the tracks over an 82.6 um tile.
 
 6 Clocks
 ========
@@ -486,16 +574,19 @@ and hold at SS and FF with 8 ps.
 6.2 Clock gates
 ---------------
 
-Clock gates use the wrapper ffe_clock_gate, an ICGx2 with SE on scan_en. They
-gate the capture staging outside a capture, the adaptation registers between
-ticks and master writes, and the table flops of each tile, which load only on
-tbl_load. Each gate is forced on during reset (section 7).
+Clock gates use the wrapper ffe_clock_gate, an ICGx2 with SE on scan_en. Each
+tile has one, on the table flops, which load only on tbl_load. The top has 26.
+In the adaptation unit they gate the slot registers and the sample sums
+between ticks, each of the 21 master entries outside its updates and writes,
+and the broadcast register until a master entry changes. In the capture they
+gate the staging and the valid record outside a capture. Each gate is forced
+on during reset (section 7).
 
 6.3 Clock tree
 --------------
 
-The clock enters at the middle of the south edge and runs north in the channel
-between tile columns 1 and 2 to the central channel. There a balanced trunk
+The clock enters on the south edge below the channel between tile columns 1 and
+2 and runs north in that channel to the central channel. There a balanced trunk
 feeds the eight tile clock pins, and branches from the same trunk feed the
 west, east and north strips. The insertion delay of a tile, taken from its
 timing model, is subtracted when the top balances its flops against the tile
@@ -599,11 +690,11 @@ repeater about every 75 um.
                                    setup 35
    ==============================  ================================  ======  ======
 
-The margin inside the tile covers the clock skew of the tile. The margin at
-the top covers detours, the 5% OCV and the distance beyond 300 um that a poor
-pin order would add. The minimum delays are 0 ps on both sides until the trial
-placement gives measured values, which may cost hold buffers on the tile
-inputs.
+The margin inside the tile covers the clock skew of the tile. The margin at the
+top covers detours, the 5% OCV and the distance beyond 300 um that a poor pin
+order would add. The minimum delays are 0 ps on both sides until the clock
+trees of both levels give measured values, which may cost hold buffers on the
+tile inputs.
 
 9 Scan
 ======
@@ -618,13 +709,16 @@ The 24 chains are listed in Table 17.
    ========  ==============  ================
    Chains    Through         Flops per chain
    ========  ==============  ================
-   2t, 2t+1  tile t          852
-   16 to 23  top             about 410
+   2t, 2t+1  tile t          636
+   16 to 23  top             about 361
    ========  ==============  ================
 
-Shift runs at 100 MHz, and loading the longest chain takes 852 cycles, or
-8.5 us. In test mode the cfg flops run on clk_core through the test-mode mux,
-and the clock gates are open while scan_en is 1. The first stage of each reset
+The tile chains have 636 flops each at global placement (run record Tile
+through global placement). The top chains share the 2,890 top flops that
+remain once the two first synchronizer stages are left out. Shift runs at
+100 MHz, and loading the longest chain takes 636 cycles, or 6.4 us. In test
+mode the cfg flops run on clk_core through the test-mode mux, and the clock
+gates are open while scan_en is 1. The first stage of each reset
 synchronizer is left out of the chains because its input is the asynchronous
 pin. The later stages are scanned, which is safe because the resets act
 through the D path that scan_en bypasses.
@@ -650,12 +744,12 @@ supply pins. At the 0.7 V of the typical corner these are 4.2 mV and
 16.8 mV.
 
 The tile field runs at about 3 W/mm2, above the average of the block, and the
-top share is sized for it. A 66 x 86 um tile draws about 17 mW. The top is fed
-at bump sites on M9 at a 40 um pitch for each rail, and each bump is modelled
-as the strap points under a 16 um pad. At that pitch each site serves 1,600
-um2 of tile field, about 4.8 mW or 7 mA at 0.7 V, and the M8 and M9 mesh over
-the tiles is sized for it. Each fakeram_256x64 counts as 2.0 mW, which makes
-12 mW in the north strip.
+top share is sized for it. At that density a 64.368 x 82.62 um tile draws about
+16 mW. The top is fed at bump sites on M9 at a 40 um pitch for each rail, and
+each bump is modelled as the strap points under a 16 um pad. At that pitch each
+site serves 1,600 um2 of tile field, about 4.8 mW or 7 mA at 0.7 V, and the M8
+and M9 mesh over the tiles is sized for it. Each fakeram_256x64 counts as 2.0
+mW, which makes 12 mW in the north strip.
 
 11 Vt and leakage
 =================

@@ -1,6 +1,6 @@
-==============================
+===============================
 Trial synthesis and TAPS choice
-==============================
+===============================
 
 The size parameter TAPS was set from the first synthesis of the tile at each
 of the three accepted values. Each run used the tile's flow settings
