@@ -980,6 +980,22 @@ def run_thresholds(run):
         run.edges(16)
     run.edges(12)
 
+    # Tile entries of -4 to 3 keep every soft output within a few tens of
+    # zero, and thresholds a few LSBs apart there make each decision turn on
+    # the low bits of the sum. The second table is the complement of the
+    # first, so every low entry bit is 1 in one of them.
+    small = [[run.rng.randint(-4, 3) for _ in range(7)] for _ in range(run.groups)]
+    complement = [[-1 - level for level in entries] for entries in small]
+    for table in (small, complement):
+        for group in range(run.groups):
+            for entry in range(1, 8):
+                level = 16 * table[group][entry - 1] + run.rng.randint(0, 15)
+                run.write(master_address(group, entry), level & 0xFFFF)
+        for _ in range(8):
+            for address in THR:
+                run.write(address, run.rng.randint(-12, 12) & 0x3FFF)
+            run.edges(40)
+
 
 def run_rail(run):
     run.power_up()
@@ -1096,6 +1112,23 @@ def run_capture(run):
     run.read(ram_address(1, 10, 0))
     run.read(ram_address(1, 10, 1))
     run.write(CAP_CTRL, ARM)
+    run.read(CAP_CTRL, expect=(OKAY, 1))
+
+    # other reads while BUSY
+    run.read(THR[1], expect=(OKAY, 0))
+    run.read(master_address(1, 4), expect=(OKAY, run.model.master[1][3] & 0xFFFFFFFF))
+    run.read(ram_address(0, 0, 0), expect=(SLVERR, 0))
+    run.read(ID, expect=(OKAY, 0x46464500 + run.taps))
+
+    # RAM read and ARM accepted at one edge
+    run.until(lambda: not run.model.cap_busy, 400, "end of the capture")
+    run.read(ram_address(3, 200, 1), expect=(OKAY, None))
+    run.issue(Access("write", CAP_CTRL, data=ARM, expect=(OKAY, None)),
+              Access("read", ram_address(2, 1, 0), together=True, expect=(OKAY, None)))
+    run.wait_idle()
+    run.check(run.finished[-1].accept == run.finished[-2].accept,
+              "RAM read and ARM not accepted at one edge")
+    run.read(ram_address(2, 1, 0), expect=(SLVERR, 0))
     run.read(CAP_CTRL, expect=(OKAY, 1))
 
 
