@@ -50,7 +50,16 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=thresholds",
+      "+test=rail",
+      "+test=capture",
+      "+test=adapt_off",
+      "+test=early_enable",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -53,3 +53,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the floorplan and placement steps"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "ffe_tile"
+text   = ["lane_select > LANE_SEL_W'(LAST_LANE)"]
+reason = "slot_sel comes from the top's adaptation unit, which selects lanes 0 to 5 only; 6 and 7 map to lane 5 so that the output stays defined"
