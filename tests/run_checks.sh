@@ -49,6 +49,8 @@ function_checks() {
   step cases same_cases
   step signoff_function signoff run signoff/ffe_top.toml --only lock,design,bench,coverage,mutants \
     -j $((cores / 2)) --out build/signoff/ci_function
+  step signoff_tile_function signoff run signoff/ffe_tile.toml --only lock,design,bench,coverage,mutants \
+    -j $((cores / 2)) --out build/signoff/ci_tile_function
   step xcheck make xcheck
   step xcheck_fault make xcheck-fault
   step taps_sweep bash tests/taps_sweep.sh
