@@ -16,3 +16,6 @@ without fill. A dash means that the stage gives no such figure.
    "tile, TAPS 12, 72.1 x 96.1 um", "ae331f3", "global placement", "+109.8", "0", "-0.4", "-", "-", "3,322", "tile_place.rst"
    "tile, TAPS 9, 64.4 x 84.2 um", "88aff27", "global placement", "+128.5", "0", "-0.5", "-", "-", "2,543", "tile_place.rst"
    "tile, TAPS 9, 64.4 x 82.6 um", "88aff27", "global placement", "+134.7", "0", "-0.4", "-", "-", "2,543", "tile_place.rst"
+   "tile, tree, RVT clock gate", "-", "global route", "+4.7", "0", "+8.8", "0", "-", "2,666", "tile_cts.rst"
+   "tile, tree, LVT clock gate", "ef10116", "global route", "+29.8", "0", "+10.0", "0", "-", "2,668", "tile_cts.rst"
+   "tile, routed", "ef10116", "sign-off", "+24.3", "0", "+7.6", "0", "0", "2,668", "tile_route.rst"
