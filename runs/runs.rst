@@ -18,4 +18,5 @@ without fill. A dash means that the stage gives no such figure.
    "tile, TAPS 9, 64.4 x 82.6 um", "88aff27", "global placement", "+134.7", "0", "-0.4", "-", "-", "2,543", "tile_place.rst"
    "tile, tree, RVT clock gate", "-", "global route", "+4.7", "0", "+8.8", "0", "-", "2,666", "tile_cts.rst"
    "tile, tree, LVT clock gate", "ef10116", "global route", "+29.8", "0", "+10.0", "0", "-", "2,668", "tile_cts.rst"
-   "tile, routed", "ef10116", "sign-off", "+24.3", "0", "+7.6", "0", "0", "2,668", "tile_route.rst"
+   "tile, routed", "ef10116", "sign-off (OPEN)", "+24.3", "0", "+7.6", "0", "0", "2,641", "tile_route.rst"
+   "tile, routed, all cases", "2dda937", "sign-off (PASS)", "+24.3", "0", "+7.6", "0", "0", "2,641", "tile_route.rst"

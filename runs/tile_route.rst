@@ -76,3 +76,27 @@ deck ran on 36 of the 63 windows of 10 um, and a second draw of 36 windows
 (--seed 2) also passed, so some windows may still be unchecked. The static
 drop passes by 0.012% of the supply, so any rise in the tile's power fails
 it. Flat timing with the top was not run here.
+
+Second sign-off run
+===================
+
+The tile's bench then ran every case of the top's testbench instead of the
+workload alone (designs/ffe_tile.json), after the cases had gained a phase
+in which the decisions show the low bits of every lane's soft output. The
+branch that maps slot_sel 6 and 7 to lane 5 cannot be reached from the top
+and is excluded with its reason (signoff/ffe_tile.toml). The same routed
+database was signed off again (`signoff run signoff/ffe_tile.toml -j 8
+--record`, commit 2dda937)::
+
+   PASS  coverage     4 of 4 items passed, 346 s
+   PASS  mutants      2 of 2 items passed, 660 s
+   SIGNOFF PASS ffe_tile: 26 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, goals, faults, record
+
+Mutants were 29 of 30 over all modules and 16 of 20 in control logic, with
+100% of lines and branches covered. The four control survivors hold the table
+clock gate open (its scan enable, its reset term or tbl_load stuck at 1) or fix
+one high carry-save bit; the top's broadcast register always holds the tables
+that the tiles hold, so an open gate reloads the same values. The timing,
+drop and layout figures are those of Table 1. runs/signoff.csv holds the
+recorded figures.
