@@ -13,38 +13,41 @@ eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size and
-placed at the 889 ps clock; neither has been through the clock tree, routing
-or a full `signoff run` yet. The figures below come from commit f925e24 unless
-a row names another.
+The block is **not signed off**: ffe_tile signs off, ffe_top does not yet.
+The figures below come from the runs and commits that each row names.
 
 Closed:
 
 - RTL of both levels, the reference model (80 tests) and the self-checking
   testbench: all ten runs pass against the model, with 100% of lines and
-  98.5% of branches covered and 29 of 30 mutants (18 of 20 in control logic)
-  caught (`signoff run --only lock,design,bench,coverage,mutants`).
+  98.5% of branches of the whole design covered, and 30 of 30 mutants (19 of
+  20 in control logic) caught at the top (`signoff run --only
+  lock,design,bench,coverage,mutants`, commit 6096beb).
 - TAPS = 9 from the trial synthesis (runs/taps_trial.rst).
-- ffe_tile and ffe_top through global placement at SS with timing met, the
-  floorplan checks, and `signoff run --early` on the placed tile and the
-  synthesized top (SIGNOFF PARTIAL, every judged check passing).
+- ffe_tile routed to GDS and signed off: `signoff run signoff/ffe_tile.toml`
+  gives SIGNOFF PASS, with 26 checks passed (runs/tile_route.rst, commit
+  2dda937). That is the frozen tile before any leakage recovery.
+- ffe_top through global placement with timing met at SS, its floorplan
+  check, and `signoff run --early` on its synthesized netlist.
 - The project's own checks: four-state reset run, scan shift of the tile's
   two chains, Vt mix, TAPS sweep at 12 and 15; each is seen to fail on a
   planted fault.
 
-Open (signoff/pending and runs/ give the figures as they come):
+Open:
 
-- Clock tree, routing, GDS and the full sign-off of both levels, with the
-  static IR drop, DRC and LVS.
-- The top's own eight scan chains are not stitched yet, so the top's scan
-  shift check fails on chains 16 to 23.
-- Flat timing across the hierarchy has only run on placed netlists with ideal
-  clocks: WNS -101.6 ps at SS on a tile scan_out to top scan_out path in
-  functional mode, and -14.8 ps of hold at FF at the capture SRAM inputs
-  before any hold repair.
+- ffe_top: clock tree, routing, GDS and its full sign-off (runs/ and
+  signoff/pending give the figures as they come). Until then the top's scan
+  shift check, flat timing on final netlists, the top's static IR drop, DRC
+  and LVS are not run.
+- Flat timing has only run on placed netlists with ideal clocks: WNS
+  -101.6 ps at SS on a tile scan_out to top scan_out path in functional
+  mode, and -14.8 ps of hold at FF at the capture SRAM inputs before any hold
+  repair.
 - The leakage recovery ECO, the hand-off views and the release.
 - The top's own logic is 18,035 cells at synthesis against the planned
   14,000 (design review M6).
+- The tile's static drop is 0.588% against its 0.6% share, so a rise in the
+  tile's power would fail it.
 
 ## Targets and measured results
 
@@ -54,24 +57,24 @@ ideal clocks and are estimates of the final timing.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | testbench workload, f925e24 |
-| Sample-to-decision latency | at most 11 cycles | 8 | testbench workload, f925e24 |
-| Table update interval | an update every 12 cycles or less | 12 | testbench workload (TE = 0), f925e24 |
-| Update loop | at most 12 cycles | 6 by design (interface 5.3), matched edge by edge against the model | testbench, f925e24 |
-| Bit-exact results | against the reference model | every output at every edge, 10 runs | testbench, f925e24 |
-| clk_core | 889 ps at SS | tile WNS +134.7 ps, top WNS 0 (worst +15.6 ps) | global placement, 88aff27 and ef10116 |
-| clk_cfg | 1,778 ps at SS | met at global placement | global placement, ef10116 |
-| Hold at FF | met | not judged yet (ideal clocks) | - |
-| Tile cells | about 24,000 | 21,191 | tile synthesis, 88aff27 |
-| Top cells | about 14,000 | 18,035 | top synthesis, ef10116 |
-| Total cells | about 206,000 | 187,563 | synthesis, 8 tiles and top |
-| Tile utilization | 54% | 50.8% at global placement (outline sized for 54% after the tree and repair) | 88aff27 |
+| Throughput | 48 symbols per cycle | 48 | testbench workload, 6096beb |
+| Sample-to-decision latency | at most 11 cycles | 8 | testbench workload, 6096beb |
+| Table update interval | an update every 12 cycles or less | 12 | testbench workload (TE = 0), 6096beb |
+| Update loop | at most 12 cycles | 6 by design (interface 5.3), matched edge by edge against the model | testbench, 6096beb |
+| Bit-exact results | against the reference model | every output at every edge, 10 runs | testbench, 6096beb |
+| clk_core, tile | 889 ps at SS, hold at FF | setup +24.3 ps (SS), hold +7.6 ps (FF), both modes | tile sign-off, 2dda937 |
+| clk_core, top | 889 ps at SS | WNS 0 (worst +15.6 ps) at global placement | top placement, ef10116 |
+| clk_cfg | 1,778 ps at SS | met at global placement | top placement, ef10116 |
+| Tile cells | about 24,000 | 21,191 at synthesis, 21,538 placed | tile sign-off, 2dda937 |
+| Top cells | about 14,000 | 18,035 at synthesis | top synthesis, ef10116 |
+| Total cells | about 206,000 | 187,563 at synthesis | 8 tiles and top |
+| Tile utilization | 54% | 53.3% routed | tile sign-off, 2dda937 |
 | Top outline | 1.4:1 | 323.568 x 231.12 um, 1.400:1 | top floorplan, ef10116 |
 | Channels between tiles | at most 12 um | 10.0 um | top floorplan, ef10116 |
-| SLVT share | at most 25% at each level | tile 9.1%, top 20.7%, total 10.4% | placed databases, f925e24 |
-| RVT share | at least 35% after recovery | tile 76.8%, top 44.6%, total 73.3% (before any recovery) | placed databases, f925e24 |
-| Static IR drop | 3% per rail (0.6% tile, 2.4% top) | not run | - |
-| DRC, LVS, antennas | clean | not run | - |
+| SLVT share | at most 25% at each level | tile 8.7% routed; top 20.7% placed | tile sign-off; top placement |
+| RVT share | at least 35% after recovery | tile 77.6% routed; top 44.6% placed (no recovery run yet) | tile sign-off; top placement |
+| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.588%; top not run | tile sign-off, 2dda937 |
+| DRC, LVS | no error beyond a stock block's | tile pass; top not run | tile sign-off, 2dda937 |
 
 ## Layout of the repository
 
