@@ -118,6 +118,8 @@ tile-views: tile-final
 	  $(OPENROAD) flow/ffe_tile/views.tcl
 	$(TILE_VIEW) VIEW_LIBS="$(call kit_libs,FF)" VIEW_LIB_OUT=$(TILE_VIEWS)/ffe_tile_fast.lib \
 	  $(OPENROAD) flow/ffe_tile/views.tcl
+	$(TILE_VIEW) VIEW_LIBS="$(call kit_libs,TT)" VIEW_LIB_OUT=$(TILE_VIEWS)/ffe_tile_typical.lib \
+	  $(OPENROAD) flow/ffe_tile/views.tcl
 
 # ---------------------------------------------------------------- sign-off
 tile-signoff: tile-final

@@ -265,7 +265,8 @@ or resource is given in Table 3.
 rst_core_n and s_axi_aresetn are asynchronous. Each passes through a
 synchronizer in its own domain, and the logic behind it is reset
 synchronously. rst_core_n must stay low for at least 4 clk_core cycles,
-and s_axi_aresetn for at least 2 clk_cfg cycles.
+and s_axi_aresetn for at least 2 clk_cfg cycles. In scan shift mode
+(test_mode and scan_en at 1) both reset pins are held inactive.
 
 7.1 Core reset alone
 --------------------

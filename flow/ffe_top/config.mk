@@ -13,6 +13,8 @@ export DESIGN_NAME = ffe_top
 # =============================================================================
 
 FFE_TILE_VIEWS ?= $(FFE_ROOT)/build/ffe_tile/views
+FFE_TILE_GDS   ?= $(FFE_ROOT)/build/ffe_tile/results/asap7/ffe_tile/base/6_final.gds
+export FFE_TILE_VIEWS
 FFE_TILE_LEF   ?= $(FFE_TILE_VIEWS)/ffe_tile.lef
 FFE_TILE_SLOW  ?= $(FFE_TILE_VIEWS)/ffe_tile_slow.lib
 FFE_TILE_FAST  ?= $(FFE_TILE_VIEWS)/ffe_tile_fast.lib
@@ -94,6 +96,13 @@ export POST_FLOORPLAN_TCL = $(FFE_ROOT)/flow/scripts/scan_swap.tcl
 export SCAN_ENABLE_PORT   = scan_en
 export SCAN_EXCLUDE       = *first_stage*
 
+# The top's own flops form chains 16 to 23, stitched by location after
+# global placement in bands of equal length.
+export SCAN_CHAINS        = 8
+export SCAN_FIRST_CHAIN   = 16
+export SCAN_STRIP_UM      = 8.64
+export SCAN_PORT_BUFFER   = BUFx2_ASAP7_75t_L
+
 export FOOTPRINT_TCL       = $(FFE_TOP_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FFE_TOP_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2
@@ -119,3 +128,47 @@ export PLACE_DENSITY         = 0.75
 # cannot relieve that, and with it on the placement did not converge.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FFE_TOP_DIR)/place.tcl
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The SDC is read again once the tree is built, so that port budgets count
+# from the registers' mean arrival, and repair runs after it.
+export PRE_CTS_TCL            = $(FFE_TOP_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FFE_TOP_DIR)/cts.tcl
+
+# Gated and free branches keep a like number of buffer levels.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+
+# Buffer levels between an SRAM's own clock buffer and the leaf of its
+# nearest ungated flop
+export FFE_SRAM_CLOCK_LEVELS = 2
+
+# Hold at the top reads a few ps better from the tiles' views than in flat
+# timing, so hold repair keeps a small margin.
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 10
+
+# The test-mode mux selects a clock ahead of the ports' reference pin, where
+# the stock metrics' report_checks -from can fail to end. The hooks write
+# their own reports instead.
+export SKIP_REPORT_METRICS = 1
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# The filler list is set on make's command line in top.mk, since the
+# platform appends decap cells to it otherwise.
+export ADDITIONAL_GDS = $(FFE_TILE_GDS)
+
+# =============================================================================
+# Final report
+# =============================================================================
+
+# The drop is judged at sign-off from the bump sites, not over every strap.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = $(FFE_TOP_DIR)/final.tcl

@@ -1,9 +1,21 @@
 # =============================================================================
-# place.tcl : ffe_top supplies and timing after global placement
+# place.tcl : ffe_top scan chains, supplies and timing after global placement
 # =============================================================================
 
-# The buffers that timing-driven placement added have no supply pins yet.
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# Chains 0 to 15 pass through the tiles, so the top's own flops take the
+# chain ports from 16 on.
+source [file join [file dirname [info script]] ../scripts/scan_stitch.tcl]
+
+# The buffers that timing-driven placement added and the chain port buffers
+# have no supply pins yet.
 global_connect
+
+# The chain links are new nets.
+estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/3_3_place_gp_paths.rpt
 

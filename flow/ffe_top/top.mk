@@ -14,14 +14,21 @@ FLOW_HOME       ?= /opt/orfs/flow
 # sets its own list, which only the command line overrides.
 FFE_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Filler cells only, in each flavour, since the filler placer matches the
+# implant of the neighbours. The platform appends decap cells unless the list
+# is set here, and decap cells placed after routing can come too close to
+# wires.
+FFE_TOP_FILL := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
 FFE_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(FFE_TOP_FLOW)/config.mk \
                WORK_HOME=$(FFE_TOP_WORK) \
                FFE_TILE_VIEWS=$(FFE_TILE_VIEWS) \
                NUM_CORES=$(NUM_CORES) \
-               DONT_USE_CELLS='$(FFE_TOP_DONT_USE)'
+               DONT_USE_CELLS='$(FFE_TOP_DONT_USE)' \
+               FILL_CELLS='$(FFE_TOP_FILL)'
 
-.PHONY: top-views top-synth top-floorplan top-floorplan-check top-place top-power-sources top-clean
+.PHONY: top-views top-synth top-floorplan top-floorplan-check top-place top-cts top-route top-final top-power-sources top-clean
 
 # =============================================================================
 # Tile views
@@ -45,9 +52,21 @@ top-synth: top-views
 top-floorplan: top-views
 	$(FFE_TOP_ORFS) floorplan
 
-# Global placement with its timing report: 3_3_place_gp.odb
+# Global placement, the top's own chains and a timing report: 3_3_place_gp.odb
 top-place: top-views
 	$(FFE_TOP_ORFS) 3_3_place_gp
+
+# Clock tree, port budgets and repair: 4_cts.odb
+top-cts: top-views
+	$(FFE_TOP_ORFS) cts
+
+# Global and detailed routing with fill: 5_route.odb
+top-route: top-views
+	$(FFE_TOP_ORFS) route
+
+# Final database, parasitics, report and GDS: 6_final.odb, 6_final.gds
+top-final: top-views
+	$(FFE_TOP_ORFS) finish
 
 # =============================================================================
 # Floorplan check

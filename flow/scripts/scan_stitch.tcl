@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 
-# Chain count, strip width and the buffer for a port that has none
+# Chain count, first chain port, strip width and the buffer for a port that
+# has none
 set chain_count $::env(SCAN_CHAINS)
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set strip_width [expr {round($::env(SCAN_STRIP_UM) * $units)}]
 set port_buffer [$db findMaster $::env(SCAN_PORT_BUFFER)]
 if {$port_buffer eq "NULL"} { error "scan_stitch: master $::env(SCAN_PORT_BUFFER) is not loaded" }
@@ -43,8 +45,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # -------------------------------------------------------------- order the band
   # Chain c takes the c-th horizontal band of flops and runs west to east in
-  # vertical strips, up one strip and down the next, from scan_in[c] to
-  # scan_out[c].
+  # vertical strips, up one strip and down the next, from scan_in[p] to
+  # scan_out[p], where p counts on from the first chain port.
+  set port [expr {$first_chain + $chain}]
   set first [expr {$chain * [llength $flops] / $chain_count}]
   set last [expr {($chain + 1) * [llength $flops] / $chain_count - 1}]
   set keyed {}
@@ -59,10 +62,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lmap item $keyed {lindex $item 0}]
 
   # -------------------------------------------------------------- chain input
-  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set in_term [$block findBTerm "scan_in\[$port\]"]
   set in_net [$in_term getNet]
   if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in_$chain"]
+    set in_net [odb::dbNet_create $block "scan_in_$port"]
     $in_term connect $in_net
   }
   set loads {}
@@ -73,8 +76,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[regexp {^BUF} $load_master]} {
     set source_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   } elseif {[llength $loads] == 0} {
-    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
-    set source_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$port"]
+    set source_net [odb::dbNet_create $block "scan_in_buffered_$port"]
     [$buffer findITerm A] connect $in_net
     [$buffer findITerm Y] connect $source_net
     place_beside $buffer $in_term
@@ -91,16 +94,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set source_net [odb::dbNet_create $block "[$inst getName]_scan_link"]
       $output connect $source_net
     }
-    puts $chain_file "$chain [$inst getName]"
+    puts $chain_file "$port [$inst getName]"
   }
 
   # -------------------------------------------------------------- chain output
   # The RTL ties scan_out low. The tie is replaced by the last flop, and the
   # port keeps a buffer of its own.
-  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  set out_term [$block findBTerm "scan_out\[$port\]"]
   set out_net [$out_term getNet]
   set driver [$out_net getFirstOutput]
-  if {$driver eq "NULL"} { error "scan_stitch: scan_out\[$chain\] has no driver" }
+  if {$driver eq "NULL"} { error "scan_stitch: scan_out\[$port\] has no driver" }
   set driver_inst [$driver getInst]
   set driver_master [[$driver_inst getMaster] getName]
 
@@ -117,15 +120,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   } elseif {[regexp {^TIE} $driver_master]} {
     odb::dbInst_destroy $driver_inst
-    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$port"]
     [$buffer findITerm A] connect $source_net
     [$buffer findITerm Y] connect $out_net
     place_beside $buffer $out_term
   } else {
-    error "scan_stitch: scan_out\[$chain\] is driven by $driver_master, not by a tie"
+    error "scan_stitch: scan_out\[$port\] is driven by $driver_master, not by a tie"
   }
 
-  puts "scan_stitch: chain $chain has [llength $order] flops"
+  puts "scan_stitch: chain $port has [llength $order] flops"
 }
 
 close $chain_file
