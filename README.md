@@ -35,10 +35,14 @@ Closed:
 
 Open:
 
-- ffe_top: clock tree, routing, GDS and its full sign-off (runs/ and
-  signoff/pending give the figures as they come). Until then the top's scan
-  shift check, flat timing on final netlists, the top's static IR drop, DRC
-  and LVS are not run.
+- ffe_top: its first clock tree and global route ran (0 overflow), but
+  repair at global route left -197.0 ps of setup at SS on the scan_in path
+  to the far tile and -133.5 ps of hold at FF, from 217.9 ps of clk_core
+  skew that the gated capture-staging branch causes (runs/top_route.rst). No
+  routed database, GDS or full sign-off of the top exists yet;
+  signoff/pending lists each check with its cause. The top's scan shift
+  check, flat timing on final netlists, the top's static IR drop, DRC and
+  LVS are therefore not run.
 - Flat timing has only run on placed netlists with ideal clocks: WNS
   -101.6 ps at SS on a tile scan_out to top scan_out path in functional
   mode, and -14.8 ps of hold at FF at the capture SRAM inputs before any hold
@@ -63,11 +67,11 @@ ideal clocks and are estimates of the final timing.
 | Update loop | at most 12 cycles | 6 by design (interface 5.3), matched edge by edge against the model | testbench, 6096beb |
 | Bit-exact results | against the reference model | every output at every edge, 10 runs | testbench, 6096beb |
 | clk_core, tile | 889 ps at SS, hold at FF | setup +24.3 ps (SS), hold +7.6 ps (FF), both modes | tile sign-off, 2dda937 |
-| clk_core, top | 889 ps at SS | WNS 0 (worst +15.6 ps) at global placement | top placement, ef10116 |
+| clk_core, top | 889 ps at SS | WNS 0 at global placement on placed tile views; -197.0 ps setup, -133.5 ps hold after global-route repair on routed tile views | top placement, ef10116; top route, 61238e6 |
 | clk_cfg | 1,778 ps at SS | met at global placement | top placement, ef10116 |
 | Tile cells | about 24,000 | 21,191 at synthesis, 21,538 placed | tile sign-off, 2dda937 |
-| Top cells | about 14,000 | 18,035 at synthesis | top synthesis, ef10116 |
-| Total cells | about 206,000 | 187,563 at synthesis | 8 tiles and top |
+| Top cells | about 14,000 | 18,035 at synthesis; 28,148 after the clock tree with 7,599 hold buffers | top synthesis, ef10116; top tree, 61238e6 |
+| Total cells | about 206,000 | 187,563 at synthesis; 200,452 with the top after its tree | 8 tiles and top |
 | Tile utilization | 54% | 53.3% routed | tile sign-off, 2dda937 |
 | Top outline | 1.4:1 | 323.568 x 231.12 um, 1.400:1 | top floorplan, ef10116 |
 | Channels between tiles | at most 12 um | 10.0 um | top floorplan, ef10116 |
