@@ -20,7 +20,7 @@ without fill. A dash means that the stage gives no such figure.
    "tile, tree, LVT clock gate", "ef10116", "global route", "+29.8", "0", "+10.0", "0", "-", "2,668", "tile_cts.rst"
    "tile, routed", "ef10116", "sign-off (OPEN)", "+24.3", "0", "+7.6", "0", "0", "2,641", "tile_route.rst"
    "tile, routed, all cases", "2dda937", "sign-off (PASS)", "+24.3", "0", "+7.6", "0", "0", "2,641", "tile_route.rst"
-   "top, routed tile views, chains 16 to 23", "f925e24", "global placement", "-506.5", "-3,316.2", "-", "-", "-", "2,931", "top_route.rst"
-   "top, SRAMs 3 levels up", "f925e24", "clock tree", "-494.8", "-20,274.2", "-", "-", "-", "-", "top_route.rst"
-   "top, own SRAM buffers, hold cap 20%", "f925e24", "clock tree", "-77.0", "-155.4", "-95.8", "-", "-", "-", "top_route.rst"
-   "top, hold cap 40%, margin 5 ps", "f925e24", "global route (stopped)", "-197.0", "-579.2", "-133.5", "0", "-", "-", "top_route.rst"
+   "top, routed tile views, chains 16 to 23", "61238e6", "global placement", "-506.5", "-3,316.2", "-", "-", "-", "2,931", "top_route.rst"
+   "top, SRAMs 3 levels up", "61238e6", "clock tree", "-494.8", "-20,274.2", "-", "-", "-", "-", "top_route.rst"
+   "top, own SRAM buffers, hold cap 20%", "61238e6", "clock tree", "-77.0", "-155.4", "-95.8", "-", "-", "-", "top_route.rst"
+   "top, hold cap 40%, margin 5 ps", "61238e6", "global route (stopped)", "-197.0", "-579.2", "-133.5", "0", "-", "-", "top_route.rst"
