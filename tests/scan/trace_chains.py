@@ -243,8 +243,11 @@ def successors(modules, module, net):
             if source == current:
                 pending.append((target, parity))
         for instance, pin in module.loads.get(current, []):
+            # A block's functional inputs may share a driver with a chain
+            # link, so only its scan inputs continue a chain.
             if instance.cell in modules:
-                found.append(("block", (instance, pin), parity))
+                if pin.split("[")[0] == "scan_in":
+                    found.append(("block", (instance, pin), parity))
             elif SCAN_FLOP.match(instance.cell) and pin == "SI":
                 found.append(("flop", instance, parity))
             elif BUFFER.match(instance.cell) and pin == "A":

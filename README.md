@@ -30,8 +30,9 @@ Closed:
 - ffe_top through global placement with timing met at SS, its floorplan
   check, and `signoff run --early` on its synthesized netlist.
 - The project's own checks: four-state reset run, scan shift of the tile's
-  two chains, Vt mix, TAPS sweep at 12 and 15; each is seen to fail on a
-  planted fault.
+  two chains and of all 24 chains of the placed top (make scan-top, commit
+  of this README), Vt mix, TAPS sweep at 12 and 15; each is seen to fail on
+  a planted fault.
 
 Open:
 
@@ -40,9 +41,8 @@ Open:
   to the far tile and -133.5 ps of hold at FF, from 217.9 ps of clk_core
   skew that the gated capture-staging branch causes (runs/top_route.rst). No
   routed database, GDS or full sign-off of the top exists yet;
-  signoff/pending lists each check with its cause. The top's scan shift
-  check, flat timing on final netlists, the top's static IR drop, DRC and
-  LVS are therefore not run.
+  signoff/pending lists each check with its cause. Flat timing on final
+  netlists, the top's static IR drop, DRC and LVS are therefore not run.
 - Flat timing has only run on placed netlists with ideal clocks: WNS
   -101.6 ps at SS on a tile scan_out to top scan_out path in functional
   mode, and -14.8 ps of hold at FF at the capture SRAM inputs before any hold
