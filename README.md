@@ -31,7 +31,7 @@ Closed:
   check, and `signoff run --early` on its synthesized netlist.
 - The project's own checks: four-state reset run, scan shift of the tile's
   two chains and of all 24 chains of the placed top (make scan-top, commit
-  of this README), Vt mix, TAPS sweep at 12 and 15; each is seen to fail on
+  99834bb), Vt mix, TAPS sweep at 12 and 15; each is seen to fail on
   a planted fault.
 
 Open:
