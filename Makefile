@@ -145,7 +145,7 @@ tile-clean:
 # Their timing rests on estimated wires and an ideal clock.
 TILE_PLACED_VIEWS = $(TILE_WORK)/placed_views
 
-.PHONY: tile-placed-views test pictures
+.PHONY: tile-placed-views test pictures pictures-routed signoff
 
 tile-placed-views: tile-place
 	mkdir -p $(TILE_PLACED_VIEWS)
@@ -173,3 +173,21 @@ pictures:
 	convert build/pictures/ffe_tile_placed.png -resize 300x300 -colors 48 doc/images/ffe_tile_placed.png
 	PICTURE_ODB=$(FFE_TOP_RESULTS)/3_3_place_gp.odb PICTURE_PNG=build/pictures/ffe_top_placed.png $(PICTURE)
 	convert build/pictures/ffe_top_placed.png -resize 560x560 -colors 48 doc/images/ffe_top_placed.png
+
+# Small layout pictures of the routed levels
+pictures-routed:
+	mkdir -p doc/images build/pictures
+	PICTURE_ODB=$(TILE_FINAL) PICTURE_PNG=build/pictures/ffe_tile_routed.png $(PICTURE)
+	convert build/pictures/ffe_tile_routed.png -resize 300x300 -colors 48 doc/images/ffe_tile_routed.png
+	PICTURE_ODB=$(FFE_TOP_RESULTS)/6_final.odb PICTURE_PNG=build/pictures/ffe_top_routed.png $(PICTURE)
+	convert build/pictures/ffe_top_routed.png -resize 560x560 -colors 48 doc/images/ffe_top_routed.png
+
+# ============================================================================
+# Whole run
+# ============================================================================
+
+# Both levels from their sources to GDS, sign-off of each, and the project's
+# own checks on the final databases (flow/scripts/make_signoff.sh). The
+# summary is build/signoff_all/summary.txt.
+signoff:
+	NUM_CORES=$(NUM_CORES) bash flow/scripts/make_signoff.sh

@@ -148,6 +148,7 @@ module ffe_tb;
   int      update_marks;
   int      update_edges  [2];
   longint  update_values [2];
+  logic [23:0] scan_pattern;
 
   // ==========================================================================
   // Stimulus and checks
@@ -167,6 +168,14 @@ module ffe_tb;
     s_axi_araddr  = line[ARADDR +: 16];
     s_axi_arvalid = line[ARVALID];
     s_axi_rready  = line[RREADY];
+
+    // In functional mode the chain inputs carry a new pseudo-random pattern
+    // at every edge, which must change nothing that is compared. The
+    // functional SDC's exception on scan_in rests on this, in the runs on
+    // the netlists, where the chains exist.
+    scan_pattern  = {scan_pattern[22:0],
+                     scan_pattern[23] ^ scan_pattern[22] ^ scan_pattern[21] ^ scan_pattern[16]};
+    scan_in       = scan_pattern;
   endtask
 
   task automatic mismatch(input int edge_index, input string port, input logic [95:0] got,
@@ -264,6 +273,7 @@ module ffe_tb;
     scan_en        = 1'b0;
     test_mode      = 1'b0;
     scan_in        = '0;
+    scan_pattern   = 24'h5A3C96;
     errors         = 0;
     window_cycles  = 0;
     window_beats   = 0;

@@ -139,8 +139,20 @@ export PRE_CTS_TCL            = $(FFE_TOP_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FFE_TOP_DIR)/cts.tcl
 
-# Gated and free branches keep a like number of buffer levels.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# Gated and free branches keep a like number of buffer levels. Left to
+# choose, the builder used BUFx24 at every level, and a level-3 buffer drove
+# 18 leaf buffers over 90 um, 154 ps at FF. Trees built on one placement
+# without repair gave 198.3 ps of skew at SS with the buffers below and a
+# buffer every 60 um, against 217.9 ps (stock), 228.8 ps (BUFx12 only) and
+# 244.8 ps (BUFx8 and BUFx12 in clusters of 16 within 25 um), and a mean
+# arrival in the west strip of 520.4 ps against 585.4 ps (runs/top_route.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -distance_between_buffers 60
+
+# A clock gate's branch whose registers are clocked more than this ahead of
+# clk_core's mean at SS gets delay buffers in front of the gate (ps).
+export FFE_GATE_EARLY_PS = 15
 
 # Buffer levels between an SRAM's own clock buffer and the leaf of its
 # nearest ungated flop
@@ -159,6 +171,9 @@ export SKIP_REPORT_METRICS = 1
 # =============================================================================
 # Routing
 # =============================================================================
+
+# Clock nets on M5 to M7, as the tree was estimated
+export PRE_GLOBAL_ROUTE_TCL = $(FFE_TOP_DIR)/global_route.tcl
 
 # The filler list is set on make's command line in top.mk, since the
 # platform appends decap cells to it otherwise.

@@ -84,6 +84,16 @@ set_input_delay  -min 0          {*}$core_outside $core_inputs
 set_output_delay -max $core_half {*}$core_outside [get_ports {scan_out[*]}]
 set_output_delay -min 0          {*}$core_outside [get_ports {scan_out[*]}]
 
+# Exception, setup only: scan_in to the tiles' scan_in pins. Inside a tile
+# the pin reaches only the SI pin of its chain's first scan flop, which the
+# flop selects only when scan_en is 1; in this mode scan_en is 0. The tile's
+# timing model has no such condition, so it would time a path that carries
+# no data here. The shift mode times the same path at 10 ns. Evidence: the
+# testbench drives a new pseudo-random pattern on scan_in at every edge in
+# this mode, and its runs on the final netlists compare every output with
+# the model (tb/ffe_tb.sv, task apply).
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_pins {u_tile*/scan_in[*]}]
+
 # =============================================================================
 # clk_cfg ports
 # =============================================================================

@@ -28,7 +28,7 @@ FFE_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DONT_USE_CELLS='$(FFE_TOP_DONT_USE)' \
                FILL_CELLS='$(FFE_TOP_FILL)'
 
-.PHONY: top-views top-synth top-floorplan top-floorplan-check top-place top-cts top-route top-final top-power-sources top-clean
+.PHONY: top-signoff top-views top-synth top-floorplan top-floorplan-check top-place top-cts top-route top-final top-power-sources top-clean
 
 # =============================================================================
 # Tile views
@@ -67,6 +67,15 @@ top-route: top-views
 # Final database, parasitics, report and GDS: 6_final.odb, 6_final.gds
 top-final: top-views
 	$(FFE_TOP_ORFS) finish
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The tile's own run (make tile-signoff) must be there first: the top's
+# levels check reads its report.
+top-signoff: top-final
+	signoff run signoff/ffe_top.toml -j $(NUM_CORES) --out $(FFE_TOP_WORK)/signoff
 
 # =============================================================================
 # Floorplan check

@@ -70,9 +70,6 @@ foreach tile $tiles {
 # Constraints and parasitics
 # ============================================================================
 
-# Functional mode as sign-off reads it, with scan_en held at 0
-read_sdc $::env(FLAT_SDC)
-
 set spef_log $::env(FLAT_REPORT).spef
 log_begin $spef_log
 read_spef $::env(FLAT_TOP_SPEF)
@@ -84,8 +81,15 @@ if {[mismatches $spef_log]} {
   flat_fail "[mismatches $spef_log] SPEF entries do not match the netlists, see $spef_log"
 }
 
-# Before the clock tree the clocks stay ideal.
-if {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)} {
+# Functional mode as sign-off reads it, with scan_en held at 0. Before the
+# clock tree the clocks stay ideal; with the tree built, the SDC's port
+# budgets count from the registers' mean arrival over the parasitics above.
+set propagated [expr {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 

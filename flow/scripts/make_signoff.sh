@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# ============================================================================
+# make_signoff.sh : both levels to GDS, sign-off and the project's own checks
+# ============================================================================
+# Called by 'make signoff'. Builds the tile to GDS and its views, signs it
+# off, builds the top to GDS on those views, signs it off, then runs the
+# project's own checks on the final databases, each with its planted fault.
+# Stages already built are kept by make. Every step runs, whatever the one
+# before it gave, so that the summary lists every miss; a step that fails or
+# cannot run counts as failed. The summary is build/signoff_all/summary.txt.
+
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+cores=${NUM_CORES:-8}
+logs=build/signoff_all
+mkdir -p "$logs"
+summary=$logs/summary.txt
+: > "$summary"
+failed=0
+
+tile_base=build/ffe_tile/results/asap7/ffe_tile/base
+top_base=build/ffe_top/results/asap7/ffe_top/base
+final_dbs=(CHECK_TILE_ODB=$tile_base/6_final.odb CHECK_TOP_ODB=$top_base/6_final.odb)
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "pass $name ($((SECONDS - start)) s)" | tee -a "$summary"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), see $logs/$name.log" | tee -a "$summary"
+    failed=1
+  fi
+}
+
+# The verdict line of a sign-off run, or a failure when there is none
+verdict() {
+  local log=$1
+  local line
+  line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
+  if [ -z "$line" ]; then
+    echo "no verdict in $log" | tee -a "$summary"
+    failed=1
+  else
+    echo "verdict $(basename "$log" .log): $line" | tee -a "$summary"
+  fi
+}
+
+# ---------------------------------------------------------------- ffe_tile
+step tile_final make tile-final NUM_CORES="$cores"
+step tile_views make tile-views NUM_CORES="$cores"
+
+# The tile's sign-off runs beside the top's build, on half the cores.
+step tile_signoff make tile-signoff NUM_CORES=$((cores / 2)) &
+tile_signoff=$!
+
+# ---------------------------------------------------------------- ffe_top
+step top_final make top-final NUM_CORES="$cores"
+wait $tile_signoff || failed=1
+verdict "$logs/tile_signoff.log"
+step top_signoff make top-signoff NUM_CORES="$cores"
+verdict "$logs/top_signoff.log"
+
+# ---------------------------------------------------------------- own checks
+step xcheck make xcheck
+step xcheck_fault make xcheck-fault
+step scan_tile make scan-tile "${final_dbs[@]}"
+step scan_top make scan-top "${final_dbs[@]}"
+step scan_fault make scan-fault "${final_dbs[@]}"
+step vt_mix make vt-mix "${final_dbs[@]}"
+step vt_mix_fault make vt-mix-fault "${final_dbs[@]}"
+step flat_timing make flat-timing FLAT_STAGE=final
+step flat_timing_fault make flat-timing-fault FLAT_STAGE=final
+step pictures make pictures-routed
+
+echo "make signoff: summary in $summary"
+exit $failed
