@@ -600,6 +600,30 @@ paths between the two domains are timed as synchronous. The SRAM clock pins
 hang on the register tree rather than on a separate macro tree, early enough
 that hold at the SRAM inputs is met with few or no delay buffers.
 
+The tree is built by the OpenROAD tree builder on the placed top
+(flow/ffe_top/config.mk, CTS_ARGS), with BUFx12 and BUFx16f buffers at most
+60 um apart, and the tiles' clock pins balanced against the insertion delay
+that their Liberty gives. The hooks flow/ffe_top/clock_tree.tcl and
+flow/ffe_top/cts.tcl add the parts of the plan that the builder does not
+provide, in this order:
+
+1. The test-mode mux is moved beside the clock pins, and the SRAM clock pins
+   are taken off clk_core before the tree.
+2. After the tree, each SRAM gets a BUFx4 beside its clock pin, fed two
+   buffer levels above the leaf of its nearest ungated flop.
+3. The scan chains of the top are ordered again by leaf clock net
+   (section 9).
+4. Each clock gate whose registers are clocked more than 15 ps ahead of the
+   mean of the ungated registers at SS gets BUFx4 delay buffers in front of
+   its clock pin. The builder does not balance a gated branch against the
+   free ones, and the capture staging gate, which drives flops across the
+   die from its centre, was 80 ps early.
+5. Buffers between the mux and the clk_cfg tree bring clk_cfg's mean
+   arrival within 10 ps of clk_core's.
+
+Global routing takes the clock nets on M5 to M7, the layer whose RC the tree
+was estimated with (flow/ffe_top/global_route.tcl).
+
 7 Resets
 ========
 
@@ -730,6 +754,14 @@ flops, which in test mode share clk_core through the test-mode mux. The mux
 delay lies on the cfg branch only, and the clock tree balances that branch in
 test mode as well, to meet hold at FF.
 
+The top's chains are stitched by location after global placement and ordered
+again once the clock tree is built (flow/scripts/scan_restitch.tcl). Each
+chain keeps its flops and ports; the flops on one leaf clock net follow each
+other, and the leaf groups follow in the order of their mean position in the
+first stitch. A link inside a leaf carries no skew, so this takes most scan
+links out of the hold repair: in the trial of runs/top_route.rst (run 5) the
+links between leaves fell from 1,753 to 335.
+
 The capture SRAMs are not scanned. No scan flop observes the logic between
 the capture staging and the SRAM inputs, and the SRAM outputs are not
 controlled in capture. Those paths are covered by the functional tests only.
@@ -800,3 +832,24 @@ figures of Table 19, which the sign-off limits bound.
                            R1 to the one at which the receiver captures its
                            decisions
    ======================  ====================================================  ========
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit f925e24, the last commit that changed rtl/. After
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test. The outlines of both levels are fixed with it and are given in
+Table 20.
+
+.. table:: Table 20. Outlines at RTL freeze
+
+   ========  ================  ==========  ================  ==========  ==========================
+   Level     Die (um)          Die (um2)   Core (um)         Core (um2)  Basis
+   ========  ================  ==========  ================  ==========  ==========================
+   ffe_tile  64.368 x 82.62    5,318.1     62.208 x 80.46    5,005.3     54% utilization after
+                                                                         hold repair (section 5.1)
+   ffe_top   323.568 x 231.12  74,783.0    321.408 x 228.96  73,589.6    1.400:1 (section 5.2)
+   ========  ================  ==========  ================  ==========  ==========================
+
+The routed tile reads 53.3% utilization (run record Tile routing, views and
+first sign-off run).

@@ -178,3 +178,66 @@ of the hold repair. The scan_in ports keep half of clk_core's period in
 functional mode and miss at tile 7, which is 400 um from the scan pins.
 scan_in is read only when scan_en is 1, so the functional SDC can take the
 ports out with a written reason while the shift SDC keeps timing them.
+
+7 Second round: chains by leaf, gate delays, clock layers
+=========================================================
+
+Runs 5 and 6 repeat the clock tree step of run 4 on the same placement
+(3_place.odb of runs 1 to 4, routed tile views), with the changes of
+commit 0f07a12, to judge them before the whole build of section 8.
+
+Run 5 added three steps to flow/ffe_top/cts.tcl after the tree. The chains
+16 to 23 are ordered again by leaf clock net (flow/scripts/scan_restitch.tcl),
+which cut the scan links that join two leaves from 1,753 to 335. Each clock
+gate whose registers were clocked more than 15 ps ahead of clk_core's mean
+got BUFx4 delay buffers in front of its clock pin, one a round: the capture
+staging gate took three (514.2 to about 588 ps at SS), five other gates one
+each. Global routing was given the clock nets on M5 to M7 (PRE_GLOBAL_ROUTE_TCL),
+the layer whose RC the tree is estimated with. The tool's lines::
+
+   scan_restitch: 8 chains, links between clock leaves 1753 before and 335 after
+   cts: round 0, u_capture/u_stage_gate/u_icg at 514.2 ps against 578.3 ps, buffer clock_gate_delay_0
+   [INFO RSZ-0046] Found 1037 endpoints with hold violations.
+       final |       1 |     540 |            0 |    +0.6% | -80.042 | -777.736 | u_csr/local_data[11]$_SDFFCE_PN0P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Setup after the tree was +10.1 ps (the repair margin), and hold repair took
+540 buffers, against 7,599 in run 4, leaving -80.0 ps on a few endpoints.
+The skew of clk_core fell from 217.9 to 153.7 ps at SS and from 166.5 to
+134.3 ps at FF. Global routing ended without overflow in 7 min 3 s
+(768,629 um). With global-route parasitics setup read -39.1 ps after repair
+(4 endpoints, -127.1 ps), against -197.0 ps in run 4, and hold 916 endpoints
+at -100.8 ps, against 1,436 at -133.5 ps. The hold repair at global route
+was stopped after 380 iterations at -4.8 ns in total, to free the cores.
+
+In run 5 the gates were measured against the mean of all registers, which
+rose with each round (578.3 to 594.5 ps), so that clk_cfg, balanced before
+the gates, ended 19 ps ahead. Run 6 measures the gates against the ungated
+registers and balances clk_cfg last (600.0 ps against 595.3 ps). Its hold
+repair took 1,241 buffers and left -71.2 ps (TNS -4.19 ns) at
+u_capture/valid_read_data[14], a functional path from the valid record.
+
+The worst hold paths of run 6 show the cause that remains. The register
+tree's level-3 buffer clkbuf_3_3_0_clk_core_regs at (92, 188) drove 18
+BUFx24 leaf buffers spread over 45 x 40 um of the north strip, and a leaf
+behind it reached its flops 154 ps after its own input at FF, so that those
+flops were clocked about 100 ps after their neighbours on other branches.
+Left to choose, the tree builder used BUFx24 at every level. Trees built in
+scratch sessions on the same placement, before any repair, compare as in
+Table 4 (skew over all clk_core registers and tile pins, mean arrival of the
+west strip). The stock three are -sink_clustering_enable, -repair_clock_nets
+and -balance_levels.
+
+.. table:: Table 4. Tree builder settings on one placement
+
+   ======================================================  ============  ============  ============
+   Settings added to the stock three                       Skew SS (ps)  Skew FF (ps)  West strip
+                                                                                       SS (ps)
+   ======================================================  ============  ============  ============
+   none (runs 4 to 6)                                      217.9         166.5         585.4
+   -buf_list BUFx12                                        228.8         149.9         613.6
+   -buf_list BUFx8 BUFx12, clusters of 16 within 25 um     244.8         155.9         623.6
+   -buf_list BUFx12 BUFx16f, a buffer every 60 um          198.3         144.9         520.4
+   ======================================================  ============  ============  ============
+
+The last row is the setting of the build in section 8.

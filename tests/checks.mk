@@ -21,7 +21,8 @@ CHECK_ORDER    ?= build/ffe_tile/reports/asap7/ffe_tile/base/scan_chains.txt
 export FAKERAM_MODEL CELL_MODELS
 
 .PHONY: checks checks-faults xcheck xcheck-fault scan-tile scan-top scan-fault \
-        vt-mix vt-mix-fault flat-timing-inputs flat-timing flat-timing-fault
+        vt-mix vt-mix-fault flat-timing-inputs flat-timing flat-timing-fault \
+        clock-report clock-report-fault
 
 checks: xcheck scan-tile scan-top vt-mix flat-timing
 
@@ -188,3 +189,63 @@ flat-timing-fault: flat-timing-inputs
 	  timeout 900 sta -no_init -exit flow/scripts/flat_timing.tcl > $(FLAT_FAULT)/slow.log 2>&1
 	grep '^flat timing: .* tile connections do not match the tile netlist' $(FLAT_FAULT)/slow.log
 	@echo "flat-timing-fault: the check failed on the planted fault"
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+# Both levels at both corners on the routed databases. CLOCK_LEVELS=tile
+# runs one level. CLOCK_TOP_SPEF=placement estimates the wires of a top that
+# is not routed yet, whose figures are then no routed ones.
+CLOCK_WORK       = $(CHECK_WORK)/clocks
+CLOCK_LEVELS    ?= tile top
+CLOCK_TILE_ODB  ?= build/ffe_tile/results/asap7/ffe_tile/base/6_final.odb
+CLOCK_TILE_SPEF ?= build/ffe_tile/results/asap7/ffe_tile/base/6_final.spef
+CLOCK_TOP_ODB   ?= build/ffe_top/results/asap7/ffe_top/base/6_final.odb
+CLOCK_TOP_SPEF  ?= build/ffe_top/results/asap7/ffe_top/base/6_final.spef
+CLOCK_VIEWS     ?= build/ffe_tile/views
+CLOCK_SRAM       = $(KIT_NLDM)/fakeram_256x64.lib
+
+CLOCK_TILE = SKEW_ODB=$(CLOCK_TILE_ODB) SKEW_SPEF=$(CLOCK_TILE_SPEF) SKEW_SDC=flow/ffe_tile/ffe_tile_func.sdc
+CLOCK_TOP  = SKEW_ODB=$(CLOCK_TOP_ODB) SKEW_SPEF=$(CLOCK_TOP_SPEF) SKEW_SDC=flow/ffe_top/ffe_top_func.sdc \
+             SKEW_TILE_INSERTION=$(CLOCK_VIEWS)/insertion_delay.txt
+
+# Every level and corner runs before the verdict.
+clock-report:
+	@mkdir -p $(CLOCK_WORK); \
+	status=0; \
+	for level in $(CLOCK_LEVELS); do \
+	  for corner in slow fast; do \
+	    kit="$(call kit_libs,SS)"; \
+	    [ $$corner = fast ] && kit="$(call kit_libs,FF)"; \
+	    case $$level in \
+	      tile) inputs="$(CLOCK_TILE)"; libs="$$kit";; \
+	      top)  inputs="$(CLOCK_TOP)"; libs="$$kit $(CLOCK_VIEWS)/ffe_tile_$$corner.lib $(CLOCK_SRAM)";; \
+	      *)    echo "clock report: no level $$level"; exit 1;; \
+	    esac; \
+	    name=$(CLOCK_WORK)/$${level}_$$corner; \
+	    rm -f $$name.rpt; \
+	    env $$inputs SKEW_LIBS="$$libs" SKEW_CORNER=$$corner SKEW_REPORT=$$name.rpt \
+	      $(CHECK_OPENROAD) flow/scripts/clock_skew.tcl > $$name.log 2>&1 || status=1; \
+	    echo "clock report $$level $$corner"; \
+	    if grep -qE '^(CLOCK REPORT DONE|FAIL)' $$name.rpt 2>/dev/null; then sed -n '/^clock /,$$p' $$name.rpt; \
+	    else grep -E '^(FAIL|Error)' $$name.log || echo "FAIL: no verdict, see $$name.log"; status=1; fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# Fault: one scan flop of the routed tile loses its clock
+# (tests/cases/ffe_tile_bad_clock.tcl).
+CLOCK_FAULT = $(CHECK_WORK)/clock_fault
+
+clock-report-fault:
+	rm -rf $(CLOCK_FAULT)
+	mkdir -p $(CLOCK_FAULT)
+	BAD_INPUT=$(CLOCK_TILE_ODB) BAD_OUTPUT=$(CLOCK_FAULT)/bad_clock.odb \
+	  $(CHECK_OPENROAD) tests/cases/ffe_tile_bad_clock.tcl > $(CLOCK_FAULT)/plant.log 2>&1
+	sed -n 's/^bad clock: CLK of \(.*\) disconnected$$/\1\/CLK/p' $(CLOCK_FAULT)/plant.log > $(CLOCK_FAULT)/pin.txt
+	test -s $(CLOCK_FAULT)/pin.txt
+	! env $(CLOCK_TILE) SKEW_ODB=$(CLOCK_FAULT)/bad_clock.odb SKEW_LIBS="$(call kit_libs,SS)" SKEW_CORNER=slow \
+	  SKEW_REPORT=$(CLOCK_FAULT)/slow.rpt $(CHECK_OPENROAD) flow/scripts/clock_skew.tcl > $(CLOCK_FAULT)/run.log 2>&1
+	grep -xF "FAIL: 1 clock pin has no clock arrival, first $$(cat $(CLOCK_FAULT)/pin.txt)" $(CLOCK_FAULT)/run.log
+	@echo "clock-report-fault: the report failed on the planted fault"

@@ -73,6 +73,11 @@ step vt_mix make vt-mix "${final_dbs[@]}"
 step vt_mix_fault make vt-mix-fault "${final_dbs[@]}"
 step flat_timing make flat-timing FLAT_STAGE=final
 step flat_timing_fault make flat-timing-fault FLAT_STAGE=final
+step clock_report make clock-report
+step clock_report_fault make clock-report-fault
+step tile_floorplan make tile-check NUM_CORES="$cores"
+step tile_floorplan_fault make tile-floorplan-test NUM_CORES="$cores"
+step top_floorplan make top-floorplan-check NUM_CORES="$cores"
 step pictures make pictures-routed
 
 echo "make signoff: summary in $summary"
