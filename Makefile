@@ -139,6 +139,7 @@ tile-clean:
 # ============================================================================
 
 -include tests/checks.mk
+-include flow/handoff.mk
 
 # Views of the placed tile, in their own folder, so that the top can be
 # synthesized and floorplanned without routing the tile (CI does this).

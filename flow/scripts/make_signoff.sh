@@ -79,6 +79,7 @@ step tile_floorplan make tile-check NUM_CORES="$cores"
 step tile_floorplan_fault make tile-floorplan-test NUM_CORES="$cores"
 step top_floorplan make top-floorplan-check NUM_CORES="$cores"
 step pictures make pictures-routed
+step handoff make handoff NUM_CORES="$cores"
 
 echo "make signoff: summary in $summary"
 exit $failed

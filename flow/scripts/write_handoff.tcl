@@ -1,0 +1,39 @@
+# ============================================================================
+# write_handoff.tcl : abstract or one-corner Liberty of a routed level
+# ============================================================================
+
+# ---------------------------------------------------------------- abstract
+# Every layer that the level uses is obstructed over the whole block, and
+# only the pins are left open.
+if {[info exists ::env(HANDOFF_LEF_OUT)]} {
+  read_db $::env(HANDOFF_ODB)
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF_OUT)
+  exit
+}
+
+# ---------------------------------------------------------------- inputs
+# Kit, macro and SRAM Liberty of one corner, database and extraction
+foreach library $::env(HANDOFF_LIBS) {
+  read_liberty $library
+}
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- timing view
+# The parasitics are read before the SDC, so that its port budgets take the
+# reference register from the extracted clock tree. timing_view asks the SDC
+# to leave out its port drivers, which write_timing_model would count into
+# every arc.
+set ::timing_view 1
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# The level above applies its own derates and uncertainty to the arcs.
+unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
+
+set library_name [file rootname [file tail $::env(HANDOFF_LIB_OUT)]]
+write_timing_model -library_name $library_name -cell_name [$block getName] $::env(HANDOFF_LIB_OUT)
