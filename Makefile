@@ -3,6 +3,9 @@
 # ============================================================================
 
 NUM_CORES ?= 4
+
+# A recipe that fails leaves no target behind that make would take as built.
+.DELETE_ON_ERROR:
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -110,7 +113,12 @@ TILE_FINAL = $(TILE_RESULTS)/6_final.odb
 TILE_VIEW  = VIEW_ODB=$(TILE_FINAL) VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
              VIEW_SDC=flow/ffe_tile/ffe_tile_func.sdc VIEW_REPORT=$(TILE_VIEWS)/insertion_delay.txt
 
+# The views are written again only when the final database or the view
+# script and SDC are newer, since a new abstract starts the top over.
 tile-views: tile-final
+	$(MAKE) --no-print-directory $(TILE_VIEWS)/insertion_delay.txt
+
+$(TILE_VIEWS)/insertion_delay.txt: $(TILE_FINAL) flow/ffe_tile/views.tcl flow/ffe_tile/ffe_tile_func.sdc
 	mkdir -p $(TILE_VIEWS)
 	rm -f $(TILE_VIEWS)/insertion_delay.txt
 	$(TILE_VIEW) VIEW_LIBS="$(call kit_libs,SS)" VIEW_LIB_OUT=$(TILE_VIEWS)/ffe_tile_slow.lib \
