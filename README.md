@@ -105,7 +105,12 @@ project's sign-off. Python packages are listed in requirements.txt.
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: model tests, cases against their generator, testbench with coverage and mutants, the tile through global placement with its checks, top synthesis and floorplan, early sign-off of both levels |
-| `make tile-place`, `make top-place` | one level through global placement (build/ffe_tile, build/ffe_top) |
-| `make pictures` | layout pictures into doc/images |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the project's own checks on the final databases with their planted faults; summary in build/signoff_all/summary.txt |
+| `make tile-final`, `make top-final` | one level to GDS (build/ffe_tile, build/ffe_top); `-place`, `-cts`, `-route` stop earlier |
+| `make tile-signoff`, `make top-signoff` | `signoff run` on one level, into build/LEVEL/signoff |
+| `make checks`, `make checks-faults` | the project's own checks: four-state reset run, scan shift of every chain, Vt mix, flat timing, and each check on its planted fault |
+| `make clock-report` | insertion delay and skew of both routed levels at SS and FF |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDCs of both routed levels into build/handoff |
+| `make pictures`, `make pictures-routed` | layout pictures into doc/images |
 
 The test command that CI runs (.ci/run) is `make test`.
