@@ -5,7 +5,9 @@ Run table
 Each row is one run of the flow that decided something. WNS and TNS are setup
 at SS and hold is at FF, with the timing of the stage reached (at global
 placement: estimated wires and ideal clocks). Area is the standard-cell area
-without fill. A dash means that the stage gives no such figure.
+without fill. A dash means that the stage gives no such figure, or, in the
+commit column, that the run used uncommitted scripts that its record
+describes.
 
 .. csv-table:: Table 1. Runs
    :header: "Run", "Commit", "Stage", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area (um2)", "Record"
@@ -24,3 +26,10 @@ without fill. A dash means that the stage gives no such figure.
    "top, SRAMs 3 levels up", "61238e6", "clock tree", "-494.8", "-20,274.2", "-", "-", "-", "-", "top_route.rst"
    "top, own SRAM buffers, hold cap 20%", "61238e6", "clock tree", "-77.0", "-155.4", "-95.8", "-", "-", "-", "top_route.rst"
    "top, hold cap 40%, margin 5 ps", "61238e6", "global route (stopped)", "-197.0", "-579.2", "-133.5", "0", "-", "-", "top_route.rst"
+   "top, chains by leaf, gate delays (run 5)", "-", "clock tree", "+10.1", "0", "-80.0", "-", "-", "-", "top_route.rst"
+   "top, run 5", "-", "global route (stopped)", "-39.1", "-127.1", "-100.8", "0", "-", "-", "top_route.rst"
+   "top, gates against ungated registers (run 6)", "-", "clock tree", "+10.1", "0", "-71.2", "-", "-", "-", "top_route.rst"
+   "tile, clean checkout", "0f07a12", "sign-off (PASS)", "+24.3", "0", "+7.6", "0", "0", "2,641", "make_signoff.rst"
+   "top, clean checkout, BUFx12/BUFx16f tree", "0f07a12", "clock tree", "+10.2", "0", "+5.0", "-", "-", "-", "make_signoff.rst"
+   "top, clean checkout", "0f07a12", "global route", "-93.9", "-510.2", "+5.0", "0", "-", "-", "make_signoff.rst"
+   "top, clean checkout", "0f07a12", "detailed route (stopped)", "-", "-", "-", "-", "1,180 after 2 passes", "-", "make_signoff.rst"

@@ -183,8 +183,10 @@ ports out with a written reason while the shift SDC keeps timing them.
 =========================================================
 
 Runs 5 and 6 repeat the clock tree step of run 4 on the same placement
-(3_place.odb of runs 1 to 4, routed tile views), with the changes of
-commit 0f07a12, to judge them before the whole build of section 8.
+(3_place.odb of runs 1 to 4, routed tile views), with the hook scripts that
+commit 0f07a12 then took up, to judge them before the whole build (run
+record First whole build from a clean checkout). Both used the stock tree
+settings, and run 5 an earlier form of the gate step, as described below.
 
 Run 5 added three steps to flow/ffe_top/cts.tcl after the tree. The chains
 16 to 23 are ordered again by leaf clock net (flow/scripts/scan_restitch.tcl),
@@ -240,4 +242,4 @@ and -balance_levels.
    -buf_list BUFx12 BUFx16f, a buffer every 60 um          198.3         144.9         520.4
    ======================================================  ============  ============  ============
 
-The last row is the setting of the build in section 8.
+The last row is the setting of commit 0f07a12 and of the whole build.

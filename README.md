@@ -14,7 +14,11 @@ eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 ## Status
 
 The block is **not signed off**: ffe_tile signs off, ffe_top does not yet.
-The figures below come from the runs and commits that each row names.
+The RTL is frozen at commit f925e24 (doc/spec.rst, section 13), with a tile
+die of 64.368 x 82.62 um (5,318.1 um2) and a top die of 323.568 x 231.12 um
+(74,783.0 um2, 1.400:1). The figures below come from the runs and commits
+that each row names; runs/make_signoff.rst records the whole build from a
+clean checkout of commit 0f07a12.
 
 Closed:
 
@@ -22,32 +26,34 @@ Closed:
   testbench: all ten runs pass against the model, with 100% of lines and
   98.5% of branches of the whole design covered, and 30 of 30 mutants (19 of
   20 in control logic) caught at the top (`signoff run --only
-  lock,design,bench,coverage,mutants`, commit 6096beb).
-- TAPS = 9 from the trial synthesis (runs/taps_trial.rst).
-- ffe_tile routed to GDS and signed off: `signoff run signoff/ffe_tile.toml`
-  gives SIGNOFF PASS, with 26 checks passed (runs/tile_route.rst, commit
-  2dda937). That is the frozen tile before any leakage recovery.
-- ffe_top through global placement with timing met at SS, its floorplan
-  check, and `signoff run --early` on its synthesized netlist.
+  lock,design,bench,coverage,mutants`, commit 6096beb). CI runs these and
+  the coverage check on every landing.
+- ffe_tile rebuilt to GDS from a clean checkout and signed off:
+  `signoff run signoff/ffe_tile.toml` gives SIGNOFF PASS with 27 checks
+  passed (runs/make_signoff.rst, commit 0f07a12), with every figure equal
+  to the first signed-off tile (2dda937).
+- ffe_top from a clean checkout through the clock tree and global route:
+  0 overflow, hold met with global-route parasitics, clk_core skew 139.3 ps
+  at SS after the tree against 217.9 ps in the first top run.
 - The project's own checks: four-state reset run, scan shift of the tile's
-  two chains and of all 24 chains of the placed top (make scan-top, commit
-  99834bb), Vt mix, TAPS sweep at 12 and 15; each is seen to fail on
-  a planted fault.
+  two chains (routed tile) and of all 24 chains of the globally routed top,
+  Vt mix, clock report of the routed tile, TAPS sweep at 12 and 15; each is
+  seen to fail on a planted fault.
 
 Open:
 
-- ffe_top: its first clock tree and global route ran (0 overflow), but
-  repair at global route left -197.0 ps of setup at SS on the scan_in path
-  to the far tile and -133.5 ps of hold at FF, from 217.9 ps of clk_core
-  skew that the gated capture-staging branch causes (runs/top_route.rst). No
-  routed database, GDS or full sign-off of the top exists yet;
-  signoff/pending lists each check with its cause. Flat timing on final
-  netlists, the top's static IR drop, DRC and LVS are therefore not run.
-- Flat timing has only run on placed netlists with ideal clocks: WNS
-  -101.6 ps at SS on a tile scan_out to top scan_out path in functional
-  mode, and -14.8 ps of hold at FF at the capture SRAM inputs before any hold
-  repair.
-- The leakage recovery ECO, the hand-off views and the release.
+- ffe_top has no routed database, GDS or full sign-off yet. Detailed routing
+  of the whole build needs over an hour a pass on 8 threads (8,963
+  violations after the first pass, 1,180 after the second) and had not ended
+  at the landing. signoff/pending lists each top check with its cause.
+- With global-route parasitics the top misses setup by 93.9 ps at SS on the
+  soft outputs of the far tiles (16 endpoints).
+- Flat timing and the clock report have not run on the final top netlist,
+  and the top's static IR drop, DRC and LVS are not run. Flat timing on
+  placed netlists with ideal clocks read -101.6 ps at SS (a tile scan_out to
+  a top scan_out in functional mode).
+- The leakage recovery ECO and the release. `make handoff` is written but
+  has run on the tile only.
 - The top's own logic is 18,035 cells at synthesis against the planned
   14,000 (design review M6).
 - The tile's static drop is 0.588% against its 0.6% share, so a rise in the
@@ -56,29 +62,29 @@ Open:
 ## Targets and measured results
 
 The table gives each target of the requirements against the measured figure
-and the run that produced it. "Placement" figures use estimated wires and
-ideal clocks and are estimates of the final timing.
+and the run that produced it. "Global route" figures use the global router's
+wires and are estimates of the final timing.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | testbench workload, 6096beb |
-| Sample-to-decision latency | at most 11 cycles | 8 | testbench workload, 6096beb |
-| Table update interval | an update every 12 cycles or less | 12 | testbench workload (TE = 0), 6096beb |
-| Update loop | at most 12 cycles | 6 by design (interface 5.3), matched edge by edge against the model | testbench, 6096beb |
-| Bit-exact results | against the reference model | every output at every edge, 10 runs | testbench, 6096beb |
-| clk_core, tile | 889 ps at SS, hold at FF | setup +24.3 ps (SS), hold +7.6 ps (FF), both modes | tile sign-off, 2dda937 |
-| clk_core, top | 889 ps at SS | WNS 0 at global placement on placed tile views; -197.0 ps setup, -133.5 ps hold after global-route repair on routed tile views | top placement, ef10116; top route, 61238e6 |
-| clk_cfg | 1,778 ps at SS | met at global placement | top placement, ef10116 |
-| Tile cells | about 24,000 | 21,191 at synthesis, 21,538 placed | tile sign-off, 2dda937 |
-| Top cells | about 14,000 | 18,035 at synthesis; 28,148 after the clock tree with 7,599 hold buffers | top synthesis, ef10116; top tree, 61238e6 |
-| Total cells | about 206,000 | 187,563 at synthesis; 200,452 with the top after its tree | 8 tiles and top |
-| Tile utilization | 54% | 53.3% routed | tile sign-off, 2dda937 |
-| Top outline | 1.4:1 | 323.568 x 231.12 um, 1.400:1 | top floorplan, ef10116 |
+| Throughput | 48 symbols per cycle | 48 | testbench workload, 0f07a12 |
+| Sample-to-decision latency | at most 11 cycles | 8 | testbench workload, 0f07a12 |
+| Table update interval | an update every 12 cycles or less | 12 | testbench workload (TE = 0), 0f07a12 |
+| Update loop | at most 12 cycles | 6 by design (interface 5.3), matched edge by edge against the model | testbench, 0f07a12 |
+| Bit-exact results | against the reference model | every output at every edge, 10 runs | testbench, 0f07a12 |
+| clk_core, tile | 889 ps at SS, hold at FF | setup +24.3 ps (SS), hold +7.6 ps (FF), both modes | tile sign-off, 0f07a12 |
+| clk_core, top | 889 ps at SS | setup -93.9 ps (SS), hold +5.0 ps (FF) at global route | whole build, 0f07a12 |
+| clk_cfg | 1,778 ps at SS | met at global placement; not reported apart at global route | top placement, ef10116 |
+| Tile cells | about 24,000 | 21,191 at synthesis, 21,538 routed | tile sign-off, 0f07a12 |
+| Top cells | about 14,000 | 18,035 at synthesis; 25,143 at global route with 4,217 hold buffers | whole build, 0f07a12 |
+| Total cells | about 206,000 | 197,447 with the top at global route | whole build, 0f07a12 (make vt-mix) |
+| Tile utilization | 54% | 53.3% routed | tile sign-off, 0f07a12 |
+| Top outline | 1.4:1 | 323.568 x 231.12 um, 1.400:1 | top floorplan, 0f07a12 |
 | Channels between tiles | at most 12 um | 10.0 um | top floorplan, ef10116 |
-| SLVT share | at most 25% at each level | tile 8.7% routed; top 20.7% placed | tile sign-off; top placement |
-| RVT share | at least 35% after recovery | tile 77.6% routed; top 44.6% placed (no recovery run yet) | tile sign-off; top placement |
-| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.588%; top not run | tile sign-off, 2dda937 |
-| DRC, LVS | no error beyond a stock block's | tile pass; top not run | tile sign-off, 2dda937 |
+| SLVT share | at most 25% at each level | tile 8.7% routed; top 19.0% at global route; 10.0% in total | whole build, 0f07a12 (make vt-mix) |
+| RVT share | at least 35% after recovery | tile 77.6%; top 51.5%; 74.3% in total (no recovery run yet) | whole build, 0f07a12 (make vt-mix) |
+| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.588%; top not run | tile sign-off, 0f07a12 |
+| DRC, LVS | no error beyond a stock block's | tile pass; top not run | tile sign-off, 0f07a12 |
 
 ## Layout of the repository
 
