@@ -113,11 +113,13 @@ the outcome of the covering run.
    |     |                                          |          | mux.                                     |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
 
-The results are those of the checks at commit f925e24: the ten testbench
-runs, the model's tests, tests/xcheck (four-state reset run), tests/taps_sweep.sh
-(rail and workload runs at TAPS 12 and 15) and tests/check_floorplan.py on the
-globally placed levels (top at 1.40:1 with 10.0 um channels). M6 is open: the
-top's own logic came to 18,035 cells at synthesis (runs/taps_trial.rst gives
-the tile), above the planned 14,000 though below the limit of 28,000. M5 and
-R3 rest on the static IR-drop and shift-mode timing checks of the full
-sign-off run, which has not been run on a routed top yet.
+The results are those of the checks that CI runs, in a clean clone of commit
+871c000: the ten testbench runs, the model's tests, tests/xcheck (four-state
+reset run), tests/taps_sweep.sh (rail and workload runs at TAPS 12 and 15)
+and tests/check_floorplan.py on the globally placed levels (top at 1.40:1
+with 10.0 um channels). The testbench runs also passed inside both sign-off
+runs of the tile in the whole build of commit 0f07a12 (runs/make_signoff.rst).
+M6 is open: the top's own logic came to 18,035 cells at synthesis
+(runs/taps_trial.rst gives the tile), above the planned 14,000 though below the
+limit of 28,000. M5 and R3 rest on the static IR-drop and shift-mode timing
+checks of the full sign-off run, which has not been run on a routed top yet.

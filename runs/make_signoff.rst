@@ -1,6 +1,6 @@
-======================================
+=======================================
 First whole build from a clean checkout
-======================================
+=======================================
 
 1 Run
 =====
@@ -80,3 +80,41 @@ The first pass of detailed routing took 54 minutes on 8 threads and left
 the later iterations repair::
 
    [INFO DRT-0199]   Number of violations = 8963.
+
+The second pass took 20 minutes less than the first and left 1,180::
+
+   [INFO DRT-0199]   Number of violations = 1180.
+
+5 Own checks on the build
+=========================
+
+The scan shift, run with the scripts of commit 871c000 on the routed tile
+and the globally routed top of this build (make scan-top with CHECK_TILE_ODB
+and CHECK_TOP_ODB set to them), passes on all 24 chains, so the chains that
+were ordered again after the tree and carry hold buffers still shift::
+
+   24 chains, 1272 edges at 100 MHz
+   SCAN PASS
+
+The Vt mix on the same databases (make vt-mix) passes, as Table 2 shows.
+
+.. table:: Table 2. Vt mix of the whole build (top at global route)
+
+   =====  ======  =======  =====  ======  ===============
+   Level  Copies  Cells    RVT %  SLVT %  TT leakage (uW)
+   =====  ======  =======  =====  ======  ===============
+   tile   8       21,538   77.6   8.7     25.04
+   top    1       25,143   51.5   19.0    61.48
+   total          197,447  74.3   10.0    261.79
+   =====  ======  =======  =====  ======  ===============
+
+CI's checks (.ci/run with an empty HOME) passed in a clean clone of commit
+871c000 in about 19 minutes ("checks: 16 passed, 0 failed").
+
+6 Not run
+=========
+
+Flat timing on the final netlists, the clock report of the top, the top's
+sign-off and the hand-off views need the top's final database, which the
+build had not written at the landing. The summary of make signoff
+(build/signoff_all/summary.txt) therefore holds only the tile's steps.
