@@ -79,7 +79,7 @@ the outcome of the covering run.
    |     | of valid trained 93,750 times on one     |          |                                          |                           |             |
    |     | held beat.                               |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | M5  | The top IR share was sized on the block  | moderate | The share is 2.4% at the top and 0.6% in | static IR-drop check at   | not run yet |
+   | M5  | The top IR share was sized on the block  | moderate | The share is 2.4% at the top and 0.6% in | static IR-drop check at   | fail        |
    |     | average. The tile field runs at about 3  |          | a tile, and the bumps are modelled at a  | sign-off, both levels     |             |
    |     | W/mm2, which with 50 um bumps gives      |          | 40 um pitch.                             |                           |             |
    |     | about 2.4% at the top against a share of |          |                                          |                           |             |
@@ -106,7 +106,7 @@ the outcome of the covering run.
    |     |                                          |          | answered SLVERR (interface and register  |                           |             |
    |     |                                          |          | map, section 7.1).                       |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | R3  | The scan capture paths between cfg and   | moderate | The shift-mode constraints fix only      | shift-mode timing at      | not run yet |
+   | R3  | The scan capture paths between cfg and   | moderate | The shift-mode constraints fix only      | shift-mode timing at      | fail        |
    |     | core flops were never timed with the     |          | test_mode at 1 and leave scan_en free.   | sign-off                  |             |
    |     | test clocks.                             |          | Shift and capture paths are timed at 10  |                           |             |
    |     |                                          |          | ns with clk_core through the test-mode   |                           |             |
@@ -122,4 +122,8 @@ runs of the tile in the whole build of commit 0f07a12 (runs/make_signoff.rst).
 M6 is open: the top's own logic came to 18,035 cells at synthesis
 (runs/taps_trial.rst gives the tile), above the planned 14,000 though below the
 limit of 28,000. M5 and R3 rest on the static IR-drop and shift-mode timing
-checks of the full sign-off run, which has not been run on a routed top yet.
+checks of the top's sign-off. In the whole build of commit 0f07a12 both
+fail: the top drops 2.96% on VDD against its 2.4% share, and shift mode
+misses hold by 762 ps at SS on the paths between core and cfg flops, whose
+test clock comes through a test-mode mux input with 1.2 ns of slew
+(runs/make_signoff.rst).

@@ -72,33 +72,124 @@ Before that repair the worst endpoint read -254.7 ps at u_tile3/tbl_data[88],
 the broadcast to the farthest tile of the north row, which is routed about
 250 um from the west strip.
 
-4 ffe_top detailed routing
-==========================
+4 ffe_top detailed routing and final
+====================================
 
 The first pass of detailed routing took 54 minutes on 8 threads and left
-8,963 violations, most of them end-of-line keep-out and spacing on M2, which
-the later iterations repair::
+8,963 violations, most of them end-of-line keep-out and spacing on M2. The
+second pass took 67 minutes and left 1,180, and the later passes were short.
+From the 24th pass on, 3 shorts on M6 stayed until the last pass (64)::
 
    [INFO DRT-0199]   Number of violations = 8963.
-
-The second pass took 20 minutes less than the first and left 1,180::
-
    [INFO DRT-0199]   Number of violations = 1180.
+   [INFO DRT-0199]   Number of violations = 866.
+   [INFO DRT-0199]   Number of violations = 3.
+   Viol/Layer          M6
+   Short                3
 
-5 Own checks on the build
+Each of the three joins a VSS strap to a clock net at y = 98.70 um, beside
+the clock pins of tiles 4, 5 and 7 on the central channel. The clock nets
+are routed on M5 to M7 there, and the tile clock pins on M5 lie under the
+top's M6 straps. Detailed routing took 2 hours 50 minutes in all, and the
+top's build 3 hours 38 minutes.
+
+The final report stopped in flow/ffe_top/final.tcl, whose clock report
+needs the helpers of /opt/signoff/sdc.tcl, which it did not source::
+
+   Error: final_report.tcl, 67 invalid command name "::clock_arrival::active_edge"
+
+The database, netlist, SPEF and GDS had been written before, and make
+signoff went on to the top's sign-off. The script now sources the helpers; run on
+this build's 6_final.odb in a session of its own, it gives::
+
+   corner check    WNS (ps)     TNS (ps)
+   slow   setup      -127.6      -1743.4
+   slow   hold         -1.8         -1.8
+   fast   setup       109.0          0.0
+   fast   hold        -20.5       -145.7
+
+5 ffe_top sign-off
+==================
+
+``make top-signoff`` ran on the final database at 0f07a12. Its results are
+given in Table 2 as far as the run had come at the landing. The checks
+marked passed failed only because the pending list of 0f07a12 still named
+them ("nothing fails under the pending row"). structure and crossings
+failed on two missing [[allow]] entries and the scan_in crossing. With
+those added to signoff/ffe_top.toml, a run of those two checks alone on
+the same database passed.
+
+.. table:: Table 2. Top sign-off of the whole build
+
+   ===========  ========  ===========================================================
+   Check        Result    Figure
+   ===========  ========  ===========================================================
+   lock         pass
+   size         pass
+   design       pass
+   bench        pass      48 symbols a cycle, latency 8, update interval 12
+   coverage     pass
+   gatesim      pass
+   equiv        pass
+   placement    pass
+   macros       pass
+   grid         pass
+   antenna      pass      the kit has no antenna rules
+   power        pass      each tile counted at its own run's 12.36 mW
+   corners      pass
+   parasitics   pass
+   exceptions   pass
+   constrained  pass
+   sdc          pass
+   structure    pass      with the allow entries of the later commit
+   crossings    pass      with the scan_in entry of the later commit
+   electrical   fail      slew 1,215 ps at the test-mode mux's clk_core input
+   slack        fail      setup -127.6 ps (SS, func), hold -20.5 ps (FF, func),
+                          hold -762 ps (SS, shift)
+   clocks       fail      port-register skew 74.6 ps (SS, func), 743.5 ps (shift);
+                          clock-pin slew 189.6 ps (TT) at 10 pins
+   ir           fail      VDD 2.96%, VSS 2.47% against 2.4%
+   routing      fail      3 shorts on M6
+   lvs          fail      the same 3 shorts join VSS to three clock nets
+   ===========  ========  ===========================================================
+
+The shift-mode hold misses come from the clock of the cfg flops in test
+mode. The test-mode mux takes clk_core on an input whose wire from the
+clock pin has 1.2 ns of slew at SS, so that the cfg flops are clocked late in shift
+(u_axi_port/write_address[11] at 1,274 ps against a mean of 530 ps at SS). The functional setup misses are the
+soft outputs of tiles 3 and 7 into u_adapt, which already missed at global
+route. The drop peaks over tiles 3 and 7 at the east end; its cause was not
+analysed.
+
+6 Own checks on the build
 =========================
 
-The scan shift, run with the scripts of commit 871c000 on the routed tile
-and the globally routed top of this build (make scan-top with CHECK_TILE_ODB
-and CHECK_TOP_ODB set to them), passes on all 24 chains, so the chains that
-were ordered again after the tree and carry hold buffers still shift::
+The own checks ran with the scripts of commit 871c000 (and the clock report
+and final report of the later commit) on this build's databases, by setting
+their database variables. Their results are given in Table 3.
 
-   24 chains, 1272 edges at 100 MHz
-   SCAN PASS
+.. table:: Table 3. Own checks on the whole build
 
-The Vt mix on the same databases (make vt-mix) passes, as Table 2 shows.
+   ===================  ========  ===========================================================
+   Check                Result    Figure
+   ===================  ========  ===========================================================
+   scan shift, tile     pass      2 chains of 636 flops, routed tile
+   scan shift, top      pass      24 chains, top at global route and at final
+   Vt mix               pass      Table 4
+   clock report         done      top clk_core 407.9 to 572.2 ps at SS (skew 164.3 ps),
+                                  tile 176.9 to 191.7 ps
+   flat timing          fail      setup -276.4 ps at SS (u_adapt/tbl_data into the
+                                  table flops of u_tile7), -63.2 ps at FF; hold -20.5 ps
+   flat timing fault    pass      the check fails on the renamed tile port
+   ===================  ========  ===========================================================
 
-.. table:: Table 2. Vt mix of the whole build (top at global route)
+Flat timing finds its worst paths on the broadcast into the tiles' table
+flops, which the top's timing against the tile's views does not show among
+its worst. Those paths end in the tile's table flops, which load only when tbl_load is asserted, so they may
+be multicycle paths; that needs a proof or a testbench assertion before any
+exception is written.
+
+.. table:: Table 4. Vt mix of the whole build (top at global route)
 
    =====  ======  =======  =====  ======  ===============
    Level  Copies  Cells    RVT %  SLVT %  TT leakage (uW)
@@ -111,10 +202,10 @@ The Vt mix on the same databases (make vt-mix) passes, as Table 2 shows.
 CI's checks (.ci/run with an empty HOME) passed in a clean clone of commit
 871c000 in about 19 minutes ("checks: 16 passed, 0 failed").
 
-6 Not run
+7 Not run
 =========
 
-Flat timing on the final netlists, the clock report of the top, the top's
-sign-off and the hand-off views need the top's final database, which the
-build had not written at the landing. The summary of make signoff
-(build/signoff_all/summary.txt) therefore holds only the tile's steps.
+The top's drc, mutants, rtl, levels, goals and record checks had not
+ended at the landing, which stopped the run. The hand-off views were not
+written. The summary of make signoff (build/signoff_all/summary.txt)
+therefore ends at the top's sign-off.

@@ -32,4 +32,4 @@ describes.
    "tile, clean checkout", "0f07a12", "sign-off (PASS)", "+24.3", "0", "+7.6", "0", "0", "2,641", "make_signoff.rst"
    "top, clean checkout, BUFx12/BUFx16f tree", "0f07a12", "clock tree", "+10.2", "0", "+5.0", "-", "-", "-", "make_signoff.rst"
    "top, clean checkout", "0f07a12", "global route", "-93.9", "-510.2", "+5.0", "0", "-", "-", "make_signoff.rst"
-   "top, clean checkout", "0f07a12", "detailed route (stopped)", "-", "-", "-", "-", "1,180 after 2 passes", "-", "make_signoff.rst"
+   "top, clean checkout", "0f07a12", "sign-off (FAIL)", "-127.6", "-1,743.4", "-20.5", "0", "3 shorts", "-", "make_signoff.rst"

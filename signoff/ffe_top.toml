@@ -69,13 +69,31 @@ from   = ["rst_core_n", "s_axi_aresetn"]
 modes  = ["shift"]
 reason = "both reset pins are held inactive during scan shift"
 
+# The functional SDC takes the setup paths from scan_in to the tiles' scan_in
+# pins out, so the check sees them as unclocked in this mode.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+modes  = ["func"]
+reason = "scan_in reaches only the SI pin of each chain's first flop, selected only when scan_en is 1; in func scan_en is 0, and the testbench drives a new scan_in pattern at every edge while it compares every output"
+
 # ---------------------------------------------------------------- structure
 # Every register of the map is at most 16 bits wide on write (the master
 # entries), so the upper half of the write data is never read.
 [[allow]]
 what   = "unread_input"
-names  = ["s_axi_wdata[31:16]"]
+names  = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+          "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "no register takes more than 16 bits on write (interface and register map, section 3)"
+
+# The port answers OKAY or SLVERR only, so bit 0 of each response is 0.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10) only (interface and register map, section 2)"
 
 # ---------------------------------------------------------------- power
 # Bump sites of both rails at a 40 um pitch, each bump as the M9 and M8

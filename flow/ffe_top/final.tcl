@@ -19,6 +19,9 @@ foreach corner {slow fast} {
 }
 close $report
 
+# The clock report measures arrivals with the helpers of the sign-off SDC
+# library.
+source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] clock_report.tcl]
 ffe_clock_report $::env(REPORTS_DIR)/6_clock_tree.rpt
 

@@ -9,16 +9,17 @@ later. The block is built as one hardened equalizer tile (ffe_tile), placed
 eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 256x64 capture SRAMs and an AXI4-Lite control port.
 
-![ffe_top after global placement: eight tiles in two rows, the six SRAMs in the north-east](doc/images/ffe_top_placed.png)
+![ffe_top routed: eight tiles in two rows, the six SRAMs in the north-east, under the M8 and M9 grid](doc/images/ffe_top_routed.png)
 
 ## Status
 
-The block is **not signed off**: ffe_tile signs off, ffe_top does not yet.
-The RTL is frozen at commit f925e24 (doc/spec.rst, section 13), with a tile
-die of 64.368 x 82.62 um (5,318.1 um2) and a top die of 323.568 x 231.12 um
-(74,783.0 um2, 1.400:1). The figures below come from the runs and commits
-that each row names; runs/make_signoff.rst records the whole build from a
-clean checkout of commit 0f07a12.
+The block is **not signed off**: ffe_tile signs off, ffe_top is routed to
+GDS but fails sign-off. The RTL is frozen at commit f925e24 (doc/spec.rst,
+section 13), with a tile die of 64.368 x 82.62 um (5,318.1 um2) and a top die
+of 323.568 x 231.12 um (74,783.0 um2, 1.400:1). The figures below come from
+the runs and commits that each row names; runs/make_signoff.rst records the
+whole build of both levels from a clean checkout of commit 0f07a12 with
+`make signoff`.
 
 Closed:
 
@@ -30,30 +31,32 @@ Closed:
   the coverage check on every landing.
 - ffe_tile rebuilt to GDS from a clean checkout and signed off:
   `signoff run signoff/ffe_tile.toml` gives SIGNOFF PASS with 27 checks
-  passed (runs/make_signoff.rst, commit 0f07a12), with every figure equal
-  to the first signed-off tile (2dda937).
-- ffe_top from a clean checkout through the clock tree and global route:
-  0 overflow, hold met with global-route parasitics, clk_core skew 139.3 ps
-  at SS after the tree against 217.9 ps in the first top run.
-- The project's own checks: four-state reset run, scan shift of the tile's
-  two chains (routed tile) and of all 24 chains of the globally routed top,
-  Vt mix, clock report of the routed tile, TAPS sweep at 12 and 15; each is
-  seen to fail on a planted fault.
+  passed (commit 0f07a12), every figure equal to the first signed-off tile.
+- ffe_top rebuilt to GDS from a clean checkout (3 h 38 min on 8 threads).
+  Of its sign-off checks, lock, size, design, bench, coverage, gatesim,
+  equiv, placement, macros, grid, antenna, power, corners, parasitics,
+  exceptions, constrained and sdc pass, and structure and crossings pass
+  with the entries that signoff/ffe_top.toml has gained since.
+- The project's own checks: scan shift of all 24 chains, Vt mix and the
+  clock report of both levels on the final databases, and the four-state
+  reset run on the RTL (in CI); each is seen to fail on a planted fault, as
+  is flat timing.
 
-Open:
+Open (signoff/pending gives each with its figure):
 
-- ffe_top has no routed database, GDS or full sign-off yet. Detailed routing
-  of the whole build needs over an hour a pass on 8 threads (8,963
-  violations after the first pass, 1,180 after the second) and had not ended
-  at the landing. signoff/pending lists each top check with its cause.
-- With global-route parasitics the top misses setup by 93.9 ps at SS on the
-  soft outputs of the far tiles (16 endpoints).
-- Flat timing and the clock report have not run on the final top netlist,
-  and the top's static IR drop, DRC and LVS are not run. Flat timing on
-  placed netlists with ideal clocks read -101.6 ps at SS (a tile scan_out to
-  a top scan_out in functional mode).
-- The leakage recovery ECO and the release. `make handoff` is written but
-  has run on the tile only.
+- ffe_top timing: setup -127.6 ps at SS on the soft outputs of the far
+  tiles, hold -20.5 ps at FF, and -762 ps of hold in shift mode, where the
+  test-mode mux's clk_core input has 1.2 ns of slew (electrical). Port
+  registers spread 74.6 ps around the mean clock arrival against 44.5 ps.
+- ffe_top static drop 2.96% on VDD and 2.47% on VSS against 2.4%.
+- ffe_top routing: 3 shorts on M6 between VSS and clock nets beside the
+  clock pins of tiles 4, 5 and 7, which LVS finds as one short. DRC,
+  mutants, rtl, levels and goals of the top had not ended when the run was
+  stopped.
+- Flat timing on the final netlists: setup -276.4 ps at SS on the broadcast
+  into the table flops of tile 7, hold -20.5 ps at FF.
+- The leakage recovery ECO, the hand-off views of the top (`make handoff`
+  has run on the tile only) and the release.
 - The top's own logic is 18,035 cells at synthesis against the planned
   14,000 (design review M6).
 - The tile's static drop is 0.588% against its 0.6% share, so a rise in the
@@ -62,8 +65,8 @@ Open:
 ## Targets and measured results
 
 The table gives each target of the requirements against the measured figure
-and the run that produced it. "Global route" figures use the global router's
-wires and are estimates of the final timing.
+and the run that produced it. Top figures are from the whole build of commit
+0f07a12 after extraction unless a row says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -71,20 +74,21 @@ wires and are estimates of the final timing.
 | Sample-to-decision latency | at most 11 cycles | 8 | testbench workload, 0f07a12 |
 | Table update interval | an update every 12 cycles or less | 12 | testbench workload (TE = 0), 0f07a12 |
 | Update loop | at most 12 cycles | 6 by design (interface 5.3), matched edge by edge against the model | testbench, 0f07a12 |
-| Bit-exact results | against the reference model | every output at every edge, 10 runs | testbench, 0f07a12 |
+| Bit-exact results | against the reference model | every output at every edge, 10 runs; also on the final netlists | testbench and gatesim, 0f07a12 |
 | clk_core, tile | 889 ps at SS, hold at FF | setup +24.3 ps (SS), hold +7.6 ps (FF), both modes | tile sign-off, 0f07a12 |
-| clk_core, top | 889 ps at SS | setup -93.9 ps (SS), hold +5.0 ps (FF) at global route | whole build, 0f07a12 |
-| clk_cfg | 1,778 ps at SS | met at global placement; not reported apart at global route | top placement, ef10116 |
+| clk_core, top | 889 ps at SS, hold at FF | setup -127.6 ps (SS), hold -20.5 ps (FF) in func; hold -762 ps (SS) in shift | top sign-off, 0f07a12 |
+| Across the hierarchy | flat timing | setup -276.4 ps (SS), hold -20.5 ps (FF) | make flat-timing, 0f07a12 build |
 | Tile cells | about 24,000 | 21,191 at synthesis, 21,538 routed | tile sign-off, 0f07a12 |
 | Top cells | about 14,000 | 18,035 at synthesis; 25,143 at global route with 4,217 hold buffers | whole build, 0f07a12 |
 | Total cells | about 206,000 | 197,447 with the top at global route | whole build, 0f07a12 (make vt-mix) |
 | Tile utilization | 54% | 53.3% routed | tile sign-off, 0f07a12 |
 | Top outline | 1.4:1 | 323.568 x 231.12 um, 1.400:1 | top floorplan, 0f07a12 |
 | Channels between tiles | at most 12 um | 10.0 um | top floorplan, ef10116 |
-| SLVT share | at most 25% at each level | tile 8.7% routed; top 19.0% at global route; 10.0% in total | whole build, 0f07a12 (make vt-mix) |
+| Clock skew | (sign-off port skew) | tile 14.8 ps; top 164.3 ps over all clk_core registers at SS | make clock-report, 0f07a12 build |
+| SLVT share | at most 25% at each level | tile 8.7%; top 19.0% at global route; 10.0% in total | whole build, 0f07a12 (make vt-mix) |
 | RVT share | at least 35% after recovery | tile 77.6%; top 51.5%; 74.3% in total (no recovery run yet) | whole build, 0f07a12 (make vt-mix) |
-| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.588%; top not run | tile sign-off, 0f07a12 |
-| DRC, LVS | no error beyond a stock block's | tile pass; top not run | tile sign-off, 0f07a12 |
+| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.588%; top 2.96% (VDD), 2.47% (VSS) | sign-off of each level, 0f07a12 |
+| DRC, LVS | no error beyond a stock block's | tile pass; top LVS fails on 3 M6 shorts, DRC not ended | sign-off of each level, 0f07a12 |
 
 ## Layout of the repository
 
