@@ -11,8 +11,10 @@ tile-signoff`` (commit 43b0026, whose tile sources equal those of 0f07a12),
 and ``make signoff`` then took both levels on from there: it found the tile's
 stages built, wrote the tile's views again, ran the tile's sign-off beside the
 top's build and took the top from synthesis to GDS. Later commits change
-documents, the clock report, the hand-off target and the make rules of the
-tile views, and none of the files that the build reads.
+documents, the clock report, the hand-off target, the make rules of the
+tile views and the sign-off configuration. Of the files that the build
+reads they change only flow/ffe_top/final.tcl (section 4) and the top's
+functional SDC inside its timing_view branch, which the flow does not take.
 
 2 ffe_tile
 ==========
