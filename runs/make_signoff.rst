@@ -143,6 +143,8 @@ the same database passed.
    exceptions   pass
    constrained  pass
    sdc          pass
+   rtl          pass
+   mutants      pass      ram_read stuck at 1 survives, as in CI's run
    structure    pass      with the allow entries of the later commit
    crossings    pass      with the scan_in entry of the later commit
    electrical   fail      slew 1,215 ps at the test-mode mux's clk_core input
@@ -207,7 +209,7 @@ CI's checks (.ci/run with an empty HOME) passed in a clean clone of commit
 7 Not run
 =========
 
-The top's drc, mutants, rtl, levels, goals and record checks had not
-ended at the landing, which stopped the run. The hand-off views were not
+The top's drc (24 of 159 windows done), levels, goals and record checks
+had not ended at the landing, which stopped the run. The hand-off views were not
 written. The summary of make signoff (build/signoff_all/summary.txt)
 therefore ends at the top's sign-off.

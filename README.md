@@ -34,8 +34,8 @@ Closed:
   passed (commit 0f07a12), every figure equal to the first signed-off tile.
 - ffe_top rebuilt to GDS from a clean checkout (3 h 38 min on 8 threads).
   Of its sign-off checks, lock, size, design, bench, coverage, gatesim,
-  equiv, placement, macros, grid, antenna, power, corners, parasitics,
-  exceptions, constrained and sdc pass, and structure and crossings pass
+  equiv, rtl, mutants, placement, macros, grid, antenna, power, corners,
+  parasitics, exceptions, constrained and sdc pass, and structure and crossings pass
   with the entries that signoff/ffe_top.toml has gained since.
 - The project's own checks: scan shift of all 24 chains, Vt mix and the
   clock report of both levels on the final databases, and the four-state
@@ -51,8 +51,7 @@ Open (signoff/pending gives each with its figure):
 - ffe_top static drop 2.96% on VDD and 2.47% on VSS against 2.4%.
 - ffe_top routing: 3 shorts on M6 between VSS and clock nets beside the
   clock pins of tiles 4, 5 and 7, which LVS finds as one short. DRC,
-  mutants, rtl, levels and goals of the top had not ended when the run was
-  stopped.
+  levels and goals of the top had not ended when the run was stopped.
 - Flat timing on the final netlists: setup -276.4 ps at SS on the broadcast
   into the table flops of tile 7, hold -20.5 ps at FF.
 - The leakage recovery ECO, the hand-off views of the top (`make handoff`
