@@ -113,8 +113,11 @@ this build's 6_final.odb in a session of its own, it gives::
 5 ffe_top sign-off
 ==================
 
-``make top-signoff`` ran on the final database at 0f07a12. Its results are
-given in Table 2 as far as the run had come at the landing. The checks
+``make top-signoff`` ran on the final database at 0f07a12 and took 51
+minutes on 8 threads. Its results are given in Table 2. It ended::
+
+   SIGNOFF FAIL ffe_top (not signed off): 7 passed; failed: gatesim, equiv, rtl, placement, macros, grid, antenna, power, drc, corners, parasitics, sdc, constrained, exceptions, levels; open: structure, crossings, routing, ir, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, faults
+ The checks
 marked passed failed only because the pending list of 0f07a12 still named
 them ("nothing fails under the pending row"). structure and crossings
 failed on two missing [[allow]] entries and the scan_in crossing. With
@@ -145,6 +148,9 @@ the same database passed.
    sdc          pass
    rtl          pass
    mutants      pass      ram_read stuck at 1 survives, as in CI's run
+   drc          pass      159 of the die's 792 windows, stock markers only
+   levels       pass
+   goals        pass
    structure    pass      with the allow entries of the later commit
    crossings    pass      with the scan_in entry of the later commit
    electrical   fail      slew 1,215 ps at the test-mode mux's clk_core input
@@ -155,6 +161,7 @@ the same database passed.
    ir           fail      VDD 2.96%, VSS 2.47% against 2.4%
    routing      fail      3 shorts on M6
    lvs          fail      the same 3 shorts join VSS to three clock nets
+   record       open      runs/signoff.csv has no ffe_top row yet
    ===========  ========  ===========================================================
 
 The shift-mode hold misses come from the clock of the cfg flops in test
@@ -209,7 +216,7 @@ CI's checks (.ci/run with an empty HOME) passed in a clean clone of commit
 7 Not run
 =========
 
-The top's drc (24 of 159 windows done), levels, goals and record checks
-had not ended at the landing, which stopped the run. The hand-off views were not
-written. The summary of make signoff (build/signoff_all/summary.txt)
-therefore ends at the top's sign-off.
+The landing stopped make signoff after the top's sign-off, in the
+own checks that it runs again on its own; those had been run by hand as
+section 6 gives. The hand-off views were not written, and the summary of
+make signoff (build/signoff_all/summary.txt) ends at the top's sign-off.
