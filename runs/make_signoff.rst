@@ -117,8 +117,8 @@ this build's 6_final.odb in a session of its own, it gives::
 minutes on 8 threads. Its results are given in Table 2. It ended::
 
    SIGNOFF FAIL ffe_top (not signed off): 7 passed; failed: gatesim, equiv, rtl, placement, macros, grid, antenna, power, drc, corners, parasitics, sdc, constrained, exceptions, levels; open: structure, crossings, routing, ir, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, faults
- The checks
-marked passed failed only because the pending list of 0f07a12 still named
+
+The checks marked passed failed only because the pending list of 0f07a12 still named
 them ("nothing fails under the pending row"). structure and crossings
 failed on two missing [[allow]] entries and the scan_in crossing. With
 those added to signoff/ffe_top.toml, a run of those two checks alone on
