@@ -179,11 +179,19 @@ the thresholds at edge k+6.
 5.2 Tables and thresholds
 -------------------------
 
-A change of a master entry at edge n (an applied update or an AXI write)
-reaches the tile tables at edge n+2. A beat captured at edge k uses the
-new tables when k+3 >= n+3, that is k >= n. A threshold written at edge n
-(section 6.2) is used by the slicer at edges n+2 and later, that is by
-beats captured at edges k >= n-4.
+The tile tables follow the master tables through a broadcast register. Each
+edge at which a master entry changes (an applied update or an AXI write) and
+the last edge of a core reset mark the tables as changed. At each edge the
+broadcast register is loaded with the current master tables if the tables
+are marked as changed at an earlier edge and not yet sent, and if no load
+took place at the edge before. The tile tables take the broadcast register
+two edges after it is loaded. A change at edge n therefore reaches the tile
+tables at edge n+3, or at edge n+4 when the broadcast register is loaded at
+edge n itself. A beat captured at edge k uses the tile tables in force after
+edge k+2.
+
+A threshold written at edge n (section 6.2) is used by the slicer at edges
+n+2 and later, that is by beats captured at edges k >= n-4.
 
 5.3 Update ticks
 ----------------
@@ -195,7 +203,8 @@ j mod 6. It takes the TAPS samples x_(j) to x_(j-TAPS+1) of the beat that the
 feeder holds before edge E_t (the beat most recently loaded, including the
 previous beat's samples that it needs), and the soft output and level that
 the equalizer computes from the same beat. If the update is applied, the
-master tables change at edge E_t + 7, and the tile tables at E_t + 9.
+master tables change at edge E_t + 8, and the tile tables at E_t + 11
+(section 5.2).
 
 A tick is fresh when the feeder has loaded a valid beat at some edge from
 E_(t-1) to E_t - 1 (for t = 0, from the end of reset to E_0 - 1). A tick
@@ -203,7 +212,8 @@ that is not fresh applies no update. A beat that is held over a gap is
 therefore trained on at most once, and nothing is trained before the
 first valid beat after a reset.
 
-ADAPT_EN and FREEZE are read at edge E_t + 7. STEP, TE and REFk should
+The reference REFd and TE are read at edge E_t + 7, and ADAPT_EN and
+FREEZE at edge E_t + 8. STEP, TE and REFk should
 only be changed while ADAPT_EN is 0 or FREEZE is 1. If one of them changes
 while updates are enabled, the next applied update may use the old or the
 new value.
@@ -274,8 +284,7 @@ and s_axi_aresetn for at least 2 clk_cfg cycles. In scan shift mode
 The core logic is reset at clk_core edge n when rst_core_n was low at
 edge n-4. At each such edge the datapath valids, the feeder window and its
 history, the adaptation state, the master tables, every register of Table
-2 and the capture state are cleared, and the tile tables load zero at the
-next edge. dec_valid and dec_data are therefore 0 after edge n, until
+2, the capture state and the tile tables are cleared. dec_valid and dec_data are therefore 0 after edge n, until
 the first beat after the reset has passed the pipeline. The contents of
 the capture SRAMs are kept.
 

@@ -216,7 +216,7 @@ the tile and its long wire outside (section 8).
 ---------------
 
 Table 5 gives the update loop from the soft output in R6 to the new tables in
-the table flops of every tile. It takes 6 cycles against the limit of 12. The
+the table flops of every tile. It takes 8 cycles against the limit of 12. The
 tick order, the choice of slot and the edges at which the masters and the tile
 tables change are defined in section 5.3 of the interface and register map.
 
@@ -225,15 +225,36 @@ tables change are defined in section 5.3 of the interface and register map.
    =====  ===========  ================================================  =========
    Stage  Level        Work                                              After R6
    =====  ===========  ================================================  =========
-   R7     tile         soft_data and soft_dec of the selected lane       1
-   A1     top, west    select of the tile, after the return crossing     2
-   A2     top          error, threshold compare, sign                    3
-   A3     top          M + D and M - D for the 21 entries, sign select,  4
+   R7     tile         soft_data and soft_dec of the selected lane,      1
+                       loaded on soft_load and held to the next tick
+   A1     top, west    select of the tile, two cycles after R7           3
+   A2     top          error, threshold compare, sign                    4
+   A3     top          M + D and M - D for the 21 entries, sign select,  5
                        group saturation, 16-bit master tables
-   A4     top          broadcast register of M[15:4], with tbl_load      5
-   table  tile         table flops, loaded on tbl_load through a clock   6
-                       gate
+   A4     top          broadcast register of M[15:4]                     6
+   table  tile         table flops, loaded on tbl_load through a clock   8
+                       gate, two cycles after A4
    =====  ===========  ================================================  =========
+
+The two die crossings of the loop are two-cycle paths. The soft return runs
+from R7 in the far tiles to A1 in the west strip, and the broadcast from A4 to
+the table flops of every tile. At 889 ps neither fits one cycle across the
+die (setup -127.6 ps at SS on the soft return and -276.4 ps in flat timing on
+the broadcast, whole build of commit 0f07a12, run record make_signoff). Each is
+therefore launched from a register that holds its value and is captured two
+edges later:
+
+- For a tick at edge E the top sets soft_load at E+2. The tiles register it
+  at their west edge at E+3, load R7's soft output at E+4 and hold it to the
+  next tick. A1 takes the selected tile's soft output at E+6.
+- A4 loads the broadcast register at a send edge and sets tbl_load at the
+  next edge, so the tiles take tbl_data at the edge after that. No send
+  follows another directly, so tbl_data never changes at the edge before a
+  table load.
+
+The constraints give both paths a multicycle setup of 2 and keep hold at the
+launch edge. Checkers bound into the RTL test at every capture that the data
+did not change at the edge before it (section 8.3).
 
 The sample sums are formed beside the loop. At the tick edge the adaptation
 unit registers the 14-sample window of the slot's tile from R2, which is the
@@ -242,11 +263,13 @@ shifted by STEP at the next edge, and the 21 sums are registered at the edge
 after that, well before A3 uses them.
 
 New tables reach R6 three cycles after they are loaded, since R4 reads them
-and R5 and R6 follow. An update is therefore visible in the soft output 9
+and R5 and R6 follow. An update is therefore visible in the soft output 11
 cycles after the soft output that caused it. With ticks 12 cycles apart, the
-soft output of each tick already includes the previous update, with 3 cycles
+soft output of each tick already includes the previous update, with 1 cycle
 to spare. The same spacing gives the required rate of one update every 12
-cycles whenever each tick applies.
+cycles whenever each tick applies. An AXI write of a master entry at the edge
+before an update delays the update's broadcast by one edge, to E+12, and the
+next tick still uses the new tables.
 
 3.3 Gaps
 --------
@@ -376,10 +399,11 @@ an inverted output, and synthesis puts an inverter on the output of 2,415 of
 the 2,892 flops, which the plan did not count. A3 forms M + D and M - D for
 every entry (42 adders of 17 bits with their selects, section 2.3), where the
 plan counted one adder for each entry, and the adaptation unit has 10,690
-cells against about 8,100 planned at TAPS = 12. The flow also maps without
-ABC, which gives more cells than an ABC mapping (in the trial synthesis a
-cruder ABC mapping gave the tile 12,958 cells against the 21,191 of the flow,
-run record Trial synthesis and TAPS choice).
+cells against about 8,100 planned at TAPS = 12. The flow also maps for speed.
+Its ABC mapping runs the flow's speed script at the clock period, which
+buffers and sizes the cells. In the trial synthesis a plain ABC mapping
+against the RVT Liberty alone gave the tile 12,958 cells against the 21,191
+of the flow (run record Trial synthesis and TAPS choice).
 
 The counts hold no hold buffers. About five on each SRAM input would add over
 2,000 cells, which would still leave the top within its limit, and the clock
@@ -409,6 +433,7 @@ The ports of the tile are listed in Table 10 for TAPS = 9.
    tbl_data        in   252    west   tile tables, M[15:4] of each entry
    tbl_load        in   1      west   load the tile tables
    slot_sel        in   3      west   lane of the soft output
+   soft_load       in   1      west   load the soft output of lane slot_sel
    thr_data        in   42     west   three slicer thresholds, static
    scan_en         in   1      west   scan shift enable
    scan_in         in   2      west   scan chain inputs
@@ -578,7 +603,7 @@ Clock gates use the wrapper ffe_clock_gate, an ICGx2 with SE on scan_en. Each
 tile has one, on the table flops, which load only on tbl_load. The top has 26.
 In the adaptation unit they gate the slot registers and the sample sums
 between ticks, each of the 21 master entries outside its updates and writes,
-and the broadcast register until a master entry changes. In the capture they
+and the broadcast register outside its send edges. In the capture they
 gate the staging and the valid record outside a capture. Each gate is forced
 on during reset (section 7).
 
@@ -659,8 +684,9 @@ cleared by a core reset. A read sampled before the first reset edge must
 still return its data, and clearing those registers would lose it.
 
 A synchronous reset acts only on a clock edge, and each clock gate is
-therefore enabled during reset. A4 holds tbl_load during reset, and all tiles
-load the cleared master tables on the edge after the first reset edge. The
+therefore enabled during reset. The table flops of the tiles clear at every
+reset edge, since their clock gate is open during reset, and the cleared
+master tables are sent again after the reset ends. The
 first stage of each synchronizer is left out of the scan chains (section 9).
 
 8 Port budgets
@@ -720,15 +746,49 @@ order would add. The minimum delays are 0 ps on both sides until the clock
 trees of both levels give measured values, which may cost hold buffers on the
 tile inputs.
 
+8.3 Multicycle paths
+--------------------
+
+The two crossings of the update loop (section 3.2) are the only multicycle
+paths. Table 17 lists them with the registers at both ends and the condition
+that makes two cycles safe. Both are set with a setup multiplier of 2 and a
+hold multiplier of 1, so hold is checked at the launch edge as on any
+single-cycle path.
+
+.. table:: Table 17. Multicycle paths
+
+   ================  ======================  ======================  ==============================
+   Path              Launch                  Capture                 Condition
+   ================  ======================  ======================  ==============================
+   soft return       tile R7 soft_data and   A1 slot_soft and        R7 loads only at E+4 and A1
+                     soft_dec                slot_dec                takes it only at E+6
+   table broadcast   A4 tbl_data             tile table flops        a load follows a send by two
+                                                                     edges, and no send follows
+                                                                     another directly
+   ================  ======================  ======================  ==============================
+
+Two checkers (tests/multicycle_checks.sv) test each condition at every clock
+edge. The first is bound into the adaptation unit: at each edge at which A1
+captures, no tile's soft_data or soft_dec may differ from its value at the
+edge before. The second is bound into every tile: at each edge at which the
+table flops load outside reset, tbl_data must equal its value at the edge
+before. A failed check counts as a testbench error, so the run ends with
+BENCH FAIL. The checkers reach inside the design, which the sign-off bench
+may not do, so tests/multicycle_fault.sh compiles them with the RTL and the
+testbench and runs all ten cases in CI. It also plants one fault for each
+check in a copy of the RTL (tbl_load one edge after the send is taken away,
+and A1 captures at E+5) and requires the check's message and BENCH FAIL. The
+checkers run on the RTL only, not on the netlists.
+
 9 Scan
 ======
 
 The design is fully scanned with the ASAP7 SDFH flop, which has only an
 inverted output. Each chain therefore inverts at each flop, and the shift
 simulation and the patterns account for the polarity at each chain output.
-The 24 chains are listed in Table 17.
+The 24 chains are listed in Table 18.
 
-.. table:: Table 17. Scan chains
+.. table:: Table 18. Scan chains
 
    ========  ==============  ================
    Chains    Through         Flops per chain
@@ -794,10 +854,10 @@ still met at SS and FF. The TT leakage of each level before and after the ECO
 is reported in its run record.
 
 Each step of threshold costs about ten times the leakage in the TT Liberty of
-the kit, as Table 18 shows for one small gate (averaged over its input
+the kit, as Table 19 shows for one small gate (averaged over its input
 states).
 
-.. table:: Table 18. TT leakage of NAND2xp33
+.. table:: Table 19. TT leakage of NAND2xp33
 
    ======  ========
    Vt      Leakage
@@ -817,9 +877,9 @@ first, although both kinds count toward the RVT floor.
 
 The levels are ffe_tile and ffe_top, the clocks clk_core and clk_cfg and the
 modes func and shift. The sustained workload run of the testbench prints the
-figures of Table 19, which the sign-off limits bound.
+figures of Table 20, which the sign-off limits bound.
 
-.. table:: Table 19. Testbench figures
+.. table:: Table 20. Testbench figures
 
    ======================  ====================================================  ========
    Figure                  Definition                                            Limit
@@ -839,9 +899,9 @@ figures of Table 19, which the sign-off limits bound.
 The RTL is frozen at commit f925e24, the last commit that changed rtl/. After
 freeze an RTL change needs a reason from a report, a review finding or a
 failing test. The outlines of both levels are fixed with it and are given in
-Table 20.
+Table 21.
 
-.. table:: Table 20. Outlines at RTL freeze
+.. table:: Table 21. Outlines at RTL freeze
 
    ========  ================  ==========  ================  ==========  ==========================
    Level     Die (um)          Die (um2)   Core (um)         Core (um2)  Basis
@@ -853,3 +913,11 @@ Table 20.
 
 The routed tile reads 53.3% utilization (run record Tile routing, views and
 first sign-off run).
+
+The RTL was changed once after freeze. The soft return and the table
+broadcast missed timing across the die in the whole build of commit 0f07a12
+(setup -127.6 ps at SS in the top's sign-off run and -276.4 ps in flat
+timing, run record make_signoff). Both became two-cycle paths (section 3.2).
+The tile gained the input soft_load, and its table flops clear at every reset
+edge. The update loop grew from 6 to 8 cycles, inside the limit of 12, and the
+sample-to-decision latency is unchanged.

@@ -38,8 +38,9 @@ CFG_SYNC_EDGES   = 4
 UPDATE_PERIOD    = 12
 TICK_SOFT        = 1
 TICK_LEVEL       = 4
-TICK_ERROR       = 6
-TICK_APPLY       = 7
+TICK_ERROR       = 7
+TICK_APPLY       = 8
+TABLE_TAKE       = 2
 WRITE_RESPONSE   = 2
 READ_RESPONSE    = 4
 
@@ -82,6 +83,40 @@ class Tick:
         self.sign = 1
 
 
+class TableBroadcast:
+    """Broadcast register A4 and the tile tables that take it."""
+
+    def __init__(self, taps):
+        self.taps = taps
+        self.register = None
+        self.tiles = None
+        self.marked = False
+        self.loads = [False] * TABLE_TAKE
+
+    @property
+    def loaded(self):
+        return self.loads[0]
+
+    def clear(self, master):
+        # Every reset edge marks the cleared masters. No load takes place while the core
+        # is reset, so the mark of the last reset edge sends them at the edge after it.
+        self.register = BeatEqualizer(tile_tables(master), self.taps)
+        self.tiles = self.register
+        self.marked = True
+        self.loads = [False] * TABLE_TAKE
+
+    def edge(self, master, changed):
+        take = self.loads[-1]
+        load = self.marked and not self.loads[0]
+        if take:
+            self.tiles = self.register
+        if load:
+            self.register = BeatEqualizer(tile_tables(master), self.taps)
+            self.marked = False
+        self.marked = self.marked or changed
+        self.loads = [load] + self.loads[:-1]
+
+
 class FfeModel:
     """ffe_top at every clk_core edge.
 
@@ -116,8 +151,7 @@ class FfeModel:
         self._clear_core_state()
         self.master = None
         self.updates = None
-        self._a4 = None
-        self._tile = None
+        self._broadcast = TableBroadcast(taps)
 
         # capture memories keep their contents over a core reset
         self.srams = [[None] * CAP_DEPTH for _ in range(CAP_RAMS)]
@@ -135,7 +169,12 @@ class FfeModel:
     # ============================================================ public view
     @property
     def tile_tables(self):
-        return None if self._tile is None else [list(t) for t in self._tile.tables]
+        tiles = self._broadcast.tiles
+        return None if tiles is None else [list(entries) for entries in tiles.tables]
+
+    @property
+    def tables_sent(self):
+        return self._broadcast.loaded
 
     def core_in_reset(self):
         if self.edge < CORE_SYNC_STAGES:
@@ -187,7 +226,6 @@ class FfeModel:
         self._r7 = (False, 0)
         self._r8 = (False, 0)
         self._thr_slicer = (0, 0, 0)
-        self._master_dirty = False
 
         self.ctrl = 0
         self.te = 0
@@ -240,8 +278,7 @@ class FfeModel:
 
         self._clear_core_state()
         self._r1 = (values["smp_data"], False)
-        self._tile = self._a4
-        self._a4 = BeatEqualizer(tile_tables(self._zero_master), self.taps)
+        self._broadcast.clear(self._zero_master)
         self.master = [list(entries) for entries in self._zero_master]
         self.updates = 0
         self._outputs["dec_valid"] = 0
@@ -257,10 +294,11 @@ class FfeModel:
         r3_valid, r3_window = self._r3
         r6_valid, r6_softs = self._r6
         r7_valid, r7_decisions = self._r7
+        tiles = self._broadcast.tiles
 
         new_r8 = (r7_valid, r7_decisions if r7_valid else 0)
         new_r7 = (r6_valid, decisions(r6_softs, self._thr_slicer) if r6_valid else 0)
-        new_r4 = (r3_valid, self._tile.soft_outputs(r3_window) if r3_valid else None)
+        new_r4 = (r3_valid, tiles.soft_outputs(r3_window) if r3_valid else None)
         if r1_valid:
             new_r2 = (True, np.concatenate((window[LANES:], beat_codes(r1_data))))
         else:
@@ -288,7 +326,7 @@ class FfeModel:
                 if r3_valid:
                     tick.soft = int(new_r4[1][tick.slot])
                 else:
-                    tick.soft = soft_output(tick.window, self._tile.tables, tick.slot, self.taps)
+                    tick.soft = soft_output(tick.window, tiles.tables, tick.slot, self.taps)
             elif age == TICK_LEVEL:
                 tick.level = slice_level(tick.soft, self._thr_slicer)
             elif age == TICK_ERROR:
@@ -303,11 +341,7 @@ class FfeModel:
                     new_master = update_masters(self.master, tick.samples, tick.sign, tick.step)
                     self.updates = (self.updates + 1) & 0xFFFFFFFF
 
-        # ------------------------------------------------ table broadcast
-        new_tile = self._a4
-        if self._master_dirty:
-            self._a4 = BeatEqualizer(tile_tables(self.master), self.taps)
-        self._tile = new_tile
+        # ------------------------------------------------ slicer thresholds
         self._thr_slicer = tuple(to_signed(t, SOFT_W) for t in self.thr)
 
         # ------------------------------------------------ register writes
@@ -318,7 +352,8 @@ class FfeModel:
             if written_master is not None:
                 new_master = written_master
 
-        self._master_dirty = new_master is not None
+        # ------------------------------------------------ table broadcast
+        self._broadcast.edge(self.master, new_master is not None)
         if new_master is not None:
             self.master = new_master
 

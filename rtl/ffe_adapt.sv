@@ -18,6 +18,7 @@ module ffe_adapt
   output logic [LANE_SEL_W-1:0]        slot_sel,
   output logic [TBL_BITS-1:0]          tbl_data,
   output logic                         tbl_load,
+  output logic                         soft_load,
 
   input  logic                         adapt_enable,
   input  logic                         freeze,
@@ -39,8 +40,10 @@ module ffe_adapt
   localparam int                 CMP_W       = ERR_W + 1;
   localparam int                 PHASE_W     = $clog2(UPDATE_PERIOD);
   localparam logic [PHASE_W-1:0] TICK_PHASE  = PHASE_W'(UPDATE_PERIOD - 1);
-  localparam logic [PHASE_W-1:0] SUM_PHASE   = PHASE_W'(1);
-  localparam logic [PHASE_W-1:0] ERROR_PHASE = PHASE_W'(5);
+  localparam logic [PHASE_W-1:0] SUM_PHASE     = PHASE_W'(1);
+  localparam logic [PHASE_W-1:0] HOLD_PHASE    = PHASE_W'(1);
+  localparam logic [PHASE_W-1:0] CAPTURE_PHASE = PHASE_W'(5);
+  localparam logic [PHASE_W-1:0] ERROR_PHASE   = PHASE_W'(6);
 
   logic [PHASE_W-1:0]                            phase;
   logic                                          tick;
@@ -62,6 +65,9 @@ module ffe_adapt
   logic [GROUPS-1:0][ENTRIES-1:0][MASTER_W-1:0]  masters;
   logic [GROUPS*ENTRIES*MASTER_W-1:0]            master_bits;
   logic                                          changed;
+  logic                                          send;
+  logic                                          sent;
+  logic                                          pending;
   logic                                          broadcast_clk;
 
   // ---------------------------------------------------------------- tick and slot
@@ -106,16 +112,30 @@ module ffe_adapt
     .deltas       (deltas)
   );
 
+  // ---------------------------------------------------------------- soft return
+  // The tiles register soft_load at E+3 and load their soft output at E+4,
+  // then hold it to the next tick. A1 takes it at E+6, so the return
+  // crossing is a two-cycle path (multicycle in the SDC).
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      soft_load <= 1'b0;
+    end else begin
+      soft_load <= (phase == HOLD_PHASE);
+    end
+  end
+
   // ---------------------------------------------------------------- A1
   always_ff @(posedge clk_core) begin
-    slot_soft <= tile_soft[tile_select];
-    slot_dec <= tile_dec[tile_select];
+    if (phase == CAPTURE_PHASE) begin
+      slot_soft <= tile_soft[tile_select];
+      slot_dec <= tile_dec[tile_select];
+    end
   end
 
   // ---------------------------------------------------------------- A2
   // |e| >= Te is taken as (e - Te >= 0) or (e + Te - 1 < 0), two sums that
   // need no absolute value and no second adder in series. The apply flag is
-  // set only at E+6, so A3 acts at E+7 alone.
+  // set only at E+7, so A3 acts at E+8 alone.
   assign level = {slot_dec[1], slot_dec[1] ^ slot_dec[0]};
   assign reference = references[level*SOFT_W +: SOFT_W];
   assign error = ERR_W'($signed(reference)) - ERR_W'($signed(slot_soft));
@@ -150,11 +170,28 @@ module ffe_adapt
   );
 
   // ---------------------------------------------------------------- A4
+  // A send loads the broadcast register, and tbl_load follows one edge
+  // later, so the tiles take tbl_data two edges after it changed (multicycle
+  // in the SDC). No send follows another directly: a change that meets a
+  // send waits one edge in pending.
   assign master_bits = masters;
+  assign send = (changed || pending) && !sent;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      sent <= 1'b0;
+      pending <= 1'b0;
+      tbl_load <= 1'b0;
+    end else begin
+      sent <= send;
+      pending <= (changed || pending) && !send;
+      tbl_load <= sent;
+    end
+  end
 
   ffe_clock_gate u_broadcast_gate (
     .clk       (clk_core),
-    .enable    (changed || !core_reset_n),
+    .enable    (send || !core_reset_n),
     .scan_en   (scan_en),
     .gated_clk (broadcast_clk)
   );
@@ -167,12 +204,6 @@ module ffe_adapt
         tbl_data[k*TBL_W +: TBL_W] <= master_bits[k*MASTER_W + MASTER_W-TBL_W +: TBL_W];
       end
     end
-  end
-
-  // The tiles also load at the edge after every reset edge, which clears
-  // their tables.
-  always_ff @(posedge clk_core) begin
-    tbl_load <= changed || !core_reset_n;
   end
 
 endmodule

@@ -12,6 +12,7 @@ module ffe_tile
   input  logic [TBL_BITS-1:0]    tbl_data,
   input  logic                   tbl_load,
   input  logic [LANE_SEL_W-1:0]  slot_sel,
+  input  logic                   soft_load,
   input  logic [THR_BITS-1:0]    thr_data,
   input  logic                   scan_en,
   // verilator lint_off UNUSEDSIGNAL
@@ -29,6 +30,7 @@ module ffe_tile
   logic [TILE_SMP_W-1:0]                 samples;
   logic [THR_BITS-1:0]                   thresholds;
   logic [LANE_SEL_W-1:0]                 lane_select;
+  logic                                  soft_enable;
   logic                                  valid_r3;
   logic                                  valid_r4;
   logic                                  valid_r5;
@@ -43,6 +45,14 @@ module ffe_tile
     samples <= smp_data;
     thresholds <= thr_data;
     lane_select <= slot_sel;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      soft_enable <= 1'b0;
+    end else begin
+      soft_enable <= soft_load;
+    end
   end
 
   // ---------------------------------------------------------------- valid pipeline
@@ -95,8 +105,15 @@ module ffe_tile
 
   always_ff @(posedge clk_core) begin
     dec_data <= decisions;
-    soft_data <= softs[lane];
-    soft_dec <= decisions[lane];
+  end
+
+  // The soft output is held between loads, so that the top can take it
+  // over two cycles.
+  always_ff @(posedge clk_core) begin
+    if (soft_enable) begin
+      soft_data <= softs[lane];
+      soft_dec <= decisions[lane];
+    end
   end
 
   // Chains are stitched by the back end.

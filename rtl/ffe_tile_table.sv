@@ -17,8 +17,8 @@ module ffe_tile_table
   logic table_clk;
 
   // ---------------------------------------------------------------- clock gate
-  // The gate is forced open during reset, because the tables are cleared by
-  // loading the zero data that the top drives then.
+  // The gate is forced open during reset, so that the tables clear at every
+  // reset edge without depending on tbl_data, which is a two-cycle path.
   assign load_enable = tbl_load | ~rst_core_n;
 
   ffe_clock_gate u_gate (
@@ -30,7 +30,11 @@ module ffe_tile_table
 
   // ---------------------------------------------------------------- table flops
   always_ff @(posedge table_clk) begin
-    entries <= tbl_data;
+    if (!rst_core_n) begin
+      entries <= '0;
+    end else begin
+      entries <= tbl_data;
+    end
   end
 
 endmodule

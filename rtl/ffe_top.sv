@@ -55,6 +55,7 @@ module ffe_top
   logic [TBL_BITS-1:0]                  tbl_data;
   logic                                 tbl_load;
   logic [LANE_SEL_W-1:0]                slot_sel;
+  logic                                 soft_load;
   logic [THR_BITS-1:0]                  thresholds;
   logic [TILES-1:0][TILE_DEC_W-1:0]     tile_dec_data;
   logic [TILES-1:0]                     tile_dec_valid;
@@ -132,6 +133,7 @@ module ffe_top
     .tbl_data   (tbl_data),
     .tbl_load   (tbl_load),
     .slot_sel   (slot_sel),
+    .soft_load  (soft_load),
     .thr_data   (thresholds),
     .scan_en    (scan_en),
     .scan_in    (scan_in[0*TILE_CHAINS +: TILE_CHAINS]),
@@ -150,6 +152,7 @@ module ffe_top
     .tbl_data   (tbl_data),
     .tbl_load   (tbl_load),
     .slot_sel   (slot_sel),
+    .soft_load  (soft_load),
     .thr_data   (thresholds),
     .scan_en    (scan_en),
     .scan_in    (scan_in[1*TILE_CHAINS +: TILE_CHAINS]),
@@ -168,6 +171,7 @@ module ffe_top
     .tbl_data   (tbl_data),
     .tbl_load   (tbl_load),
     .slot_sel   (slot_sel),
+    .soft_load  (soft_load),
     .thr_data   (thresholds),
     .scan_en    (scan_en),
     .scan_in    (scan_in[2*TILE_CHAINS +: TILE_CHAINS]),
@@ -186,6 +190,7 @@ module ffe_top
     .tbl_data   (tbl_data),
     .tbl_load   (tbl_load),
     .slot_sel   (slot_sel),
+    .soft_load  (soft_load),
     .thr_data   (thresholds),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3*TILE_CHAINS +: TILE_CHAINS]),
@@ -204,6 +209,7 @@ module ffe_top
     .tbl_data   (tbl_data),
     .tbl_load   (tbl_load),
     .slot_sel   (slot_sel),
+    .soft_load  (soft_load),
     .thr_data   (thresholds),
     .scan_en    (scan_en),
     .scan_in    (scan_in[4*TILE_CHAINS +: TILE_CHAINS]),
@@ -222,6 +228,7 @@ module ffe_top
     .tbl_data   (tbl_data),
     .tbl_load   (tbl_load),
     .slot_sel   (slot_sel),
+    .soft_load  (soft_load),
     .thr_data   (thresholds),
     .scan_en    (scan_en),
     .scan_in    (scan_in[5*TILE_CHAINS +: TILE_CHAINS]),
@@ -240,6 +247,7 @@ module ffe_top
     .tbl_data   (tbl_data),
     .tbl_load   (tbl_load),
     .slot_sel   (slot_sel),
+    .soft_load  (soft_load),
     .thr_data   (thresholds),
     .scan_en    (scan_en),
     .scan_in    (scan_in[6*TILE_CHAINS +: TILE_CHAINS]),
@@ -258,6 +266,7 @@ module ffe_top
     .tbl_data   (tbl_data),
     .tbl_load   (tbl_load),
     .slot_sel   (slot_sel),
+    .soft_load  (soft_load),
     .thr_data   (thresholds),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7*TILE_CHAINS +: TILE_CHAINS]),
@@ -293,6 +302,7 @@ module ffe_top
     .slot_sel           (slot_sel),
     .tbl_data           (tbl_data),
     .tbl_load           (tbl_load),
+    .soft_load          (soft_load),
     .adapt_enable       (adapt_enable),
     .freeze             (freeze),
     .step               (step),

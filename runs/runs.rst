@@ -33,3 +33,5 @@ describes.
    "top, clean checkout, BUFx12/BUFx16f tree", "0f07a12", "clock tree", "+10.2", "0", "+5.0", "-", "-", "-", "make_signoff.rst"
    "top, clean checkout", "0f07a12", "global route", "-93.9", "-510.2", "+5.0", "0", "-", "-", "make_signoff.rst"
    "top, clean checkout", "0f07a12", "sign-off (FAIL)", "-127.6", "-1,743.4", "-20.5", "0", "3 shorts", "-", "make_signoff.rst"
+   "tile, SYNTH_ARGS -noabc", "-", "global placement", "+83.6", "0", "-0.3", "-", "-", "2,569", "synth_abc.rst"
+   "tile, SYNTH_ARGS empty", "-", "global placement", "+102.3", "0", "-0.3", "-", "-", "2,592", "synth_abc.rst"

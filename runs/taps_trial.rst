@@ -6,8 +6,11 @@ The size parameter TAPS was set from the first synthesis of the tile at each
 of the three accepted values. Each run used the tile's flow settings
 (flow/ffe_tile/config.mk: ASAP7_USE_VT = LVT RVT SLVT, an empty adder map,
 SYNTH_ARGS = -noabc, CORNER = WC) on the same RTL, with only TAPS changed in a
-copy of rtl/ffe_pkg.sv. The counts are the cell totals of Yosys's stat report
-(synth_stat.txt), buffers and ties included.
+copy of rtl/ffe_pkg.sv. In each run ABC mapped the cells with the flow's
+speed script. SYNTH_ARGS = -noabc only left out the generic ABC pass inside
+Yosys's synth command before that mapping (synth_abc.rst). The counts are the
+cell totals of Yosys's stat report (synth_stat.txt), buffers and ties
+included.
 
 .. table:: Table 1. Tile synthesis at each TAPS
 
@@ -26,9 +29,9 @@ about 184,000 against 235,000 at TAPS = 12. The plan's tile area of about
 about 2,750 um2 after an 8% growth to hold repair, the growth measured on a
 run to the clock tree at TAPS = 12), while TAPS = 12 starts above it.
 
-A cruder mapping (Yosys's abc against the RVT SS Liberty, no flow settings)
-gave 12,958, 16,936 and 21,147 cells. Those counts are not the flow's and
-were not used for the choice.
+A plain ABC mapping (Yosys's abc against the RVT SS Liberty alone, without
+the flow's speed script or other settings) gave 12,958, 16,936 and 21,147
+cells. Those counts are not the flow's and were not used for the choice.
 
 rtl/ffe_pkg.sv now sets TAPS = 9. The testbench cases were generated again
 from the model at TAPS = 9 (tests/gen_cases.py reads TAPS from the package),

@@ -27,3 +27,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 64.368 x 82.62 um at 54% utilization. It doesn't grow.
+[[goal]]
+figure = "die_area_um2"
+max    = 5318.1

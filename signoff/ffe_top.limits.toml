@@ -88,3 +88,8 @@ max    = 12
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 11
+
+# Outline fixed at RTL freeze: 323.568 x 231.12 um, 1.4:1 east-west. It doesn't grow.
+[[goal]]
+figure = "die_area_um2"
+max    = 74783.1

@@ -45,6 +45,9 @@ CAP_WORDS   = 9
 CORE_SYNC   = 4
 CFG_SYNC    = 4
 TICK_PERIOD = 12
+TICK_ERROR  = 7
+TICK_APPLY  = 8
+TABLE_TAKE  = 2
 
 
 def master_address(group, entry):
@@ -374,7 +377,7 @@ def spec_decisions(window, tables, thresholds):
 
 
 class InterfaceCheck:
-    """Replays a run against sections 4, 5.3 and 6.1 of the interface document."""
+    """Replays a run against sections 4, 5.2, 5.3 and 6.1 of the interface document."""
 
     def __init__(self, run):
         self.run = run
@@ -382,6 +385,7 @@ class InterfaceCheck:
         self.reset_edges = sorted(edge + CORE_SYNC for edge in run.core_low
                                   if edge + CORE_SYNC < run.edge)
         self.valid = [edge for edge, (inputs, _) in enumerate(run.lines) if inputs["smp_valid"]]
+        self.tile_masters = self.broadcast()
         self.decisions()
         self.ticks()
         self.handshakes()
@@ -400,6 +404,34 @@ class InterfaceCheck:
         history = self.samples(earlier[-1])[LANES - length:] if earlier else [0] * length
         return history + self.samples(edge)
 
+    # ------------------------------------------------------------ table broadcast
+    def broadcast(self):
+        """Master tables whose upper bits the tiles hold after each edge."""
+        run = self.run
+        resets = set(self.reset_edges)
+        tiles = [None] * len(run.lines)
+        register = None
+        marked = False
+        loads = set()
+        for edge in range(len(run.lines)):
+            master, updates = run.history[edge][0], run.history[edge][3]
+            if edge in resets:
+                tiles[edge] = master
+                register = master
+                marked = edge + 1 not in resets
+                continue
+            if tiles[edge - 1] is None:
+                continue
+
+            tiles[edge] = register if edge - TABLE_TAKE in loads else tiles[edge - 1]
+            if marked and edge - 1 not in loads:
+                register = run.history[edge - 1][0]
+                loads.add(edge)
+                marked = False
+            if master != run.history[edge - 1][0] or updates != run.history[edge - 1][3]:
+                marked = True
+        return tiles
+
     # ------------------------------------------------------------ equalizer
     def decisions(self):
         run = self.run
@@ -410,7 +442,7 @@ class InterfaceCheck:
             reset = self.last_reset(output)
             if reset is None or reset >= edge:
                 continue
-            master = run.history[edge][0]
+            master = self.tile_masters[edge + 2]
             tables = [[entry >> 4 for entry in group] for group in master]
             thresholds = [signed(level, 14) for level in run.history[edge + 4][1]]
             expected = spec_decisions(self.window(edge, reset), tables, thresholds)
@@ -432,7 +464,7 @@ class InterfaceCheck:
             tick = 0
             while True:
                 edge = reset + TICK_PERIOD * (tick + 1)
-                apply = edge + 7
+                apply = edge + TICK_APPLY
                 if apply > end:
                     break
                 self.tick(reset, tick, edge, apply, apply in written)
@@ -456,7 +488,7 @@ class InterfaceCheck:
                 self.problems.append(f"edge {apply}: update applied by tick {tick} "
                                      f"(fresh {fresh}, CTRL 0x{ctrl:x})")
             return
-        if run.history[apply - 1][4] == 0 and not counted:
+        if run.history[edge + TICK_ERROR - 1][4] == 0 and not counted:
             self.problems.append(f"edge {apply}: tick {tick} applied no update with TE = 0")
         if not counted:
             if old != new:
@@ -1190,8 +1222,9 @@ def run_early_enable(run):
     run.edges(200)
     run.read_updates()
 
-    # same after a core reset in mid-traffic, ending on an even edge
-    if run.edge % 2 == 0:
+    # same after a core reset in mid-traffic, ending on an odd edge so that
+    # the update edges E_t + 8 are odd
+    if run.edge % 2:
         run.step()
     run.core_reset(6)
     run.traffic("off")
@@ -1211,7 +1244,7 @@ def run_early_enable(run):
                           (UPDATES, lambda h: h[3]),
                           (master_address(run.groups - 1, 7), lambda h: h[0][-1][6])):
         apply = run.edge + 6
-        while (apply - reset) % TICK_PERIOD != 7:
+        while (apply - reset) % TICK_PERIOD != TICK_APPLY:
             apply += 1
         read = Access("read", address, at=apply - 1)
         run.issue(read)

@@ -55,6 +55,12 @@ function_checks() {
   step xcheck_fault make xcheck-fault
   step taps_sweep bash tests/taps_sweep.sh
   step taps_sweep_fault expect_failure env TAPS_SWEEP_FAULT=1 bash tests/taps_sweep.sh 12
+
+  # The fault runs pass only when their crossing check fails the testbench,
+  # so a build that breaks is not taken for a catch.
+  step multicycle bash tests/multicycle_fault.sh none
+  step multicycle_broadcast_fault bash tests/multicycle_fault.sh broadcast
+  step multicycle_soft_return_fault bash tests/multicycle_fault.sh soft_return
 }
 
 # ---------------------------------------------------------------- flow

@@ -23,9 +23,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 
-# The stock adder map and ABC's generic pass gave slow adder trees on ASAP7.
+# The stock adder map gave slow adder trees on ASAP7.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
 
 # ---------------------------------------------------------------- corners
 export CORNERS        = slow fast

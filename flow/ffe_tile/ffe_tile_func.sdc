@@ -25,7 +25,7 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
 }
 
 # ---------------------------------------------------------------- drivers and loads
-set data_inputs [get_ports {smp_data[*] smp_valid tbl_data[*] tbl_load slot_sel[*] thr_data[*] rst_core_n scan_en scan_in[*]}]
+set data_inputs [get_ports {smp_data[*] smp_valid tbl_data[*] tbl_load slot_sel[*] soft_load thr_data[*] rst_core_n scan_en scan_in[*]}]
 set data_outputs [get_ports {dec_data[*] dec_valid soft_data[*] soft_dec[*] scan_out[*]}]
 
 # A BUFx2 stands for the top's repeater at each data pin and 4 fF for the
@@ -42,11 +42,11 @@ set_load 4 $data_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# Samples, table broadcast, thresholds and lane select leave top flops in the
+# Samples, table broadcast, thresholds, lane select and soft load leave top flops in the
 # west strip and cross up to about 300 um of die. The top keeps 550 ps of the
 # period for clock-to-output and repeated wire, which leaves the tile 339 ps
 # to its input registers. The minimum of 0 ps holds for any top placement.
-set top_inputs [get_ports {smp_data[*] smp_valid tbl_data[*] tbl_load slot_sel[*] thr_data[*]}]
+set top_inputs [get_ports {smp_data[*] smp_valid tbl_data[*] tbl_load slot_sel[*] soft_load thr_data[*]}]
 set_input_delay {*}$outside -max 550 $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 

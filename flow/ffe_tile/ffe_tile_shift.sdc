@@ -19,7 +19,7 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------- drivers and loads
-set data_inputs [get_ports {smp_data[*] smp_valid tbl_data[*] tbl_load slot_sel[*] thr_data[*] rst_core_n scan_en scan_in[*]}]
+set data_inputs [get_ports {smp_data[*] smp_valid tbl_data[*] tbl_load slot_sel[*] soft_load thr_data[*] rst_core_n scan_en scan_in[*]}]
 set data_outputs [get_ports {dec_data[*] dec_valid soft_data[*] soft_dec[*] scan_out[*]}]
 
 # A BUFx2 stands for the top's repeater at each data pin and 4 fF for the
@@ -39,7 +39,7 @@ set outside [at_mean_arrival clk_core]
 # Every port gets half of the 10 ns shift period outside the tile, as the
 # top gives its own scan and test ports. The minimum of 0 ps keeps the hold
 # checks at the chain ends as strict as in the functional mode.
-set shift_inputs [get_ports {scan_in[*] smp_data[*] smp_valid tbl_data[*] tbl_load slot_sel[*] thr_data[*] rst_core_n}]
+set shift_inputs [get_ports {scan_in[*] smp_data[*] smp_valid tbl_data[*] tbl_load slot_sel[*] soft_load thr_data[*] rst_core_n}]
 set_input_delay {*}$outside -max 5000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 

@@ -25,6 +25,7 @@ lappend west_pins {*}[bus_bits {smp_data[*]}]
 lappend west_pins tbl_load
 lappend west_pins {*}[bus_bits {tbl_data[*]}]
 lappend west_pins {*}[bus_bits {slot_sel[*]}]
+lappend west_pins soft_load
 lappend west_pins {*}[bus_bits {thr_data[*]}]
 lappend west_pins {scan_in[1]}
 

@@ -99,6 +99,29 @@ set_output_delay -min 0          {*}$core_outside [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_pins {u_tile*/scan_in[*]}]
 
 # =============================================================================
+# Update loop crossings
+# =============================================================================
+
+# Exception, setup of 2 cycles with hold at the launch edge: the soft return
+# from the tiles' R7 to A1. R7 loads only at E+4 and holds to the next tick,
+# and A1 captures only at E+6, so the data is stable for two cycles. Evidence:
+# a checker bound into the RTL tests at every A1 capture that no tile's soft
+# output changed at the edge before (tests/multicycle_checks.sv, run on all
+# testbench cases by tests/multicycle_fault.sh).
+set soft_return [get_pins {u_tile*/soft_data[*] u_tile*/soft_dec[*]}]
+set_multicycle_path -setup 2 -through $soft_return
+set_multicycle_path -hold 1 -through $soft_return
+
+# Exception, setup of 2 cycles with hold at the launch edge: the table
+# broadcast from A4 to the tiles' table flops. The tiles load two edges
+# after a send, and no send follows another directly. Evidence: a checker
+# bound into each tile tests at every table load that tbl_data did not
+# change at the edge before (tests/multicycle_checks.sv, as above).
+set broadcast [get_pins {u_tile*/tbl_data[*]}]
+set_multicycle_path -setup 2 -through $broadcast
+set_multicycle_path -hold 1 -through $broadcast
+
+# =============================================================================
 # clk_cfg ports
 # =============================================================================
 

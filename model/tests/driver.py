@@ -18,11 +18,12 @@ def random_beat(rng):
 class State:
     """Core registers as they stand after one edge."""
 
-    def __init__(self, master, tile, updates, ctrl, te, thr, busy, done):
+    def __init__(self, master, tile, sent, updates, ctrl, te, thr, busy, done):
         self.busy = busy
         self.done = done
         self.master = master
-        self.tile = None if tile is None else tile.tables
+        self.tile = tile
+        self.sent = sent
         self.updates = updates
         self.ctrl = ctrl
         self.te = te
@@ -62,8 +63,9 @@ class Driver:
         self.inputs.append(inp)
         self.outputs.append(self.out)
         model = self.model
-        self.states.append(State(model.master, model._tile, model.updates, model.ctrl,
-                                 model.te, tuple(model.thr), model.cap_busy, model.cap_done))
+        self.states.append(State(model.master, model.tile_tables, model.tables_sent,
+                                 model.updates, model.ctrl, model.te, tuple(model.thr),
+                                 model.cap_busy, model.cap_done))
         return self.out
 
     def run(self, count, **ports):

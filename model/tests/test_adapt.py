@@ -9,15 +9,16 @@ from model.ffe_model import ADDR_CTRL, ADDR_MASTER, ADDR_REF0, ADDR_TE, ADDR_THR
 from model.tests.driver import Driver, random_beat
 
 PERIOD     = 12
-APPLY      = 7
+APPLY      = 8
+TAKE       = 3
 ADAPT_EN   = 0x1
 FREEZE     = 0x2
 REFERENCES = (-3000, -1000, 1000, 3000)
 
 
 # ---------------------------------------------------------------- setup
-def adapting(valid, ctrl, te=0, seed=7, reset_edges=9):
-    """Driver after a core reset whose last edge is even for 9 reset edges, so E_t + 7 is odd."""
+def adapting(valid, ctrl, te=0, seed=7, reset_edges=8):
+    """Driver after a core reset whose last edge is odd for 8 reset edges, so E_t + 8 is odd."""
     driver = Driver(12, seed)
     driver.reset(edges=reset_edges)
     assert driver.model.last_core_reset % 2 == (reset_edges + 1) % 2
@@ -82,9 +83,15 @@ def test_ticks_fall_every_twelve_edges_from_reset():
         tick = tick_edge(driver, t)
         master = expected_update(driver, t)
         assert driver.states[tick + APPLY].master == master, t
-        assert driver.states[tick + APPLY + 1].tile == tile_tables(driver.states[tick + 6].master)
-        assert driver.states[tick + APPLY + 2].tile == tile_tables(master)
-        signs.add(master[0][0] > driver.states[tick + 6].master[0][0])
+        before = driver.states[tick + APPLY - 1].master
+        signs.add(master[0][0] > before[0][0])
+        if tick + APPLY + TAKE > driver.model.edge:
+            continue
+
+        # sent at the edge after the update, in the tiles two edges later
+        assert driver.states[tick + APPLY + 1].sent
+        assert driver.states[tick + APPLY + TAKE - 1].tile == tile_tables(before)
+        assert driver.states[tick + APPLY + TAKE].tile == tile_tables(master)
     assert signs == {True, False}
 
 
@@ -172,3 +179,27 @@ def test_error_threshold_is_inclusive():
         # zero tables give soft 0 and level 3, so e = REF3 = 3000
         results.append(driver.model.updates)
     assert results == [1, 0]
+
+
+def test_threshold_read_at_error_edge():
+    # Zero tables give soft 0 and level 3, so e = REF3 = 3000 against TE 3000 or 3001.
+    # TE written at E_t + 6 is used by tick t, and TE written at E_t + 7 is not.
+    for te, new_te, reset_edges, offset in ((3001, 3000, 8, 6), (3000, 3001, 9, 7)):
+        driver = adapting(lambda edge: 1, ADAPT_EN, te=te, seed=13, reset_edges=reset_edges)
+        t = first_tick_after(driver, driver.model.edge + 2)
+        tick = tick_edge(driver, t)
+        driver.write_applied_at(ADDR_TE, new_te, tick + offset)
+        driver.run_to(tick + APPLY + 1)
+        assert update_edges(driver, tick) == [tick + APPLY], (te, new_te)
+
+
+def test_reference_read_at_error_edge():
+    # With TE 4000, REF3 = 3000 applies no update and REF3 = 5000 does.
+    # REF3 written at E_t + 6 is used by tick t, and REF3 written at E_t + 7 is not.
+    for reset_edges, offset, applied in ((8, 6, True), (9, 7, False)):
+        driver = adapting(lambda edge: 1, ADAPT_EN, te=4000, seed=13, reset_edges=reset_edges)
+        t = first_tick_after(driver, driver.model.edge + 2)
+        tick = tick_edge(driver, t)
+        driver.write_applied_at(ADDR_REF0 + 12, 5000, tick + offset)
+        driver.run_to(tick + APPLY + 1)
+        assert update_edges(driver, tick) == ([tick + APPLY] if applied else []), offset

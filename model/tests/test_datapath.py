@@ -73,7 +73,7 @@ def test_first_beat_after_reset_uses_zero_history():
 
 
 # ---------------------------------------------------------------- tables
-def test_master_write_reaches_beats_from_its_edge():
+def test_master_write_reaches_tiles_three_edges_later():
     driver = configured(seed=4)
     old_master = driver.model.master
     address = ADDR_MASTER + 4 * 1
@@ -86,13 +86,15 @@ def test_master_write_reaches_beats_from_its_edge():
     assert new_master[0][0] == value
     assert driver.states[apply_edge - 1].master is old_master
     assert driver.states[apply_edge].master is new_master
-    assert driver.states[apply_edge + 1].tile == tile_tables(old_master)
-    assert driver.states[apply_edge + 2].tile == tile_tables(new_master)
+    assert [driver.states[apply_edge + i].sent for i in range(4)] == [False, True, False, False]
+    assert driver.states[apply_edge + 2].tile == tile_tables(old_master)
+    assert driver.states[apply_edge + 3].tile == tile_tables(new_master)
 
+    # a beat captured at edge k reads the tile tables in force after edge k + 2
     thresholds = (-900, 0, 900)
-    for beat in range(apply_edge - 3, apply_edge + 3):
-        tables = tile_tables(new_master if beat >= apply_edge else old_master)
-        other = tile_tables(old_master if beat >= apply_edge else new_master)
+    for beat in range(apply_edge - 3, apply_edge + 4):
+        tables = tile_tables(new_master if beat >= apply_edge + 1 else old_master)
+        other = tile_tables(old_master if beat >= apply_edge + 1 else new_master)
         got = driver.outputs[beat + LATENCY]["dec_data"]
         assert got == expected(driver, beat, tables, thresholds), beat
         assert got != expected(driver, beat, other, thresholds), beat

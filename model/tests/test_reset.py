@@ -30,14 +30,12 @@ def test_outputs_unknown_until_each_reset():
     out = step_until(both, 3, 0, 0)
     assert set(v for k, v in out.items() if k != "scan_out") == {None}
     assert out["scan_out"] == 0
-    assert both.master is None and both.updates is None
+    assert both.master is None and both.updates is None and both.tile_tables is None
     out = step_until(both, 4, 0, 0)
     assert both.core_in_reset() and both.cfg_in_reset()
     assert (out["dec_valid"], out["dec_data"], out["s_axi_awready"], out["s_axi_bvalid"]) == \
         (0, 0, 0, 0)
-    assert both.master == ZERO and both.tile_tables is None
-    step_until(both, 5, 0, 0)
-    assert both.tile_tables == ZERO
+    assert both.master == ZERO and both.tile_tables == ZERO
 
     cfg_only = FfeModel(12)
     out = step_until(cfg_only, 4, 1, 0)
@@ -96,11 +94,44 @@ def test_core_reset_in_traffic():
     assert driver.states[low + 4].master == ZERO
     assert driver.states[low + 4].ctrl == 0
     assert driver.states[low + 4].updates == 0
-    assert driver.states[low + 5].tile == ZERO
+    assert driver.states[low + 4].tile == ZERO
     first = low + 8
     assert driver.outputs[first + LATENCY]["dec_valid"] == 1
     assert driver.outputs[first + LATENCY]["dec_data"] == \
         driver.expected_decisions(first, None, ZERO, (0, 0, 0))
+
+
+def test_tables_cleared_and_sent_again_after_core_reset():
+    driver = configured(seed=24)
+    driver.wait_ready()
+    held = driver.model.tile_tables
+    assert held != ZERO
+
+    # a master write applied at the edge before the first reset edge is never sent
+    low = driver.next_edge
+    driver.run(2, rst_core_n=0)
+    accept = driver.next_edge
+    driver.step(rst_core_n=0, **offer_write(ADDR_MASTER + 4, 0x2345))
+    driver.step(rst_core_n=0)
+    first = low + 4
+    driver.run(12)
+    last = driver.model.last_core_reset
+
+    assert driver.outputs[accept - 2]["s_axi_awready"] == 1
+    assert driver.states[accept + 1].master[0][0] == 0x2345
+    assert (first, last) == (accept + 2, accept + 5)
+    assert driver.states[first - 1].tile == held
+    for edge in range(first, driver.model.edge + 1):
+        assert driver.states[edge].tile == ZERO, edge
+    assert [driver.states[last + i].sent for i in range(4)] == [False, True, False, False]
+
+    # the first master write after the reset takes the usual three edges
+    result = driver.write(ADDR_MASTER + 4, 0x1230)
+    change = result["write_accept"] + 1
+    driver.run(4)
+    assert driver.states[change + 1].sent
+    assert driver.states[change + 2].tile == ZERO
+    assert driver.states[change + 3].tile[0][0] == 0x123
 
 
 def test_access_applied_at_core_reset_edge():
