@@ -118,16 +118,29 @@ TILE_VIEW  = VIEW_ODB=$(TILE_FINAL) VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
 tile-views: tile-final
 	$(MAKE) --no-print-directory $(TILE_VIEWS)/insertion_delay.txt
 
+# Input and clock slews at which each view's checks are taken, and the slew
+# limit of its data inputs, which the top repairs to (ps). The input slews
+# lie inside the range that the top delivers under that limit.
+VIEW_SLEWS_SS = VIEW_INPUT_SLEW=60 VIEW_CLOCK_SLEW=25 VIEW_INPUT_MAX_SLEW=100
+VIEW_SLEWS_FF = VIEW_INPUT_SLEW=35 VIEW_CLOCK_SLEW=15 VIEW_INPUT_MAX_SLEW=100
+VIEW_SLEWS_TT = VIEW_INPUT_SLEW=45 VIEW_CLOCK_SLEW=20 VIEW_INPUT_MAX_SLEW=100
+
+# Abstract and the three timing views: $(1) the database's settings, $(2)
+# the folder
+define tile_views
+	$(1) $(VIEW_SLEWS_SS) VIEW_LIBS="$(call kit_libs,SS)" VIEW_LIB_OUT=$(2)/ffe_tile_slow.lib \
+	VIEW_LEF_OUT=$(2)/ffe_tile.lef VIEW_OBSTRUCT="M1 M2 M3 M4 M5" \
+	  $(OPENROAD) flow/ffe_tile/views.tcl
+	$(1) $(VIEW_SLEWS_FF) VIEW_LIBS="$(call kit_libs,FF)" VIEW_LIB_OUT=$(2)/ffe_tile_fast.lib \
+	  $(OPENROAD) flow/ffe_tile/views.tcl
+	$(1) $(VIEW_SLEWS_TT) VIEW_LIBS="$(call kit_libs,TT)" VIEW_LIB_OUT=$(2)/ffe_tile_typical.lib \
+	  $(OPENROAD) flow/ffe_tile/views.tcl
+endef
+
 $(TILE_VIEWS)/insertion_delay.txt: $(TILE_FINAL) flow/ffe_tile/views.tcl flow/ffe_tile/ffe_tile_func.sdc
 	mkdir -p $(TILE_VIEWS)
 	rm -f $(TILE_VIEWS)/insertion_delay.txt
-	$(TILE_VIEW) VIEW_LIBS="$(call kit_libs,SS)" VIEW_LIB_OUT=$(TILE_VIEWS)/ffe_tile_slow.lib \
-	VIEW_LEF_OUT=$(TILE_VIEWS)/ffe_tile.lef VIEW_OBSTRUCT="M1 M2 M3 M4 M5" \
-	  $(OPENROAD) flow/ffe_tile/views.tcl
-	$(TILE_VIEW) VIEW_LIBS="$(call kit_libs,FF)" VIEW_LIB_OUT=$(TILE_VIEWS)/ffe_tile_fast.lib \
-	  $(OPENROAD) flow/ffe_tile/views.tcl
-	$(TILE_VIEW) VIEW_LIBS="$(call kit_libs,TT)" VIEW_LIB_OUT=$(TILE_VIEWS)/ffe_tile_typical.lib \
-	  $(OPENROAD) flow/ffe_tile/views.tcl
+	$(call tile_views,$(TILE_VIEW),$(TILE_VIEWS))
 
 # ---------------------------------------------------------------- sign-off
 tile-signoff: tile-final
@@ -135,6 +148,75 @@ tile-signoff: tile-final
 
 tile-clean:
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_VIEWS)
+
+# ---------------------------------------------------------------- leakage recovery
+# The ECO moves cells of the frozen database to a higher threshold in place
+# (flow/scripts/vt_swap.tcl). Its database becomes 6_1_fill.odb of the flow
+# variant eco, whose final report extracts the parasitics again and whose
+# GDS step streams the layout: 6_final.odb, .v, .spef and .gds in
+# $(TILE_ECO). Swap lists and session logs go to $(TILE_ECO_WORK), the
+# views of the recovered tile to $(TILE_ECO_VIEWS).
+TILE_ECO       = $(TILE_WORK)/results/asap7/ffe_tile/eco
+TILE_ECO_WORK  = $(TILE_WORK)/eco
+TILE_ECO_VIEWS = $(TILE_WORK)/eco_views
+TILE_ECO_FINAL = $(TILE_ECO)/6_final.odb
+TILE_ECO_VIEW  = VIEW_ODB=$(TILE_ECO_FINAL) VIEW_SPEF=$(TILE_ECO)/6_final.spef \
+                 VIEW_SDC=flow/ffe_tile/ffe_tile_func.sdc VIEW_REPORT=$(TILE_ECO_VIEWS)/insertion_delay.txt
+
+# The ECO keeps the flow's own slack margins.
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(2))
+
+TILE_SWAP = ECO_ODB=$(TILE_FINAL) ECO_SPEF=$(TILE_RESULTS)/6_final.spef \
+            ECO_SETUP_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN,$(TILE_CONFIG)) \
+            ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN,$(TILE_CONFIG)) \
+            ECO_LIBS_SLOW="$(call kit_libs,SS)" ECO_LIBS_FAST="$(call kit_libs,FF)"
+
+# One session of the ECO: $(1) its name, $(2) its settings
+define tile_swap
+	$(TILE_SWAP) ECO_LABEL=$(1) ECO_REFUSED_OUT=$(TILE_ECO_WORK)/refused_$(1).tsv $(2) \
+	  $(OPENROAD) flow/scripts/vt_swap.tcl > $(TILE_ECO_WORK)/$(1).log 2>&1 \
+	  || { tail -n 20 $(TILE_ECO_WORK)/$(1).log; exit 1; }
+	grep '^vt_swap' $(TILE_ECO_WORK)/$(1).log
+endef
+
+.PHONY: tile-eco tile-eco-signoff tile-eco-report
+
+tile-eco: $(TILE_ECO_VIEWS)/insertion_delay.txt
+
+# The swaps are chosen in one session with the flow's SDC, in which scan_en
+# is free, and both corners, as the flow repairs. Each mode and corner is
+# then timed alone, as sign-off times it, and takes back any swap that
+# breaks a check there. The ECO runs again only when the frozen database,
+# a script or an SDC is newer.
+$(TILE_ECO_VIEWS)/insertion_delay.txt: $(TILE_FINAL) $(TILE_RESULTS)/6_final.spef flow/scripts/vt_swap.tcl \
+                                       flow/ffe_tile/views.tcl flow/ffe_tile/ffe_tile_func.sdc \
+                                       flow/ffe_tile/ffe_tile_shift.sdc
+	rm -rf $(TILE_ECO_WORK) $(TILE_ECO_VIEWS) $(foreach folder,results logs reports objects,$(TILE_WORK)/$(folder)/asap7/ffe_tile/eco)
+	mkdir -p $(TILE_ECO) $(TILE_ECO_WORK) $(TILE_ECO_VIEWS)
+	$(call tile_swap,flow,FLOW_SCAN_FREE=1 ECO_SDC=flow/ffe_tile/ffe_tile_func.sdc ECO_CORNERS="slow fast" \
+	  ECO_SELECT=1 ECO_LEAKAGE_LIBS="$(call kit_libs,TT)" ECO_SWAPS_OUT=$(TILE_ECO_WORK)/swaps_flow.tsv)
+	$(call tile_swap,func_slow,ECO_SDC=flow/ffe_tile/ffe_tile_func.sdc ECO_CORNERS=slow ECO_SELECT=0 \
+	  ECO_SWAPS_IN=$(TILE_ECO_WORK)/swaps_flow.tsv ECO_SWAPS_OUT=$(TILE_ECO_WORK)/swaps_func_slow.tsv)
+	$(call tile_swap,func_fast,ECO_SDC=flow/ffe_tile/ffe_tile_func.sdc ECO_CORNERS=fast ECO_SELECT=0 \
+	  ECO_SWAPS_IN=$(TILE_ECO_WORK)/swaps_func_slow.tsv ECO_SWAPS_OUT=$(TILE_ECO_WORK)/swaps_func_fast.tsv)
+	$(call tile_swap,shift_slow,ECO_SDC=flow/ffe_tile/ffe_tile_shift.sdc ECO_CORNERS=slow ECO_SELECT=0 \
+	  ECO_SWAPS_IN=$(TILE_ECO_WORK)/swaps_func_fast.tsv ECO_SWAPS_OUT=$(TILE_ECO_WORK)/swaps_shift_slow.tsv)
+	$(call tile_swap,shift_fast,ECO_SDC=flow/ffe_tile/ffe_tile_shift.sdc ECO_CORNERS=fast ECO_SELECT=0 \
+	  ECO_SWAPS_IN=$(TILE_ECO_WORK)/swaps_shift_slow.tsv ECO_SWAPS_OUT=$(TILE_ECO_WORK)/swaps.tsv \
+	  ECO_ODB_OUT=$(TILE_ECO)/6_1_fill.odb)
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO)/6_1_fill.sdc
+	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(call tile_views,$(TILE_ECO_VIEW),$(TILE_ECO_VIEWS))
+
+tile-eco-signoff: $(TILE_ECO_FINAL)
+	signoff run signoff/ffe_tile_eco.toml -j $(NUM_CORES) -D tile_work=$(TILE_WORK) --out $(TILE_WORK)/eco_signoff
+
+# Vt mix, TT leakage and worst slack of the tile before and after the ECO,
+# with its swaps: $(TILE_WORK)/eco_report/vt_leakage.txt. make top-eco-report
+# adds the top and the total.
+tile-eco-report: $(TILE_ECO_FINAL)
+	python3 flow/scripts/vt_leakage.py --tile-frozen $(TILE_RESULTS) --tile-eco $(TILE_ECO) \
+	  --tile-lists $(TILE_ECO_WORK) --jobs $(NUM_CORES) --work $(TILE_WORK)/eco_report
 
 # ============================================================================
 # ffe_top

@@ -853,6 +853,19 @@ up at least 35% of the cells at each level and in total, with setup and hold
 still met at SS and FF. The TT leakage of each level before and after the ECO
 is reported in its run record.
 
+The ECO changes cell masters only. An LVT or SLVT cell takes the RVT cell of
+the same name stem and size, which has the same footprint and pins, and an
+SLVT cell that cannot take RVT may take LVT, so no cell moves and no wire
+changes. Clock tree buffers, inverters and clock gates keep their flavour.
+Registers may change, which changes the load on the clock leaves only
+slightly, and the timing checks count it. Cells are tried in order of TT
+leakage saved per picosecond of delay added at SS. A swap stands when every
+path through the cell keeps the flow's setup margin and no hold slack falls
+below the flow's hold margin or its frozen value, whichever is lower. Each
+mode is then timed at each corner alone and takes back the swaps on any path
+that it finds short of that rule. The ECO goes as far as timing allows, which
+can be well past the RVT floor.
+
 Each step of threshold costs about ten times the leakage in the TT Liberty of
 the kit, as Table 19 shows for one small gate (averaged over its input
 states).

@@ -22,7 +22,7 @@ export FAKERAM_MODEL CELL_MODELS
 
 .PHONY: checks checks-faults xcheck xcheck-fault scan-tile scan-top scan-fault \
         vt-mix vt-mix-fault flat-timing-inputs flat-timing flat-timing-fault \
-        clock-report clock-report-fault
+        clock-report clock-report-fault hier-compare-inputs hier-compare hier-compare-fault
 
 checks: xcheck scan-tile scan-top vt-mix flat-timing
 
@@ -159,19 +159,25 @@ FLAT_PROPAGATED   = 1
 flat-timing-inputs:
 endif
 
-# Setup is judged at SS, hold at SS and FF. Both corners run before the
-# verdict.
+# Setup is judged at SS, hold at SS and FF, in both modes. Every mode and
+# corner runs before the verdict.
+FLAT_SHIFT_SDC ?= flow/ffe_top/ffe_top_shift.sdc
+
 flat-timing: flat-timing-inputs
-	@status=0; \
-	for corner in slow fast; do \
-	  libs="$(call kit_libs,SS) $(FLAT_SRAM)"; \
-	  [ $$corner = fast ] && libs="$(call kit_libs,FF) $(FLAT_SRAM)"; \
-	  $(FLAT_RUN) FLAT_SDC=$(FLAT_SDC) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
-	  FLAT_REPORT=$(FLAT_WORK)/$$corner.rpt \
-	    timeout 900 sta -no_init -exit flow/scripts/flat_timing.tcl > $(FLAT_WORK)/$$corner.log 2>&1 \
-	    || status=1; \
-	  grep -E '^(flat timing|FLAT )' $(FLAT_WORK)/$$corner.log \
-	    || { echo "flat timing $$corner: no result, see $(FLAT_WORK)/$$corner.log"; status=1; }; \
+	@mkdir -p $(FLAT_WORK); status=0; \
+	for mode in func shift; do \
+	  sdc=$(FLAT_SDC); \
+	  [ $$mode = shift ] && sdc=$(FLAT_SHIFT_SDC); \
+	  for corner in slow fast; do \
+	    libs="$(call kit_libs,SS) $(FLAT_SRAM)"; \
+	    [ $$corner = fast ] && libs="$(call kit_libs,FF) $(FLAT_SRAM)"; \
+	    $(FLAT_RUN) FLAT_SDC=$$sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    FLAT_REPORT=$(FLAT_WORK)/$$mode.$$corner.rpt \
+	      timeout 900 sta -no_init -exit flow/scripts/flat_timing.tcl > $(FLAT_WORK)/$$mode.$$corner.log 2>&1 \
+	      || status=1; \
+	    grep -E '^(flat timing|FLAT )' $(FLAT_WORK)/$$mode.$$corner.log \
+	      || { echo "flat timing $$mode $$corner: no result, see $(FLAT_WORK)/$$mode.$$corner.log"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -249,3 +255,77 @@ clock-report-fault:
 	  SKEW_REPORT=$(CLOCK_FAULT)/slow.rpt $(CHECK_OPENROAD) flow/scripts/clock_skew.tcl > $(CLOCK_FAULT)/run.log 2>&1
 	grep -xF "FAIL: 1 clock pin has no clock arrival, first $$(cat $(CLOCK_FAULT)/pin.txt)" $(CLOCK_FAULT)/run.log
 	@echo "clock-report-fault: the report failed on the planted fault"
+
+# ============================================================================
+# Tile views against flat timing
+# ============================================================================
+
+# The worst 100 setup and 100 hold paths through the tile pins, as the top
+# times them on the tile's views, are timed again flat, each mode at each
+# corner. Before the top is routed its wires are estimated from placement,
+# and both sides read the same estimate. HIER_TOP_ODB names that database.
+HIER_WORK      = $(CHECK_WORK)/hier
+HIER_STAGE    ?= final
+HIER_TOP_ODB  ?= build/ffe_top/results/asap7/ffe_top/base/4_cts.odb
+HIER_VIEWS    ?= build/ffe_tile/views
+HIER_TILE_RUN  = FLAT_TILE_NETLIST=build/ffe_tile/results/asap7/ffe_tile/base/6_final.v \
+                 FLAT_TILE_SPEF=build/ffe_tile/results/asap7/ffe_tile/base/6_final.spef
+
+ifeq ($(HIER_STAGE),final)
+HIER_TOP_NETLIST = build/ffe_top/results/asap7/ffe_top/base/6_final.v
+HIER_TOP_SPEF    = build/ffe_top/results/asap7/ffe_top/base/6_final.spef
+
+hier-compare-inputs:
+else
+HIER_TOP_NETLIST = $(HIER_WORK)/ffe_top.v
+HIER_TOP_SPEF    = $(HIER_WORK)/ffe_top.spef
+
+hier-compare-inputs:
+	mkdir -p $(HIER_WORK)
+	NETLIST_ODB=$(HIER_TOP_ODB) NETLIST_OUT=$(HIER_TOP_NETLIST) NETLIST_SPEF=$(HIER_TOP_SPEF) \
+	NETLIST_LIBS="$(call kit_libs,SS) $(FLAT_SRAM) $(HIER_VIEWS)/ffe_tile_slow.lib" \
+	NETLIST_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  $(CHECK_OPENROAD) tests/scan/write_netlist.tcl > $(HIER_WORK)/inputs.log 2>&1
+endif
+
+hier-compare: hier-compare-inputs
+	@mkdir -p $(HIER_WORK); status=0; \
+	for mode in func shift; do \
+	  sdc=$(FLAT_SDC); \
+	  [ $$mode = shift ] && sdc=$(FLAT_SHIFT_SDC); \
+	  for corner in slow fast; do \
+	    kit="$(call kit_libs,SS)"; \
+	    [ $$corner = fast ] && kit="$(call kit_libs,FF)"; \
+	    name=$(HIER_WORK)/$$mode.$$corner; \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$kit $(FLAT_SRAM) $(HIER_VIEWS)/ffe_tile_$$corner.lib" \
+	    VIEW_TOP_NETLIST=$(HIER_TOP_NETLIST) VIEW_TOP_SPEF=$(HIER_TOP_SPEF) VIEW_SDC=$$sdc \
+	    VIEW_PATHS=$$name.paths \
+	      timeout 900 sta -no_init -exit flow/scripts/view_paths.tcl > $$name.view.log 2>&1 || status=1; \
+	    $(HIER_TILE_RUN) FLAT_TOP_NETLIST=$(HIER_TOP_NETLIST) FLAT_TOP_SPEF=$(HIER_TOP_SPEF) \
+	    FLAT_PROPAGATED=1 FLAT_SDC=$$sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$kit $(FLAT_SRAM)" \
+	    FLAT_REPORT=$$name.flat VIEW_PATHS=$$name.paths COMPARE_REPORT=$$name.rpt \
+	      timeout 1800 sta -no_init -exit flow/scripts/hier_compare.tcl > $$name.log 2>&1 || status=1; \
+	    grep -E '^(view paths|VIEW FAIL)' $$name.view.log; \
+	    grep -E '^(hier compare|COMPARE )' $$name.log \
+	      || { echo "hier compare $$mode $$corner: no result, see $$name.log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# Fault: the fast corner is timed on the tile's slow view, as a view written
+# with the wrong corner's libraries would be.
+HIER_FAULT = $(CHECK_WORK)/hier_fault
+
+hier-compare-fault: hier-compare-inputs
+	rm -rf $(HIER_FAULT)
+	mkdir -p $(HIER_FAULT)
+	VIEW_CORNER=fast VIEW_LIBS="$(call kit_libs,FF) $(FLAT_SRAM) $(HIER_VIEWS)/ffe_tile_slow.lib" \
+	VIEW_TOP_NETLIST=$(HIER_TOP_NETLIST) VIEW_TOP_SPEF=$(HIER_TOP_SPEF) VIEW_SDC=$(FLAT_SDC) \
+	VIEW_PATHS=$(HIER_FAULT)/fast.paths VIEW_COUNT=20 \
+	  timeout 900 sta -no_init -exit flow/scripts/view_paths.tcl > $(HIER_FAULT)/view.log 2>&1
+	! $(HIER_TILE_RUN) FLAT_TOP_NETLIST=$(HIER_TOP_NETLIST) FLAT_TOP_SPEF=$(HIER_TOP_SPEF) \
+	  FLAT_PROPAGATED=1 FLAT_SDC=$(FLAT_SDC) FLAT_CORNER=fast FLAT_LIBS="$(call kit_libs,FF) $(FLAT_SRAM)" \
+	  FLAT_REPORT=$(HIER_FAULT)/fast.flat VIEW_PATHS=$(HIER_FAULT)/fast.paths COMPARE_REPORT=$(HIER_FAULT)/fast.rpt \
+	  timeout 1800 sta -no_init -exit flow/scripts/hier_compare.tcl > $(HIER_FAULT)/run.log 2>&1
+	grep '^hier compare: a difference is over' $(HIER_FAULT)/run.log
+	@echo "hier-compare-fault: the comparison failed on the planted fault"

@@ -18,8 +18,42 @@ read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# The output arcs are tables over the top's load, so the SDC's load stays
+# out of them. With it, the arcs to dec_data read 22 ps late.
+set_load 0 [all_outputs]
+
+# The model's setup and hold checks are single values, taken at one input
+# slew. They are taken at a slew inside the range that the top delivers,
+# which the view's max_transition bounds below. With ideal inputs the checks
+# read up to 120 ps too early against flat timing, where a crossing arrived
+# with 490 ps of slew (runs/hier_compare.rst).
+set data_inputs [get_ports -filter "direction == input && name != clk_core" *]
+set_input_transition $::env(VIEW_INPUT_SLEW) $data_inputs
+set_input_transition $::env(VIEW_CLOCK_SLEW) [get_ports clk_core]
+
+# ---------------------------------------------------------------- derates inside checks
+# The top derates the view's delay arcs, but no tool derates a check arc.
+# Each input's setup and hold checks therefore take the part that the SDC's
+# derates add inside the tile: the slack that an input loses to them here.
+proc ffe_input_slacks {pins} {
+  set slacks {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    foreach check {max min} {
+      set ends [find_timing_paths -from $pin -path_delay $check]
+      if {[llength $ends]} {
+        dict set slacks $name $check [expr {1e12 * [[lindex $ends 0] slack]}]
+      }
+    }
+  }
+  return $slacks
+}
+
+set derated [ffe_input_slacks $data_inputs]
+
 # The top applies its own derates and uncertainty to the view's arcs.
 unset_timing_derate
+set plain [ffe_input_slacks $data_inputs]
 set_clock_uncertainty 0 [all_clocks]
 
 # ---------------------------------------------------------------- insertion delay
@@ -30,6 +64,59 @@ puts $report [format "%-20s %8.1f ps" $corner_name $latency]
 close $report
 
 write_timing_model -library_name $corner_name -cell_name [$block getName] $::env(VIEW_LIB_OUT)
+
+# Every data input gets the slew limit, so that the top repairs its
+# crossings to it and sign-off checks it, and its checks get the derates'
+# share. The model lists the supply pins as inputs too, and they get none.
+set channel [open $::env(VIEW_LIB_OUT)]
+set liberty [read $channel]
+close $channel
+
+set inputs {}
+foreach pin $data_inputs {
+  dict set inputs [get_full_name $pin] 1
+}
+
+set limit   "      max_transition : $::env(VIEW_INPUT_MAX_SLEW);\n"
+set pattern {\n    pin\("([^"]+)"\) \{\n      direction : input;\n}
+set output  ""
+set limited 0
+set start   0
+while {[regexp -start $start -indices $pattern $liberty header name_range]} {
+  lassign $header header_first header_last
+  set name [string range $liberty {*}$name_range]
+  set next [string first "\n    pin(\"" $liberty [expr {$header_last + 1}]]
+  if {$next < 0} { set next [string first "\n  \}" $liberty [expr {$header_last + 1}]] }
+  append output [string range $liberty $start $header_last]
+  set body [string range $liberty [expr {$header_last + 1}] [expr {$next - 1}]]
+  if {[dict exists $inputs $name]} {
+    append output $limit
+    incr limited
+    foreach check {max min} type {setup_rising hold_rising} {
+      if {![dict exists $plain $name $check] || ![dict exists $derated $name $check]} continue
+      set share [expr {[dict get $plain $name $check] - [dict get $derated $name $check]}]
+      set group [string first "timing_type : $type;" $body]
+      if {$group < 0} continue
+      set group_end [string first "\n      \}" $body $group]
+      set text [string range $body $group $group_end]
+      foreach value [regexp -all -inline {values\("[-0-9.]+"\)} $text] {
+        regexp {"([-0-9.]+)"} $value -> number
+        set text [string map [list $value [format {values("%.5f")} [expr {$number + $share}]]] $text]
+      }
+      set body [string replace $body $group $group_end $text]
+    }
+  }
+  append output $body
+  set start $next
+}
+append output [string range $liberty $start end]
+
+if {$limited != [llength $data_inputs]} {
+  error "views.tcl: $limited input pins adjusted, expected [llength $data_inputs]"
+}
+set channel [open $::env(VIEW_LIB_OUT) w]
+puts -nonewline $channel $output
+close $channel
 
 # ---------------------------------------------------------------- abstract
 # Every routing layer of the tile is obstructed over the core, so that the

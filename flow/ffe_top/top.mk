@@ -101,3 +101,87 @@ top-power-sources: top-floorplan
 
 top-clean:
 	rm -rf $(FFE_TOP_WORK)/results $(FFE_TOP_WORK)/logs $(FFE_TOP_WORK)/reports $(FFE_TOP_WORK)/objects
+
+# =============================================================================
+# Leakage recovery
+# =============================================================================
+
+# The ECO moves the top's own cells to a higher threshold in place, on the
+# frozen database and with the recovered tile's views (make tile-eco). Its
+# database becomes 6_1_fill.odb of the flow variant eco, whose final report
+# extracts the parasitics again and whose GDS step streams the layout with
+# the recovered tile: 6_final.odb, .v, .spef and .gds in $(FFE_TOP_ECO).
+# Swap lists and session logs go to $(FFE_TOP_ECO_WORK).
+FFE_TOP_ECO        := $(FFE_TOP_WORK)/results/asap7/ffe_top/eco
+FFE_TOP_ECO_WORK   := $(FFE_TOP_WORK)/eco
+FFE_TILE_ECO_VIEWS ?= $(FFE_TOP_ROOT)/build/ffe_tile/eco_views
+FFE_TILE_ECO_GDS   ?= $(FFE_TOP_ROOT)/build/ffe_tile/results/asap7/ffe_tile/eco/6_final.gds
+FFE_TOP_SRAM_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+FFE_TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                   DESIGN_CONFIG=$(FFE_TOP_FLOW)/config.mk \
+                   WORK_HOME=$(FFE_TOP_WORK) \
+                   FLOW_VARIANT=eco \
+                   FFE_TILE_VIEWS=$(FFE_TILE_ECO_VIEWS) \
+                   FFE_TILE_GDS=$(FFE_TILE_ECO_GDS) \
+                   NUM_CORES=$(NUM_CORES) \
+                   DONT_USE_CELLS='$(FFE_TOP_DONT_USE)' \
+                   FILL_CELLS='$(FFE_TOP_FILL)'
+
+# The ECO keeps the flow's own slack margins.
+ffe_top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FFE_TOP_FLOW)/config.mk)
+
+FFE_TOP_SWAP = ECO_ODB=$(FFE_TOP_RESULTS)/6_final.odb ECO_SPEF=$(FFE_TOP_RESULTS)/6_final.spef \
+               ECO_SETUP_MARGIN=$(call ffe_top_setting,SETUP_SLACK_MARGIN) \
+               ECO_HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) \
+               ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TILE_ECO_VIEWS)/ffe_tile_slow.lib $(FFE_TOP_SRAM_LIB)" \
+               ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TILE_ECO_VIEWS)/ffe_tile_fast.lib $(FFE_TOP_SRAM_LIB)"
+
+# One session of the ECO: $(1) its name, $(2) its settings
+define ffe_top_swap
+	cd $(FFE_TOP_ROOT) && $(FFE_TOP_SWAP) ECO_LABEL=$(1) ECO_REFUSED_OUT=$(FFE_TOP_ECO_WORK)/refused_$(1).tsv $(2) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/vt_swap.tcl > $(FFE_TOP_ECO_WORK)/$(1).log 2>&1 \
+	  || { tail -n 20 $(FFE_TOP_ECO_WORK)/$(1).log; exit 1; }
+	grep '^vt_swap' $(FFE_TOP_ECO_WORK)/$(1).log
+endef
+
+.PHONY: top-eco top-eco-signoff top-eco-report
+
+top-eco: $(FFE_TOP_ECO)/6_final.gds
+
+# Clock dividers and the test-mode mux make corners mix their clock latency
+# when several are loaded, so every session of the top holds one corner. The
+# swaps are chosen at SS with the flow's SDC, in which scan_en is free, and
+# each mode and corner then takes back any swap that breaks a check there.
+$(FFE_TOP_ECO)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_final.spef \
+                            $(FFE_TILE_ECO_VIEWS)/insertion_delay.txt $(FFE_TILE_ECO_GDS) \
+                            $(FFE_TOP_ROOT)/flow/scripts/vt_swap.tcl \
+                            $(FFE_TOP_FLOW)/ffe_top_func.sdc $(FFE_TOP_FLOW)/ffe_top_shift.sdc
+	rm -rf $(FFE_TOP_ECO_WORK) $(foreach folder,results logs reports objects,$(FFE_TOP_WORK)/$(folder)/asap7/ffe_top/eco)
+	mkdir -p $(FFE_TOP_ECO) $(FFE_TOP_ECO_WORK)
+	$(call ffe_top_swap,flow,FLOW_SCAN_FREE=1 ECO_SDC=flow/ffe_top/ffe_top_func.sdc ECO_CORNERS=slow \
+	  ECO_SELECT=1 ECO_LEAKAGE_LIBS="$(call kit_libs,TT)" ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_flow.tsv)
+	$(call ffe_top_swap,func_slow,ECO_SDC=flow/ffe_top/ffe_top_func.sdc ECO_CORNERS=slow ECO_SELECT=0 \
+	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_flow.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_func_slow.tsv)
+	$(call ffe_top_swap,func_fast,ECO_SDC=flow/ffe_top/ffe_top_func.sdc ECO_CORNERS=fast ECO_SELECT=0 \
+	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_func_slow.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_func_fast.tsv)
+	$(call ffe_top_swap,shift_slow,ECO_SDC=flow/ffe_top/ffe_top_shift.sdc ECO_CORNERS=slow ECO_SELECT=0 \
+	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_func_fast.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_shift_slow.tsv)
+	$(call ffe_top_swap,shift_fast,ECO_SDC=flow/ffe_top/ffe_top_shift.sdc ECO_CORNERS=fast ECO_SELECT=0 \
+	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_shift_slow.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps.tsv \
+	  ECO_ODB_OUT=$(FFE_TOP_ECO)/6_1_fill.odb)
+	cp $(FFE_TOP_RESULTS)/6_final.sdc $(FFE_TOP_ECO)/6_1_fill.sdc
+	$(FFE_TOP_ECO_ORFS) do-6_report do-gds
+
+# The recovered tile's own run is the one that make tile-eco-signoff writes.
+top-eco-signoff: $(FFE_TOP_ECO)/6_final.odb
+	signoff run signoff/ffe_top_eco.toml -j $(NUM_CORES) --out $(FFE_TOP_WORK)/eco_signoff
+
+# Vt mix, TT leakage and worst slack of both levels and in total, before and
+# after the ECO, with the swaps: $(FFE_TOP_WORK)/eco_report/vt_leakage.txt
+top-eco-report: $(FFE_TOP_ECO)/6_final.odb
+	cd $(FFE_TOP_ROOT) && python3 flow/scripts/vt_leakage.py \
+	  --tile-frozen $(TILE_RESULTS) --tile-eco $(TILE_ECO) --tile-lists $(TILE_ECO_WORK) \
+	  --top-frozen $(FFE_TOP_RESULTS) --top-eco $(FFE_TOP_ECO) --top-lists $(FFE_TOP_ECO_WORK) \
+	  --tile-views $(FFE_TILE_VIEWS) --tile-eco-views $(FFE_TILE_ECO_VIEWS) \
+	  --jobs $(NUM_CORES) --work $(FFE_TOP_WORK)/eco_report

@@ -1,7 +1,7 @@
 # ============================================================================
 # flat_timing.tcl : flat timing of ffe_top and its tiles in sta
 # ============================================================================
-# Run once for each corner: sta -no_init -exit flow/scripts/flat_timing.tcl
+# Run once for each mode and corner: sta -no_init -exit flow/scripts/flat_timing.tcl
 
 proc flat_fail {message} {
   puts "flat timing: $message"
@@ -9,89 +9,7 @@ proc flat_fail {message} {
   exit 1
 }
 
-# sta links a tile copy whose ports differ from the top's nets with only a
-# warning, and reads SPEF that misses the netlist the same way. The logs of
-# both steps are searched for such warnings, because the run would then time
-# wrong paths.
-proc mismatches {log} {
-  set file [open $log]
-  set count [regexp -all -line {^Warning.*(does not match|not found|not connected)} [read $file]]
-  close $file
-  return $count
-}
-
-# ---------------------------------------------------------------- inputs
-foreach name {FLAT_CORNER FLAT_LIBS FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF
-              FLAT_SDC FLAT_REPORT} {
-  if {![info exists ::env($name)]} { flat_fail "$name is not set" }
-}
-set corner $::env(FLAT_CORNER)
-if {$corner ni {slow fast}} { flat_fail "FLAT_CORNER is $corner, not slow or fast" }
-foreach file [list {*}$::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) \
-                $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_SPEF) $::env(FLAT_SDC)] {
-  if {![file exists $file]} { flat_fail "$file is missing" }
-}
-
-# ============================================================================
-# Design
-# ============================================================================
-
-foreach library $::env(FLAT_LIBS) {
-  read_liberty $library
-}
-
-set link_log $::env(FLAT_REPORT).link
-log_begin $link_log
-read_verilog $::env(FLAT_TILE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-set linked [expr {![catch {link_design ffe_top} message]}]
-log_end
-if {!$linked} { flat_fail "link: $message" }
-if {[mismatches $link_log]} {
-  flat_fail "[mismatches $link_log] tile connections do not match the tile netlist, see $link_log"
-}
-
-# Every tile copy must link to the tile netlist, not stand as a black box.
-set package [open rtl/ffe_pkg.sv]
-regexp {localparam\s+int\s+TILES\s*=\s*(\d+)} [read $package] -> tile_count
-close $package
-
-set tiles [get_cells -quiet -filter "ref_name == ffe_tile" *]
-if {[llength $tiles] != $tile_count} {
-  flat_fail "[llength $tiles] copies of ffe_tile in the top netlist for TILES = $tile_count"
-}
-foreach tile $tiles {
-  if {![get_property $tile is_hierarchical]} {
-    flat_fail "[get_full_name $tile] did not link to the tile netlist"
-  }
-}
-
-# ============================================================================
-# Constraints and parasitics
-# ============================================================================
-
-set spef_log $::env(FLAT_REPORT).spef
-log_begin $spef_log
-read_spef $::env(FLAT_TOP_SPEF)
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
-}
-log_end
-if {[mismatches $spef_log]} {
-  flat_fail "[mismatches $spef_log] SPEF entries do not match the netlists, see $spef_log"
-}
-
-# Functional mode as sign-off reads it, with scan_en held at 0. Before the
-# clock tree the clocks stay ideal; with the tree built, the SDC's port
-# budgets count from the registers' mean arrival over the parasitics above.
-set propagated [expr {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)}]
-if {$propagated} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(FLAT_SDC)
-if {$propagated} {
-  set_propagated_clock [all_clocks]
-}
+source [file join [file dirname [info script]] flat_load.tcl]
 
 # ============================================================================
 # Results
@@ -102,8 +20,11 @@ set setup_tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
 set hold_wns  [expr {1e12 * [sta::worst_slack_cmd min]}]
 set hold_tns  [expr {1e12 * [sta::total_negative_slack_cmd min]}]
 
+set mode func
+if {[info exists ::env(FLAT_MODE)]} { set mode $::env(FLAT_MODE) }
+
 set report [open $::env(FLAT_REPORT) w]
-puts $report "flat timing of ffe_top with [llength $tiles] tiles, corner $corner"
+puts $report "flat timing of ffe_top with [llength $tiles] tiles, mode $mode, corner $corner"
 puts $report [format "%-16s %10s %12s" check "WNS (ps)" "TNS (ps)"]
 puts $report [format "%-16s %10.1f %12.1f" setup $setup_wns $setup_tns]
 puts $report [format "%-16s %10.1f %12.1f" hold $hold_wns $hold_tns]
@@ -114,14 +35,14 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full -
 
 # ---------------------------------------------------------------- verdict
 # Setup is judged at the slow corner, hold at both.
-puts [format "flat timing %-5s setup WNS %8.1f ps  TNS %10.1f ps" $corner $setup_wns $setup_tns]
-puts [format "flat timing %-5s hold  WNS %8.1f ps  TNS %10.1f ps" $corner $hold_wns $hold_tns]
+puts [format "flat timing %-5s %-5s setup WNS %8.1f ps  TNS %10.1f ps" $mode $corner $setup_wns $setup_tns]
+puts [format "flat timing %-5s %-5s hold  WNS %8.1f ps  TNS %10.1f ps" $mode $corner $hold_wns $hold_tns]
 
 set misses {}
 if {$corner eq "slow" && $setup_wns < 0} { lappend misses "setup" }
 if {$hold_wns < 0} { lappend misses "hold" }
 if {[llength $misses]} {
-  puts "flat timing: [join $misses { and }] missed at the $corner corner, see $::env(FLAT_REPORT)"
+  puts "flat timing: [join $misses { and }] missed in $mode at the $corner corner, see $::env(FLAT_REPORT)"
   puts "FLAT FAIL"
   exit 1
 }

@@ -3,7 +3,8 @@
 # make_signoff.sh : both levels to GDS, sign-off and the project's own checks
 # ============================================================================
 # Called by 'make signoff'. Builds the tile to GDS and its views, signs it
-# off, builds the top to GDS on those views, signs it off, then runs the
+# off, builds the top to GDS on those views, signs it off, runs the leakage
+# recovery ECO on both levels and signs off its results, then runs the
 # project's own checks on the final databases, each with its planted fault.
 # Stages already built are kept by make. Every step runs, whatever the one
 # before it gave, so that the summary lists every miss; a step that fails or
@@ -62,6 +63,20 @@ wait $tile_signoff || failed=1
 verdict "$logs/tile_signoff.log"
 step top_signoff make top-signoff NUM_CORES="$cores"
 verdict "$logs/top_signoff.log"
+
+# ---------------------------------------------------------------- leakage recovery
+# The ECO on each frozen level, the tile first, since the top's runs on its
+# views. The Vt mix check then holds the recovered levels to the RVT floor.
+tile_eco=build/ffe_tile/results/asap7/ffe_tile/eco/6_final.odb
+top_eco=build/ffe_top/results/asap7/ffe_top/eco/6_final.odb
+step tile_eco make tile-eco NUM_CORES="$cores"
+step tile_eco_signoff make tile-eco-signoff NUM_CORES="$cores"
+verdict "$logs/tile_eco_signoff.log"
+step top_eco make top-eco NUM_CORES="$cores"
+step top_eco_signoff make top-eco-signoff NUM_CORES="$cores"
+verdict "$logs/top_eco_signoff.log"
+step eco_report make top-eco-report NUM_CORES="$cores"
+step vt_mix_eco make vt-mix VT_ARGS=--recovered CHECK_TILE_ODB=$tile_eco CHECK_TOP_ODB=$top_eco
 
 # ---------------------------------------------------------------- own checks
 step xcheck make xcheck

@@ -1,0 +1,96 @@
+=====================================
+Tile views against flat timing
+=====================================
+
+The top is timed on the tile's Liberty views, and flat timing of the 0f07a12
+build found the broadcast into tile 7 at -276.4 ps where the top's own run
+did not. This record compares the two path by path and mends the views.
+
+1 Method
+========
+
+`make hier-compare` times the worst 100 setup and 100 hold paths through the
+tile pins twice, each mode at each corner: on the tile's views
+(flow/scripts/view_paths.tcl) and flat, with the tile netlist and its SPEF
+in each copy (flow/scripts/hier_compare.tcl). A path into a tile is matched
+by its startpoint and tile pin, a path out of a tile by its tile pin and
+endpoint. Both sides read the same top netlist and the same top parasitics.
+The check fails when a listed path has no flat twin or when a difference is
+over 10 ps. `make hier-compare-fault` times the fast corner on the slow view
+and must fail.
+
+All runs below used the baseline top of commit c82922a after its clock tree
+(4_cts.odb, wires estimated from placement) with the tile of the same commit,
+in func mode. Neither level was rebuilt for them: the fixed views were
+written from the same routed tile, and the top was repaired to the new
+views' slew limit in a scratch session (repair_design only, 3,199 buffers in
+1,107 nets).
+
+2 Causes and fixes
+==================
+
+The first comparison put the views up to 121.4 ps ahead of flat timing::
+
+   hier compare func  slow  setup largest difference   121.4 ps (view less flat)
+   hier compare func  slow  hold  largest difference    35.8 ps (view less flat)
+
+The worst path, from u_feeder to smp_data[70] of tile 7, reached the tile pin
+with 490 ps of slew from a BUFx2 that drove 42 fF of wire. The first gate
+inside the tile then took 112 ps, where the view's check assumed an ideal
+input. write_timing_model gives each input one setup and one hold value, not
+a table over slew, and the top had no slew limit at the tile pins. Three
+changes followed, all in flow/ffe_tile/views.tcl and the Makefile:
+
+- Each data input gets max_transition 100 ps in the view, so that the top
+  repairs its crossings to it and sign-off checks it, and the checks are
+  taken at 60 ps (SS), 45 ps (TT) or 35 ps (FF), inside the range that the
+  top then delivers. The clock pin is taken at 25, 20 or 15 ps.
+- No tool derates a check arc, while the top derates the view's delay arcs.
+  Each input's setup and hold values now take the slack that the SDC's 5%
+  derates cost that input inside the tile (about 22 ps at SS on the table
+  and sample inputs).
+- The SDC's 4 fF output load is taken out before the model is written,
+  since the output arcs are tables over the top's load. With it, the arcs to
+  dec_data read about 10 ps late.
+
+3 Results
+=========
+
+Table 1 gives the range of the differences of each kind, view slack less
+flat slack, before and after the changes.
+
+.. table:: Table 1. Range of view slack less flat slack (ps), func mode, 200 paths a corner
+
+   =======  =====  ====  ================  ================
+   Corner   Check  Side  Before            After
+   =======  =====  ====  ================  ================
+   SS       setup  in    +11.1 to +121.4   -24.5 to -5.8
+   SS       setup  out   +16.0 to +36.3    +0.6 to +21.6
+   SS       hold   in    -10.3 to +35.8    -3.0 to +8.2
+   SS       hold   out   +4.4 to +21.1     +0.4 to +17.1
+   FF       setup  in    +7.3 to +69.4     -12.3 to -3.2
+   FF       setup  out   +16.0 to +26.4    -6.4 to +4.3
+   FF       hold   in    -3.2 to +11.1     -3.7 to +7.3
+   FF       hold   out   +5.2 to +11.2     +2.1 to +8.6
+   =======  =====  ====  ================  ================
+
+The comparison still fails its 10 ps bound at SS. Three causes are known:
+
+- The paths out to the top's scan_out ports (+21.6 ps) and in from scan_in
+  count from the SDC's mean clock arrival, which flat timing takes over
+  every tile flop and the view run over the top's registers and the tile
+  pins. The two means differ while the tree clocks the top's registers
+  apart from the tiles' flops, as the baseline tree does by about 240 ps at
+  SS. A tree that balances them (the top clock tree record) removes most of
+  it.
+- An output arc has a single table, from the late analysis. Hold at the top
+  uses it as it is, while flat timing takes the early parasitics inside the
+  tile, which carry less coupling: at SS clk_core to dec_data[2] reads
+  261.8 ps late and 247.2 ps early in the tile alone. Hold out of the tiles
+  therefore reads up to 17.1 ps optimistic at SS and 8.6 ps at FF.
+- The inputs with the most pessimistic setup (-24.5 ps on slot_sel of tile 5)
+  were not traced in this session.
+
+Not run: shift mode, the new tile and the new top (the RTL of commit
+92e224d), and any routed top. The comparison is to be repeated on the next
+whole build, where it runs on the final databases.
