@@ -45,11 +45,14 @@ export CORE_AREA         = 1.08 1.08 63.288 81.54
 export FOOTPRINT_TCL     = $(TILE_FLOW)/pins.tcl
 export MAX_ROUTING_LAYER = M5
 
-# Straps shared by the pin and grid scripts
+# Straps shared by the pin and grid scripts. The twelve pairs are centred
+# in the core, so that each rail has a strap within 1.3 um of both core
+# edges. At an offset of half the pitch the VDD rails ran 5.3 um east of
+# their last strap, and the output buffers there had the tile's worst drop.
 export TILE_STRAP_WIDTH   = 0.12
 export TILE_STRAP_SPACING = 0.072
 export TILE_STRAP_PITCH   = 5.4
-export TILE_STRAP_OFFSET  = 2.7
+export TILE_STRAP_OFFSET  = 1.308
 export PDN_TCL            = $(TILE_FLOW)/pdn.tcl
 
 # ---------------------------------------------------------------- scan
