@@ -409,6 +409,39 @@ The counts hold no hold buffers. About five on each SRAM input would add over
 2,000 cells, which would still leave the top within its limit, and the clock
 plan avoids them (section 6.3).
 
+4.3 Planned size of the top
+---------------------------
+
+The plan's 14,000 cells for the top are replaced by the figures of Table 10,
+which follow from the known causes of section 4.2 and not from a change of
+function. Three causes give the top about 4,000 cells more than the plan at
+synthesis: the inverter behind most flops, the two adders of every master
+entry in A3, and the ABC speed mapping. The clock tree, the repair of slew at
+the tile pins and hold repair come on top of synthesis. The slew limit of the
+tile pins (section 8.2) alone added 3,199 buffers in 1,107 nets when the
+baseline top of commit c82922a was repaired to it.
+
+.. table:: Table 10. Planned and measured size of the top
+
+   =========================  ========  =======================================
+   Stage                      Cells     Source
+   =========================  ========  =======================================
+   plan                       14,000    plan, TAPS = 12
+   synthesis, planned         18,000    section 4.2
+   synthesis, measured        17,398    top synthesis of commit a9ebd75, 2,895
+                                        flops and 26 clock gates, without
+                                        -noabc (run record synth_abc)
+   after repair, planned      25,000    synthesis with the tree, about 3,000
+                                        slew buffers and up to 4,000 hold
+                                        buffers
+   limit                      28,000    specification
+   =========================  ========  =======================================
+
+The top stays within its limit only while hold repair stays near the 4,217
+buffers of the 0f07a12 build or below. The tree of section 6.3 balances the
+top's registers with the tiles' flops, which is the largest lever on that
+count.
+
 5 Floorplan
 ===========
 
@@ -419,9 +452,9 @@ are fixed at RTL freeze.
 5.1 Tile
 --------
 
-The ports of the tile are listed in Table 10 for TAPS = 9.
+The ports of the tile are listed in Table 11 for TAPS = 9.
 
-.. table:: Table 10. Tile ports
+.. table:: Table 11. Tile ports
 
    ==============  ===  =====  =====  ==============================================
    Port            Dir  Width  Edge   Function
@@ -502,9 +535,9 @@ The width is raised to the next multiple of the 0.432 um grid of sites and M5
 tracks, 323.568 um, and the 0.096 um go to the west strip. The ratio then sets
 H = 323.568 / 1.4 = 231.12 um, which lies on the 0.54 um grid of row pairs,
 and the 3.88 um above 227.24 um go to the north strip. The die is 323.568 x
-231.12 um (1.400:1). The strips are listed in Table 11.
+231.12 um (1.400:1). The strips are listed in Table 12.
 
-.. table:: Table 11. Strips of the top
+.. table:: Table 12. Strips of the top
 
    ======  =======  ==========================================================
    Strip   Size     Contents
@@ -538,12 +571,12 @@ scan flops is about 1,750 um2, about 37% of the strip, which leaves room for
 the buffers of the sample nets and the broadcast. Tiles 0 and 4 take their
 west pins straight from the strip.
 
-The top pins are counted by edge in Table 12. The west and east pins are
+The top pins are counted by edge in Table 13. The west and east pins are
 spread over the height of the tile field, with the samples and decisions of
 the north row in its upper half, and the north pins lie over the control
 area.
 
-.. table:: Table 12. Top pins by edge
+.. table:: Table 13. Top pins by edge
 
    =====  =====  ==============================================================
    Edge   Pins   Ports
@@ -582,9 +615,9 @@ clk_core. The block therefore has no divider that could start on the wrong
 edge or need a reset. The constraints define both clocks on their ports with
 aligned rising edges, and the paths between them are timed as synchronous. A
 test-mode clock mux wrapper replaces clk_cfg with clk_core when test_mode is 1.
-Table 13 gives the clocking in each mode.
+Table 14 gives the clocking in each mode.
 
-.. table:: Table 13. Modes
+.. table:: Table 14. Modes
 
    =====  ========  ==============================  ==============  =========
    Mode   clk_core  cfg flops                       scan_en         test_mode
@@ -654,11 +687,11 @@ was estimated with (flow/ffe_top/global_route.tcl).
 
 Both resets are asynchronous at the pins and synchronous inside, because no
 ASAP7 scan flop has an asynchronous reset. Each is synchronized in the domain
-that it resets, behind a synchronizer wrapper, as Table 14 shows. The
+that it resets, behind a synchronizer wrapper, as Table 15 shows. The
 port-level outcome of each reset alone is defined in section 7 of the
 interface and register map.
 
-.. table:: Table 14. Reset synchronizers
+.. table:: Table 15. Reset synchronizers
 
    =============  ======================  ===================================
    Pin            Synchronizer            Resets
@@ -696,10 +729,10 @@ first stage of each synchronizer is left out of the scan chains (section 9).
 -------------
 
 The port budgets of the top are the specification's limits and are given in
-Table 15. The time left is the period less the external delay and the 27 ps
+Table 16. The time left is the period less the external delay and the 27 ps
 setup uncertainty.
 
-.. table:: Table 15. Top port budgets
+.. table:: Table 16. Top port budgets
 
    ===========  ========  ======================  =========  ===================
    Ports        Clock     External delay          Time left  Register
@@ -721,12 +754,12 @@ top gets about 550 ps for a crossing from a top flop to a tile pin, or from a
 tile pin to a top flop.
 
 The split gives the wire the larger share, because each boundary path has
-one register inside the tile and up to 300 um of wire outside it. Table 16
+one register inside the tile and up to 300 um of wire outside it. Table 17
 estimates both parts from the SS Liberty and the M6 values of the kit (11.9
 ohm and 0.176 fF per um, 3.6 kohm and 53 fF over 300 um), with a BUFx4
 repeater about every 75 um.
 
-.. table:: Table 16. Boundary path estimate at SS
+.. table:: Table 17. Boundary path estimate at SS
 
    ==============================  ================================  ======  ======
    Path                            Parts                             Needs   Budget
@@ -742,20 +775,62 @@ repeater about every 75 um.
 
 The margin inside the tile covers the clock skew of the tile. The margin at the
 top covers detours, the 5% OCV and the distance beyond 300 um that a poor pin
-order would add. The minimum delays are 0 ps on both sides until the clock
-trees of both levels give measured values, which may cost hold buffers on the
-tile inputs.
+order would add.
+
+Table 18 gives the arrivals that the top delivers at the tile inputs, counted
+from the mean clock arrival at the tile's flops (the tile pin's clock arrival
+plus the tile's insertion delay of 147.6 ps at SS and 97.0 ps at FF). They
+were measured on the top of commit a9ebd75 after its clock tree (section 6.3),
+with wires estimated from placement and the tile's views of the same commit.
+
+.. table:: Table 18. Measured arrivals at the tile inputs
+
+   ==========  ======  =============  =============  ====================
+   Inputs      Pins    Earliest, FF   Latest, SS     Pins under 20 ps, FF
+   ==========  ======  =============  =============  ====================
+   smp_data    672     -17.7 ps       597.9 ps       44
+   smp_valid   8       8.0 ps         492.4 ps       2
+   tbl_data    2,016   6.0 ps         709.4 ps       122
+   tbl_load    8       17.8 ps        491.4 ps       1
+   slot_sel    24      37.3 ps        617.4 ps       0
+   soft_load   8       47.3 ps        564.1 ps       0
+   thr_data    336     49.5 ps        617.1 ps       0
+   rst_core_n  8       134.1 ps       512.5 ps       0
+   scan_in     16      30.7 ps        \-             0
+   ==========  ======  =============  =============  ====================
+
+The tile's minimum input delay is 20 ps, which 2,927 of the 3,096 tile input
+pins already meet by their wire. The other 169 lie on the shortest crossings,
+into tiles 0 and 4 beside the west strip and tiles 5 and 6 for the samples.
+The tile's views carry its hold checks to the top, whose hold repair delays
+those branches, and a buffer ahead of a branch point can serve several tiles
+of one net. With a minimum of 0 ps the tile of commit a9ebd75 held 873 hold
+buffers. The maximum stays 550 ps as a budget for the tile's own paths.
+Where the top needs more, as for the samples into tile 3 (597.9 ps) and the
+thresholds into tile 7 (617.1 ps), the tile's input paths are shorter than
+their budget: the same run's setup on the views was met after the tree but
+for 2.8 ps at one scan_out port. The table broadcast is a
+two-cycle path (section 8.3), so its 709.4 ps is inside its budget.
+
+Every data input of the tile carries a slew limit of 100 ps in the tile's
+views, which the top's repair meets and sign-off checks. The views take each
+input's setup and hold at 60 ps of input slew at SS, 45 ps at TT and 35 ps
+at FF, inside the range that the limit leaves, because a timing model gives
+each input check one value rather than a table over slew. Without the limit
+a crossing reached a tile pin with 490 ps of slew, and the view's check read
+121 ps optimistic against flat timing (run record Tile views against flat
+timing).
 
 8.3 Multicycle paths
 --------------------
 
 The two crossings of the update loop (section 3.2) are the only multicycle
-paths. Table 17 lists them with the registers at both ends and the condition
+paths. Table 19 lists them with the registers at both ends and the condition
 that makes two cycles safe. Both are set with a setup multiplier of 2 and a
 hold multiplier of 1, so hold is checked at the launch edge as on any
 single-cycle path.
 
-.. table:: Table 17. Multicycle paths
+.. table:: Table 19. Multicycle paths
 
    ================  ======================  ======================  ==============================
    Path              Launch                  Capture                 Condition
@@ -786,9 +861,9 @@ checkers run on the RTL only, not on the netlists.
 The design is fully scanned with the ASAP7 SDFH flop, which has only an
 inverted output. Each chain therefore inverts at each flop, and the shift
 simulation and the patterns account for the polarity at each chain output.
-The 24 chains are listed in Table 18.
+The 24 chains are listed in Table 20.
 
-.. table:: Table 18. Scan chains
+.. table:: Table 20. Scan chains
 
    ========  ==============  ================
    Chains    Through         Flops per chain
@@ -867,10 +942,10 @@ that it finds short of that rule. The ECO goes as far as timing allows, which
 can be well past the RVT floor.
 
 Each step of threshold costs about ten times the leakage in the TT Liberty of
-the kit, as Table 19 shows for one small gate (averaged over its input
+the kit, as Table 21 shows for one small gate (averaged over its input
 states).
 
-.. table:: Table 19. TT leakage of NAND2xp33
+.. table:: Table 21. TT leakage of NAND2xp33
 
    ======  ========
    Vt      Leakage
@@ -890,9 +965,9 @@ first, although both kinds count toward the RVT floor.
 
 The levels are ffe_tile and ffe_top, the clocks clk_core and clk_cfg and the
 modes func and shift. The sustained workload run of the testbench prints the
-figures of Table 20, which the sign-off limits bound.
+figures of Table 22, which the sign-off limits bound.
 
-.. table:: Table 20. Testbench figures
+.. table:: Table 22. Testbench figures
 
    ======================  ====================================================  ========
    Figure                  Definition                                            Limit
@@ -912,9 +987,9 @@ figures of Table 20, which the sign-off limits bound.
 The RTL is frozen at commit f925e24, the last commit that changed rtl/. After
 freeze an RTL change needs a reason from a report, a review finding or a
 failing test. The outlines of both levels are fixed with it and are given in
-Table 21.
+Table 23.
 
-.. table:: Table 21. Outlines at RTL freeze
+.. table:: Table 23. Outlines at RTL freeze
 
    ========  ================  ==========  ================  ==========  ==========================
    Level     Die (um)          Die (um2)   Core (um)         Core (um2)  Basis
@@ -933,4 +1008,8 @@ broadcast missed timing across the die in the whole build of commit 0f07a12
 timing, run record make_signoff). Both became two-cycle paths (section 3.2).
 The tile gained the input soft_load, and its table flops clear at every reset
 edge. The update loop grew from 6 to 8 cycles, inside the limit of 12, and the
-sample-to-decision latency is unchanged.
+sample-to-decision latency is unchanged. At global route of the next top (commit a9ebd75
+with the tree of section 6.3) the tile select into A1 missed setup by up to
+190 ps, since it came from the sample-sum registers in the west strip. A1
+now selects with a copy of its own, loaded one edge after the tick, which
+the placer keeps beside the select mux. It changes no port behaviour.

@@ -51,6 +51,7 @@ module ffe_adapt
   logic [LANE_SEL_W-1:0]                         slot_lane;
   logic                                          fresh;
   logic [TILE_SEL_W-1:0]                         tile_select;
+  logic [TILE_SEL_W-1:0]                         capture_select;
   logic                                          slot_fresh;
   logic [GROUPS-1:0][ENTRIES-1:0][DELTA_W-1:0]   deltas;
   logic [SOFT_W-1:0]                             slot_soft;
@@ -125,10 +126,18 @@ module ffe_adapt
   end
 
   // ---------------------------------------------------------------- A1
+  // A1 selects with its own copy of the tile select, which the placer keeps
+  // beside the select mux. Driven from the sample-sum logic in the west
+  // strip, the select missed setup at global route by up to 190 ps. The copy
+  // follows the tick edge by one edge, well ahead of E+6.
+  always_ff @(posedge clk_core) begin
+    capture_select <= tile_select;
+  end
+
   always_ff @(posedge clk_core) begin
     if (phase == CAPTURE_PHASE) begin
-      slot_soft <= tile_soft[tile_select];
-      slot_dec <= tile_dec[tile_select];
+      slot_soft <= tile_soft[capture_select];
+      slot_dec <= tile_dec[capture_select];
     end
   end
 

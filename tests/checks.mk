@@ -268,8 +268,8 @@ HIER_WORK      = $(CHECK_WORK)/hier
 HIER_STAGE    ?= final
 HIER_TOP_ODB  ?= build/ffe_top/results/asap7/ffe_top/base/4_cts.odb
 HIER_VIEWS    ?= build/ffe_tile/views
-HIER_TILE_RUN  = FLAT_TILE_NETLIST=build/ffe_tile/results/asap7/ffe_tile/base/6_final.v \
-                 FLAT_TILE_SPEF=build/ffe_tile/results/asap7/ffe_tile/base/6_final.spef
+HIER_TILE     ?= build/ffe_tile/results/asap7/ffe_tile/base
+HIER_TILE_RUN  = FLAT_TILE_NETLIST=$(HIER_TILE)/6_final.v FLAT_TILE_SPEF=$(HIER_TILE)/6_final.spef
 
 ifeq ($(HIER_STAGE),final)
 HIER_TOP_NETLIST = build/ffe_top/results/asap7/ffe_top/base/6_final.v

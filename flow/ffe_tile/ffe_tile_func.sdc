@@ -45,15 +45,22 @@ set outside [at_mean_arrival clk_core]
 # Samples, table broadcast, thresholds, lane select and soft load leave top flops in the
 # west strip and cross up to about 300 um of die. The top keeps 550 ps of the
 # period for clock-to-output and repeated wire, which leaves the tile 339 ps
-# to its input registers. The minimum of 0 ps holds for any top placement.
+# to its input registers.
+#
+# The top delivers every input at least 20 ps after the tiles' mean clock
+# arrival at FF, and buffers the few branches whose wire alone is shorter.
+# Its balanced tree gave 20 ps or more at 2,927 of the 3,096 tile input pins
+# (specification section 8.2), and the tile's views pass the rest to the
+# top's hold repair, which shares a buffer between the tiles of one net.
+set top_min_arrival 20
 set top_inputs [get_ports {smp_data[*] smp_valid tbl_data[*] tbl_load slot_sel[*] soft_load thr_data[*]}]
 set_input_delay {*}$outside -max 550 $top_inputs
-set_input_delay {*}$outside -min 0 $top_inputs
+set_input_delay {*}$outside -min $top_min_arrival $top_inputs
 
 # The core reset comes from the synchronizer in the top over the same
 # distance, and fans out to the valid registers and the table clock gate.
 set_input_delay {*}$outside -max 550 [get_ports rst_core_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
+set_input_delay {*}$outside -min $top_min_arrival [get_ports rst_core_n]
 
 # Decisions return to R8 in the east strip and the selected soft output to A1
 # in the west strip. The top keeps 550 ps for the return crossing and its
@@ -65,7 +72,7 @@ set_output_delay {*}$outside -min 0 $top_outputs
 # Chain ports link to a neighbour tile or to the top's scan strip. The
 # scan flops' SI arcs are timed in this mode too, so they get the same budget.
 set_input_delay {*}$outside -max 550 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $top_min_arrival [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 550 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
