@@ -10,7 +10,9 @@ work began. The reviewers worked concrete cases through the whole design in
 three passes (ordinary operation, then limits, errors and mode changes, then
 budgets), and each finding is given with its failing case.
 Rows S1 to S5 are serious and rows M1 to M6 moderate. Rows R1 to R3 were found
-later by reading the plan and are graded on the same terms.
+later by reading the plan and are graded on the same terms. Rows R4 to R6
+come from the review of the change to the update loop after RTL freeze,
+made on the specification alone by a reviewer who had no part in it.
 
 The plan was corrected for each row, and the Souris-FFE specification and the
 Souris-FFE interface and register map describe the corrected design. Table 1
@@ -79,7 +81,7 @@ the outcome of the covering run.
    |     | of valid trained 93,750 times on one     |          |                                          |                           |             |
    |     | held beat.                               |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | M5  | The top IR share was sized on the block  | moderate | The share is 2.4% at the top and 0.6% in | static IR-drop check at   | fail        |
+   | M5  | The top IR share was sized on the block  | moderate | The share is 2.4% at the top and 0.6% in | static IR-drop check at   | open        |
    |     | average. The tile field runs at about 3  |          | a tile, and the bumps are modelled at a  | sign-off, both levels     |             |
    |     | W/mm2, which with 50 um bumps gives      |          | 40 um pitch.                             |                           |             |
    |     | about 2.4% at the top against a share of |          |                                          |                           |             |
@@ -106,11 +108,32 @@ the outcome of the covering run.
    |     |                                          |          | answered SLVERR (interface and register  |                           |             |
    |     |                                          |          | map, section 7.1).                       |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | R3  | The scan capture paths between cfg and   | moderate | The shift-mode constraints fix only      | shift-mode timing at      | fail        |
+   | R3  | The scan capture paths between cfg and   | moderate | The shift-mode constraints fix only      | shift-mode timing at      | open        |
    |     | core flops were never timed with the     |          | test_mode at 1 and leave scan_en free.   | sign-off                  |             |
    |     | test clocks.                             |          | Shift and capture paths are timed at 10  |                           |             |
    |     |                                          |          | ns with clk_core through the test-mode   |                           |             |
    |     |                                          |          | mux.                                     |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | R4  | The soft return and the table broadcast  | serious  | Both are two-cycle paths with held data: | the multicycle checkers   | pass at     |
+   |     | cross the die in one cycle each. The     |          | the tiles hold R7 on soft_load, A1       | on all ten runs, with a   | global      |
+   |     | whole build of commit 0f07a12 missed     |          | captures at E+6, and tbl_load follows a  | planted fault each; top   | route;      |
+   |     | setup by 127.6 ps at SS on the soft      |          | send by one edge with no send directly   | at global route           | routed top  |
+   |     | return and by 276.4 ps in flat timing on |          | after another. The loop grows to 8       | (runs/top_grt.rst)        | not run     |
+   |     | the broadcast.                           |          | cycles (specification 3.2).              |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | R5  | The top delivers single-cycle inputs up  | moderate | The maximum input delay of each port     | top sign-off on the       | open        |
+   |     | to 617.4 ps after the tiles' mean clock  |          | group is to be set from Table 18.        | tile's views              |             |
+   |     | (specification Table 18), while the      |          |                                          |                           |             |
+   |     | tile's constraints allow 550 ps. A tile  |          |                                          |                           |             |
+   |     | change that uses its 312 ps, such as the |          |                                          |                           |             |
+   |     | Vt recovery, passes the tile's sign-off  |          |                                          |                           |             |
+   |     | and fails at the top.                    |          |                                          |                           |             |
+   +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
+   | R6  | The views take each input's checks at    | moderate | Comparison of view and flat slack path   | make hier-compare         | open        |
+   |     | one slew (60 ps at SS, 35 ps at FF)      |          | by path; taking setup and hold at        | (runs/hier_compare.rst)   |             |
+   |     | under a 100 ps limit, so setup reads     |          | separate slews is open.                  |                           |             |
+   |     | optimistic between 60 and 100 ps and     |          |                                          |                           |             |
+   |     | hold below 35 ps.                        |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
 
 The results are those of the checks that CI runs, in a clean clone of commit
@@ -119,11 +142,15 @@ reset run), tests/taps_sweep.sh (rail and workload runs at TAPS 12 and 15)
 and tests/check_floorplan.py on the globally placed levels (top at 1.40:1
 with 10.0 um channels). The testbench runs also passed inside both sign-off
 runs of the tile in the whole build of commit 0f07a12 (runs/make_signoff.rst).
-M6 is open: the top's own logic came to 18,035 cells at synthesis
-(runs/taps_trial.rst gives the tile), above the planned 14,000 though below the
-limit of 28,000. M5 and R3 rest on the static IR-drop and shift-mode timing
-checks of the top's sign-off. In the whole build of commit 0f07a12 both
-fail: the top drops 2.96% on VDD against its 2.4% share, and shift mode
-misses hold by 762 ps at SS on the paths between core and cfg flops, whose
-test clock comes through a test-mode mux input with 1.2 ns of slew
-(runs/make_signoff.rst).
+M5, M6 and R3 were graded again on the closure runs after commit c82922a,
+none of which has reached a routed top yet. M5 is open: the tile's static
+drop fell to 0.380% at sign-off (run record Power grids of both levels),
+inside its 0.6% share with a tenth spare, and the top's own estimate on the
+new grid reads 1.727% against 2.4%, but no sign-off run of the top has read
+it. M6 is open: the specification's planned size of the top is now 18,000
+cells at synthesis and about 25,000 after repair (specification section
+4.3), from its known causes, and the top of commit a9ebd75 had 17,398 cells
+at synthesis and 26,499 at global route, inside the limit of 28,000. R3 is
+open: the new clock tree puts both inputs of the test-mode mux on buffered
+branches (run record Top clock tree), and shift-mode timing of a routed top
+has not been run.

@@ -32,7 +32,8 @@ equalizers form its parallel equalizer (section 3.2) with P = 48 and share one
 adaptation unit. The adaptation unit follows its section 3.3 with two changes.
 The shifted sample sums are stored once and the error sign selects between
 the sum and the difference in A3, where the paper stores both signs. The
-update period is 12 cycles for a loop of 9 cycles, where the paper starts an
+update period is 12 cycles, and an update reaches the soft output 11 cycles
+after the soft output that caused it (section 3.2), where the paper starts an
 update every fifth cycle for a loop of five.
 
 The units are listed in Table 1. The design is built for TAPS = 9, and the
@@ -267,9 +268,11 @@ and R5 and R6 follow. An update is therefore visible in the soft output 11
 cycles after the soft output that caused it. With ticks 12 cycles apart, the
 soft output of each tick already includes the previous update, with 1 cycle
 to spare. The same spacing gives the required rate of one update every 12
-cycles whenever each tick applies. An AXI write of a master entry at the edge
-before an update delays the update's broadcast by one edge, to E+12, and the
-next tick still uses the new tables.
+cycles whenever each tick applies. An applied update is always sent at E+9
+and reaches the tiles at E+11: an AXI write of a master entry is refused
+while updates are enabled (interface and register map, section 6.2), so no
+other change can take the send edge. A4, tbl_load and the tiles' register of
+soft_load clear at every reset edge.
 
 3.3 Gaps
 --------
@@ -775,7 +778,13 @@ repeater about every 75 um.
 
 The margin inside the tile covers the clock skew of the tile. The margin at the
 top covers detours, the 5% OCV and the distance beyond 300 um that a poor pin
-order would add.
+order would add. The estimate was made before any placement, and the measured arrivals
+of Table 18 exceed it: up to 617.4 ps on single-cycle inputs, where the
+split allows 550 ps. The tile's input paths are shorter than their 312 ps,
+so the top's timing on the views passes, but the tile's constraints do not
+hold them there. A later change to the tile, such as its Vt recovery, could
+use that time and fail only at the top. Setting the tile's maximum input
+delay of each port group from Table 18 is open.
 
 Table 18 gives the arrivals that the top delivers at the tile inputs, counted
 from the mean clock arrival at the tile's flops (the tile pin's clock arrival
@@ -825,7 +834,9 @@ timing).
 --------------------
 
 The two crossings of the update loop (section 3.2) are the only multicycle
-paths. Table 19 lists them with the registers at both ends and the condition
+paths. They are set in the functional constraints only. In scan
+shift mode every flop changes at every edge, and the single-cycle check at
+10 ns covers both paths with a wide margin. Table 19 lists them with the registers at both ends and the condition
 that makes two cycles safe. Both are set with a setup multiplier of 2 and a
 hold multiplier of 1, so hold is checked at the launch edge as on any
 single-cycle path.

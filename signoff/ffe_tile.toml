@@ -40,7 +40,7 @@ load_ff   = 4.0
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [0.0, 50.0]
+input_pct  = [0.2, 50.0]
 output_pct = [0.0, 50.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4.0

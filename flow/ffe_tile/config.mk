@@ -79,8 +79,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW)/cts.tcl
 export TILE_SDC               = $(SDC_FILE)
 
-# Hold inside a tile reads a few ps worse in flat timing than alone. The
-# setup margin only reaches the table gate's enable, whose clock is early.
-export HOLD_SLACK_MARGIN  = 10
+# Hold inside a tile reads a few ps worse in flat timing than alone, and
+# with the 20 ps input budget sign-off read one input register 10.4 ps worse
+# than the flow's repair did (-0.4 ps at FF). The setup margin only reaches
+# the table gate's enable, whose clock is early.
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 20
 

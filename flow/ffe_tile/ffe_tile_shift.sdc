@@ -37,11 +37,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Every port gets half of the 10 ns shift period outside the tile, as the
-# top gives its own scan and test ports. The minimum of 0 ps keeps the hold
-# checks at the chain ends as strict as in the functional mode.
+# top gives its own scan and test ports. The inputs keep the functional
+# mode's minimum of 20 ps, since the top drives them over the same wires
+# and tree in both modes, and the flow repairs hold in the functional mode
+# only.
 set shift_inputs [get_ports {scan_in[*] smp_data[*] smp_valid tbl_data[*] tbl_load slot_sel[*] soft_load thr_data[*] rst_core_n}]
 set_input_delay {*}$outside -max 5000 $shift_inputs
-set_input_delay {*}$outside -min 0 $shift_inputs
+set_input_delay {*}$outside -min 20 $shift_inputs
 
 set_output_delay {*}$outside -max 5000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
