@@ -661,26 +661,33 @@ paths between the two domains are timed as synchronous. The SRAM clock pins
 hang on the register tree rather than on a separate macro tree, early enough
 that hold at the SRAM inputs is met with few or no delay buffers.
 
-The tree is built by the OpenROAD tree builder on the placed top
-(flow/ffe_top/config.mk, CTS_ARGS), with BUFx12 and BUFx16f buffers at most
-60 um apart, and the tiles' clock pins balanced against the insertion delay
-that their Liberty gives. The hooks flow/ffe_top/clock_tree.tcl and
-flow/ffe_top/cts.tcl add the parts of the plan that the builder does not
-provide, in this order:
+The trunk is built by flow/ffe_top/clock_trunk.tcl before the tree builder
+runs, and the builder works only below its taps:
 
-1. The test-mode mux is moved beside the clock pins, and the SRAM clock pins
-   are taken off clk_core before the tree.
-2. After the tree, each SRAM gets a BUFx4 beside its clock pin, fed two
-   buffer levels above the leaf of its nearest ungated flop.
-3. The scan chains of the top are ordered again by leaf clock net
-   (section 9).
-4. Each clock gate whose registers are clocked more than 15 ps ahead of the
-   mean of the ungated registers at SS gets BUFx4 delay buffers in front of
-   its clock pin. The builder does not balance a gated branch against the
-   free ones, and the capture staging gate, which drives flops across the
-   die from its centre, was 80 ps early.
-5. Buffers between the mux and the clk_cfg tree bring clk_cfg's mean
-   arrival within 10 ps of clk_core's.
+1. A root buffer beside the clk_core pin drives BUFx12 trunk buffers at most
+   90 um apart, north in the channel to the centre of the central channel.
+2. From the centre the trunk splits to two half points and then to one
+   buffer for each tile column, between that column's two clock pins, so
+   that the eight tile pins lie at equal depth.
+3. Branches from the centre reach an entry point in each of the west, east
+   and north strips, where the registers are split into taps of at most
+   40 um. The builder builds the tree below each tap (-clk_nets). Clock
+   gates get trunk paths of their own and are moved to the centre of their
+   registers, and a gate whose registers are spread out gets taps too.
+4. A branch to the middle of the SRAM row ends in a buffer beside each SRAM
+   clock pin, balanced to lead the registers by 50 ps for the SRAMs' hold.
+5. Both clock inputs of the test-mode mux have buffers of their own beside
+   the mux, and test_mode has repeaters down to it. The clk_cfg tree runs on
+   trunk buffers from the mux to the control area.
+
+After the tree, flow/ffe_top/cts.tcl orders the scan chains again by leaf
+clock net (section 9), compares each branch head with the latest at SS, the
+tile pins with their insertion delay and the SRAMs with their lead, and adds
+delay buffers as high up the trunk as they can be shared. Buffers between
+the mux and the clk_cfg tree then bring clk_cfg's mean arrival within 12 ps
+of clk_core's. On the top of commit b55d5fa the skew over all clk_core
+registers after the tree was 28.3 ps at SS and 28.6 ps at FF (run record
+Top at global route), against 139.3 ps with the builder alone.
 
 Global routing takes the clock nets on M5 to M7, the layer whose RC the tree
 was estimated with (flow/ffe_top/global_route.tcl).

@@ -2,6 +2,17 @@
 # clock_report.tcl : ffe_top clock arrival and skew by region
 # =============================================================================
 
+# Tile insertion delay at a corner (ps), from the tile's view report
+proc ffe_tile_insertion {corner} {
+  set table [open $::env(FFE_TILE_VIEWS)/insertion_delay.txt]
+  set lines [split [read $table] "\n"]
+  close $table
+  foreach line $lines {
+    if {[regexp "_${corner}\\s+(\[-\\d.\]+)\\s*ps" $line -> delay]} { return $delay }
+  }
+  error "clock_report: no $corner insertion delay in $::env(FFE_TILE_VIEWS)/insertion_delay.txt"
+}
+
 # Registers are grouped by the floorplan region that holds them. A tile's
 # clock pin counts with the insertion delay that the tile's timing report
 # gives for the corner, so the tile row shows when its flops are clocked.
@@ -13,16 +24,6 @@ proc ffe_clock_report {file} {
   set west_edge   [expr {$::env(FFE_WEST_STRIP) * $dbu}]
   set north_edge  [expr {[$die yMax] - $::env(FFE_NORTH_STRIP) * $dbu}]
   set east_edge   [expr {[$die xMax] - 8.0 * $dbu}]
-
-  # Tile insertion delay by corner
-  set insertion {}
-  set table [open $::env(FFE_TILE_VIEWS)/insertion_delay.txt]
-  foreach line [split [read $table] "\n"] {
-    if {[regexp {_(slow|fast)\s+([-\d.]+)\s*ps} $line -> corner delay]} {
-      dict set insertion $corner $delay
-    }
-  }
-  close $table
 
   # Arrivals by clock, group and corner
   sta::worst_slack_cmd max
@@ -62,7 +63,7 @@ proc ffe_clock_report {file} {
       dict for {corner seconds} $corners {
         set time [expr {1e12 * $seconds}]
         if {$group eq "tile pins"} {
-          set time [expr {$time + [dict get $insertion $corner]}]
+          set time [expr {$time + [ffe_tile_insertion $corner]}]
         }
         dict lappend arrivals [list $clock $group $corner] $time
       }

@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_tree.tcl : ffe_top clock wires, mux and SRAM clocks before the tree
+# clock_tree.tcl : ffe_top clock wires, test-mode mux and trunk
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -32,29 +32,7 @@ foreach inst [$block getInsts] {
 }
 
 # =============================================================================
-# SRAM clock pins
+# Trunk
 # =============================================================================
 
-# The tree builder puts macros on a tree of their own, balanced against the
-# tiles' insertion delay rather than against the SRAMs' staging flops. The
-# SRAM clock pins are taken off clk_core here and hung on the register tree
-# once it is built. The flops that clk_core reaches without a
-# clock gate are kept, since only their branches may carry an SRAM clock.
-set clock_net [[$block findBTerm clk_core] getNet]
-set ::ffe_free_flops {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-    lappend ::ffe_free_flops $inst
-  }
-}
-
-set ::ffe_sram_clocks {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-  lappend ::ffe_sram_clocks $iterm
-  $iterm disconnect
-}
-puts "clock_tree: [llength $::ffe_sram_clocks] SRAM clock pins held back,\
-  [llength $::ffe_free_flops] ungated flops on clk_core"
+source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -48,7 +48,6 @@ export VERILOG_FILES = $(FFE_ROOT)/rtl/ffe_pkg.sv \
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 889
 export POST_SYNTH_TCL          = $(FFE_TOP_DIR)/synth.tcl
@@ -139,24 +138,33 @@ export PRE_CTS_TCL            = $(FFE_TOP_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FFE_TOP_DIR)/cts.tcl
 
-# Gated and free branches keep a like number of buffer levels. Left to
-# choose, the builder used BUFx24 at every level, and a level-3 buffer drove
-# 18 leaf buffers over 90 um, 154 ps at FF. Trees built on one placement
-# without repair gave 198.3 ps of skew at SS with the buffers below and a
-# buffer every 60 um, against 217.9 ps (stock), 228.8 ps (BUFx12 only) and
-# 244.8 ps (BUFx8 and BUFx12 in clusters of 16 within 25 um), and a mean
-# arrival in the west strip of 520.4 ps against 585.4 ps (runs/top_route.rst).
+# The hooks build the trunk from the pin to the tile and SRAM pins and to
+# taps among the top's registers (clock_trunk.tcl), and hand the builder the
+# nets below the taps and the clock gates (-clk_nets). With its own
+# clustering and taps of 60 um, 46 register clock pins read more than 60 ps
+# of slew at TT. Clusters of 12 sinks within 25 um and taps of 40 um left
+# none (run record Top clock trunk).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
                   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                  -distance_between_buffers 60
+                  -distance_between_buffers 60 \
+                  -sink_clustering_size 12 -sink_clustering_max_diameter 25
 
-# A clock gate's branch whose registers are clocked more than this ahead of
-# clk_core's mean at SS gets delay buffers in front of the gate (ps).
-export FFE_GATE_EARLY_PS = 15
+# Trunk buffer, the longest wire between two trunk buffers and the widest
+# register tap (um). Against 60 um, buffers 90 um apart took 55 buffers out
+# of the trunk and clocked its farthest tap 8 ps earlier at SS.
+export FFE_TRUNK_BUFFER  = BUFx12_ASAP7_75t_L
+export FFE_TRUNK_SPACING = 90
+export FFE_TAP_SPAN      = 40
 
-# Buffer levels between an SRAM's own clock buffer and the leaf of its
-# nearest ungated flop
-export FFE_SRAM_CLOCK_LEVELS = 2
+# A head of the trunk whose registers are clocked more than this ahead of
+# the latest head at SS gets a delay buffer, and so does clk_cfg against
+# clk_core's mean. A BUFx4 adds about 25 ps, so about half of that keeps
+# each within 13 ps of its target (ps).
+export FFE_BRANCH_TOLERANCE_PS = 12
+
+# The SRAMs are clocked this much ahead of the registers, since their
+# inputs need 50 ps of hold at every corner (ps)
+export FFE_SRAM_LEAD_PS = 50
 
 # Hold at the top reads a few ps better from the tiles' views than in flat
 # timing, so hold repair keeps a small margin.

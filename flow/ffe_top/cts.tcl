@@ -1,74 +1,8 @@
 # =============================================================================
-# cts.tcl : ffe_top SRAM clocks, port budgets and repair after the tree
+# cts.tcl : ffe_top branch balance, scan order, budgets and repair
 # =============================================================================
 
 set block [ord::get_db_block]
-
-# =============================================================================
-# SRAM clocks on the register tree
-# =============================================================================
-
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# branch of the nearest ungated flop FFE_SRAM_CLOCK_LEVELS buffers above that
-# flop's leaf. Its pins need 50 ps of hold at every corner, and an early
-# clock meets that without delay buffers on its inputs. Hung on a branch
-# directly, four SRAMs loaded it so much that they were clocked 200 ps after
-# the flops.
-proc ffe_distance {iterm inst} {
-  set pin [$iterm getBBox]
-  set box [$inst getBBox]
-  return [expr {abs([$pin xMin] - [$box xMin]) + abs([$pin yMin] - [$box yMin])}]
-}
-
-set sram_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set index       0
-
-foreach iterm $::ffe_sram_clocks {
-  set nearest ""
-  foreach flop $::ffe_free_flops {
-    set distance [ffe_distance $iterm $flop]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $flop
-      set best    $distance
-    }
-  }
-  set net [[$nearest findITerm CLK] getNet]
-
-  for {set level 0} {$level < $::env(FFE_SRAM_CLOCK_LEVELS)} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set buffer [$driver getInst]
-    if {![regexp {^BUF} [[$buffer getMaster] getName]]} break
-    set net [[$buffer findITerm A] getNet]
-  }
-
-  set sram   [$iterm getInst]
-  set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
-  set leaf   [odb::dbNet_create $block "sram_clock_$index"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf
-  $iterm connect $leaf
-
-  set pin [$iterm getBBox]
-  $buffer setLocation [$pin xMin] [expr {[[$sram getBBox] yMin] - 2 * [$sram_master getHeight]}]
-  $buffer setPlacementStatus PLACED
-  puts "cts: [$sram getName] clocked by [$buffer getName] from [$net getName],\
-    $level levels above [$nearest getName]"
-  incr index
-}
-
-# The new buffers are legalized beside the SRAMs.
-detailed_placement
-
-# =============================================================================
-# Scan chains by clock leaf
-# =============================================================================
-
-# The chains were stitched by location before the tree. With the tree built,
-# each chain is ordered again so that flops on one leaf clock net follow
-# each other, which takes most scan links out of the hold repair.
-source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
 
 # =============================================================================
 # Clock arrivals
@@ -82,88 +16,188 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # =============================================================================
-# Gated branches
+# Branch balance
 # =============================================================================
 
-# The tree builder does not balance a clock gate's branch against the free
-# branches. The capture staging gate drives flops across the whole die from
-# the centre, and its registers were clocked 80 ps ahead of clk_core's mean
-# at SS. Each gate whose registers' mean arrival lies more than
-# FFE_GATE_EARLY_PS ahead of the mean of clk_core's ungated registers gets
-# buffers in front of its clock pin, one a round, until it does not. The
-# ungated registers are the reference, since delaying a gate moves the mean
-# of all registers.
+# The trunk ends in heads: the taps, the clock gates with one tree and the
+# buffers of the tile and SRAM clock pins. The tree builder balances the
+# registers below one head, but not the heads against each other, and a
+# tile pin must lead the top's registers by the tile's own insertion delay.
+# Each round, every head whose registers are clocked more than
+# FFE_BRANCH_TOLERANCE_PS ahead of the latest head at SS gets a BUFx4,
+# placed as high up the trunk as all the heads below that point are early,
+# so that heads share their delay.
+source [file join [file dirname [info script]] clock_report.tcl]
 
-# Clock pin of the gate that drives a register's clock, or "" for a register
-# on the free tree
-proc ffe_gate_of {inst} {
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL"} { return "" }
+# The head above a register's clock pin: the input of the first trunk
+# buffer or clock gate on the way up, or "" for a register that reaches
+# neither
+proc ffe_head_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set cell [$driver getInst]
     if {[regexp {^ICG} [[$cell getMaster] getName]]} { return [$cell findITerm CLK] }
+    if {[string match clock_* [$cell getName]]} { return [$cell findITerm A] }
     if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} { return "" }
     set net [[$cell findITerm A] getNet]
   }
   return ""
 }
 
-proc ffe_gate_means {} {
-  set sums {}
+# A head and the inputs of the trunk buffers and gates above it, nearest
+# first
+proc ffe_knobs_of {head} {
+  set knobs [list $head]
+  set net [$head getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[regexp {^ICG} [[$cell getMaster] getName]]} {
+      set pin [$cell findITerm CLK]
+    } elseif {[string match clock_* [$cell getName]]} {
+      set pin [$cell findITerm A]
+    } else {
+      break
+    }
+    lappend knobs $pin
+    set net [$pin getNet]
+  }
+  return $knobs
+}
+
+# Mean arrival below each head at SS and FF (ps). A tile pin counts with the
+# tile's insertion delay and an SRAM pin with its lead, so that both are
+# balanced against the registers.
+proc ffe_head_means {} {
+  set block [ord::get_db_block]
+  set times {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     if {$clock ne "clk_core"} continue
     dict for {pin corners} $pins {
-      if {![dict exists $corners slow]} continue
-      set gate [ffe_gate_of [sta::sta_to_db_inst [$pin instance]]]
-      if {$gate eq ""} { set gate free }
-      dict lappend sums $gate [sta::time_sta_ui [dict get $corners slow]]
+      set head [ffe_head_of [sta::sta_to_db_pin $pin]]
+      if {$head eq ""} continue
+      dict for {corner seconds} $corners {
+        dict lappend times [list $head $corner] [expr {1e12 * $seconds}]
+      }
     }
   }
-  return [dict map {gate times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+
+  foreach pin [get_pins {u_tile*/clk_core u_capture/u_ram*/u_macro/clk}] {
+    set head [ffe_head_of [sta::sta_to_db_pin $pin]]
+    if {$head eq ""} continue
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      dict for {corner seconds} $corners {
+        if {[string match */clk_core [get_full_name $pin]]} {
+          set offset [ffe_tile_insertion $corner]
+        } else {
+          set offset $::env(FFE_SRAM_LEAD_PS)
+        }
+        dict lappend times [list $head $corner] [expr {1e12 * $seconds + $offset}]
+      }
+    }
+  }
+
+  set means {}
+  dict for {key values} $times {
+    lassign $key head corner
+    dict set means $head $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $head count [llength $values]
+  }
+  return $means
 }
 
-set gate_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set gate_buffers 0
-for {set round 0} {$round < 12} {incr round} {
-  set means     [ffe_gate_means]
-  set core_mean [dict get $means free]
+# A BUFx4 in front of an input pin, beside its cell
+proc ffe_delay_buffer {iterm name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set feed [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# The target stays that of the first round. Taken afresh each round, it
+# rose with every head that a buffer took past it.
+set means  [ffe_head_means]
+set target [tcl::mathfunc::max {*}[lmap {head corners} $means { dict get $corners slow }]]
+set branch_buffers 0
+for {set round 0} {$round < 16} {incr round} {
   set early {}
-  dict for {gate mean} $means {
-    if {$gate eq "free"} continue
-    if {$mean < $core_mean - $::env(FFE_GATE_EARLY_PS)} { lappend early $gate $mean }
+  dict for {head corners} $means {
+    if {[dict get $corners slow] < $target - $::env(FFE_BRANCH_TOLERANCE_PS)} {
+      lappend early $head
+    }
   }
   if {![llength $early]} break
-  foreach {gate mean} $early {
-    set cell   [$gate getInst]
-    set buffer [odb::dbInst_create $block $gate_master "clock_gate_delay_$gate_buffers"]
-    set net    [odb::dbNet_create $block "clock_gate_delay_net_$gate_buffers"]
-    $net setSigType CLOCK
-    set feed [$gate getNet]
-    $gate disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $gate connect $net
-    $buffer setLocation {*}[$cell getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: round %d, %s at %.1f ps against %.1f ps, buffer %s" \
-            $round [$cell getName] $mean $core_mean [$buffer getName]]
-    incr gate_buffers
+
+  set below {}
+  foreach head [dict keys $means] {
+    foreach knob [ffe_knobs_of $head] { dict lappend below $knob $head }
+  }
+  set chosen {}
+  foreach head $early {
+    set pick $head
+    foreach knob [ffe_knobs_of $head] {
+      set shared 1
+      foreach other [dict get $below $knob] {
+        if {$other ni $early} { set shared 0 }
+      }
+      if {!$shared} break
+      set pick $knob
+    }
+    dict set chosen $pick 1
+  }
+
+  foreach knob [dict keys $chosen] {
+    ffe_delay_buffer $knob clock_branch_delay_$branch_buffers
+    incr branch_buffers
   }
   estimate_parasitics -placement
+  set means [ffe_head_means]
+  puts [format "cts: round %d, %d heads early, %d delay buffers, target %.1f ps" \
+          $round [llength $early] [dict size $chosen] $target]
 }
-puts "cts: $gate_buffers delay buffers in front of clock gates"
+
+puts [format "cts: %d delay buffers in front of %d heads, target %.1f ps at SS" \
+        $branch_buffers [dict size $means] $target]
+
+set report [open $::env(REPORTS_DIR)/4_clock_heads.rpt w]
+puts $report [format "%-64s %6s %8s %8s" head sinks "SS ps" "FF ps"]
+dict for {head corners} $means {
+  puts $report [format "%-64s %6d %8.1f %8.1f" [[$head getInst] getName] [dict get $corners count] \
+                  [dict get $corners slow] [dict get $corners fast]]
+}
+close $report
+
+# The delay buffers are legalized.
+detailed_placement
+
+# =============================================================================
+# Scan chains by clock leaf
+# =============================================================================
+
+# The chains were stitched by location before the tree. With the tree built,
+# each chain is ordered again so that flops on one leaf clock net follow
+# each other, which takes most scan links out of the hold repair.
+source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
 
 # =============================================================================
 # Control clock delay
 # =============================================================================
 
 # clk_core's registers are balanced against the tiles' insertion delay, so
-# they are clocked about 300 ps later than the small clk_cfg tree. Buffers
-# between the test-mode mux and the clk_cfg tree close that gap, to avoid a
-# hold buffer chain on every path from the control port into the core.
+# they are clocked later than the small clk_cfg tree. Buffers between the
+# test-mode mux and the clk_cfg tree close that gap, to avoid a hold buffer
+# chain on every path from the control port into the core. Both inputs of
+# the mux are one buffer from their pins, so the same string serves the
+# functional and the shift mode.
 set mux ""
 foreach inst [$block getInsts] {
   if {[string match u_clk_rst/u_cfg_mux/* [$inst getName]] && [regexp {^AO} [[$inst getMaster] getName]]} {
@@ -175,7 +209,8 @@ set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set core_mean    [mean_clock_arrival clk_core slow]
 set delays       0
 
-while {[mean_clock_arrival clk_cfg slow] < $core_mean - 10 && $delays < 40} {
+set cfg_target [expr {$core_mean - $::env(FFE_BRANCH_TOLERANCE_PS)}]
+while {[mean_clock_arrival clk_cfg slow] < $cfg_target && $delays < 40} {
   set buffer [odb::dbInst_create $block $delay_master "clk_cfg_delay_$delays"]
   set net    [odb::dbNet_create $block "clk_cfg_delay_net_$delays"]
   $net setSigType CLOCK
@@ -204,7 +239,6 @@ puts [format "cts: %d delay buffers on clk_cfg, mean arrival %.1f ps against %.1
 read_sdc $::env(FFE_TOP_SDC)
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] clock_report.tcl]
 ffe_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
 
 # With the chains stitched by location only, the scan links carried most of
