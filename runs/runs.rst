@@ -35,3 +35,8 @@ describes.
    "top, clean checkout", "0f07a12", "sign-off (FAIL)", "-127.6", "-1,743.4", "-20.5", "0", "3 shorts", "-", "make_signoff.rst"
    "tile, SYNTH_ARGS -noabc", "-", "global placement", "+83.6", "0", "-0.3", "-", "-", "2,569", "synth_abc.rst"
    "tile, SYNTH_ARGS empty", "-", "global placement", "+102.3", "0", "-0.3", "-", "-", "2,592", "synth_abc.rst"
+   "tile, centred straps", "-", "sign-off (OPEN)", "+31.1", "0", "+5.9", "0", "0", "2,671", "power_grid.rst"
+   "tile, 20 ps input budget", "b55d5fa", "sign-off (FAIL)", "+32.2", "0", "-20.4", "0", "0", "2,629", "top_grt.rst"
+   "top, trunk tree (run 1)", "-", "clock tree", "-2.8", "-", "+5.0", "-", "-", "-", "top_grt.rst"
+   "top, run 1", "-", "global route", "-189.7", "-2,210.2", "+5.0", "0", "-", "-", "top_grt.rst"
+   "top, trunk tree, 20 ps tile budget (run 2)", "-", "clock tree", "+7.8", "0", "+5.0", "-", "-", "-", "top_grt.rst"

@@ -13,80 +13,88 @@ eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 
 ## Status
 
-The block is **not signed off**: ffe_tile signs off, ffe_top is routed to
-GDS and its whole sign-off run ends SIGNOFF FAIL, with the misses below. The RTL is frozen at commit f925e24 (doc/spec.rst,
-section 13), with a tile die of 64.368 x 82.62 um (5,318.1 um2) and a top die
-of 323.568 x 231.12 um (74,783.0 um2, 1.400:1). The figures below come from
-the runs and commits that each row names; runs/make_signoff.rst records the
-whole build of both levels from a clean checkout of commit 0f07a12 with
-`make signoff`.
+The block is **not signed off**. Commit c82922a left ffe_tile signed off and
+ffe_top routed with its misses listed (runs/make_signoff.rst). The work since
+then changed the design at the causes of those misses and has been judged on
+rebuilt tiles and on the top at global route. No routed top and no top
+sign-off run exist for it yet, so the top's sign-off figures below are still
+those of commit 0f07a12.
+
+What changed after c82922a:
+
+- The soft return and the table broadcast, which missed setup across the die,
+  are two-cycle paths with held data (specification section 3.2). The tile
+  gained the input soft_load, the update loop grew from 6 to 8 cycles, and
+  A1 selects with its own copy of the tile select. The RTL change and its
+  reason are in specification section 13.
+- The tile's timing views carry a slew limit on every input, take their
+  checks at a slew inside it, count the derates inside the tile and leave
+  the SDC's output load out. The largest difference between the views and
+  flat timing went from 121.4 ps to 24.5 ps (runs/hier_compare.rst).
+- The top's clock tree is a trunk from the south pin to the tile clock pins
+  and to taps among the top's registers, with the tiles' insertion delay
+  counted: skew 32.8 ps at SS against 139.3 ps before (runs/top_grt.rst).
+- Both power grids were redesigned. The tile drops 0.380% at sign-off
+  against 0.588%, and the top's M6 straps keep clear of the tile clock pins,
+  the cause of the three M6 shorts (runs/power_grid.rst).
+- The tile's minimum input delay is 20 ps, from the top's measured arrivals
+  (specification Table 18), and the tile's hold buffers fell from 873 to 294.
+- The leakage recovery ECO is a scripted stage with its own sign-off
+  configurations, run on a tile only (runs/eco_tile.rst).
+- SYNTH_ARGS = -noabc is gone (runs/synth_abc.rst).
 
 Closed:
 
-- RTL of both levels, the reference model (80 tests) and the self-checking
-  testbench: all ten runs pass against the model, with 100% of lines and
-  98.5% of branches of the whole design covered, and 30 of 30 mutants (19 of
-  20 in control logic) caught at the top (`signoff run --only
-  lock,design,bench,coverage,mutants`, commit 6096beb). CI runs these and
-  the coverage check on every landing.
-- ffe_tile rebuilt to GDS from a clean checkout and signed off:
-  `signoff run signoff/ffe_tile.toml` gives SIGNOFF PASS with 27 checks
-  passed (commit 0f07a12), every figure equal to the first signed-off tile.
-- ffe_top rebuilt to GDS from a clean checkout (3 h 38 min on 8 threads).
-  Of its sign-off checks, lock, size, design, bench, coverage, gatesim,
-  equiv, rtl, mutants, placement, macros, grid, antenna, power, drc,
-  corners, parasitics, exceptions, constrained, sdc, levels and goals pass, and structure and crossings pass
-  with the entries that signoff/ffe_top.toml has gained since.
-- The project's own checks: scan shift of all 24 chains, Vt mix and the
-  clock report of both levels on the final databases, and the four-state
-  reset run on the RTL (in CI); each is seen to fail on a planted fault, as
-  is flat timing.
+- RTL of both levels, the reference model and the self-checking testbench:
+  all ten runs pass against the model, with coverage and mutants, after the
+  update-loop change (`signoff run --only lock,design,bench,coverage,mutants`,
+  commit b55d5fa). Two checkers bound into the RTL test the held data of both
+  multicycle paths on all ten runs, each seen to fire on a planted fault.
+- ffe_tile of commit 92e224d with the centred straps: every sign-off check
+  passes (setup +31.1 ps at SS, hold +5.9 ps at FF, drop 0.380%, 53.9%
+  utilization) but record, since it ran under a private configuration name.
 
 Open (signoff/pending gives each with its figure):
 
-- ffe_top timing: setup -127.6 ps at SS on the soft outputs of the far
-  tiles, hold -20.5 ps at FF, and -762 ps of hold in shift mode, where the
-  test-mode mux's clk_core input has 1.2 ns of slew (electrical). Port
-  registers spread 74.6 ps around the mean clock arrival against 44.5 ps.
-- ffe_top static drop 2.96% on VDD and 2.47% on VSS against 2.4%.
-- ffe_top routing: 3 shorts on M6 between VSS and clock nets beside the
-  clock pins of tiles 4, 5 and 7, which LVS finds as one short.
-- Flat timing on the final netlists: setup -276.4 ps at SS on the broadcast
-  into the table flops of tile 7, hold -20.5 ps at FF.
-- The leakage recovery ECO, the hand-off views of the top (`make handoff`
-  has run on the tile only) and the release.
-- The top's own logic is 18,035 cells at synthesis against the planned
-  14,000 (design review M6).
-- The tile's static drop is 0.588% against its 0.6% share, so a rise in the
-  tile's power would fail it.
+- ffe_top has not been routed or signed off since the changes. At global
+  route of commit b55d5fa it reads as in runs/top_grt.rst.
+- The tile of commit b55d5fa, with the 20 ps input budget, failed sign-off
+  hold in shift mode, whose SDC kept 0 ps (fixed in 47f81a1, not rebuilt),
+  and by 0.4 ps at one input register at FF in func.
+- Views against flat timing differ by up to 21.6 ps at SS on paths out of
+  the tiles, against 10 ps (runs/hier_compare.rst). The tile's maximum input
+  budget and the views' single slew point are open review rows R5 and R6.
+- The leakage recovery on the closed databases, the hand-off of the top and
+  the release.
 
 ## Targets and measured results
 
 The table gives each target of the requirements against the measured figure
-and the run that produced it. Top figures are from the whole build of commit
-0f07a12 after extraction unless a row says otherwise.
+and the run that produced it. Rows marked 0f07a12 come from the whole build
+of that commit, the last routed top. The tile rows come from the tile of
+commit 92e224d with the centred straps (runs/power_grid.rst), signed off
+under a private configuration name.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | testbench workload, 0f07a12 |
-| Sample-to-decision latency | at most 11 cycles | 8 | testbench workload, 0f07a12 |
-| Table update interval | an update every 12 cycles or less | 12 | testbench workload (TE = 0), 0f07a12 |
-| Update loop | at most 12 cycles | 6 by design (interface 5.3), matched edge by edge against the model | testbench, 0f07a12 |
-| Bit-exact results | against the reference model | every output at every edge, 10 runs; also on the final netlists | testbench and gatesim, 0f07a12 |
-| clk_core, tile | 889 ps at SS, hold at FF | setup +24.3 ps (SS), hold +7.6 ps (FF), both modes | tile sign-off, 0f07a12 |
-| clk_core, top | 889 ps at SS, hold at FF | setup -127.6 ps (SS), hold -20.5 ps (FF) in func; hold -762 ps (SS) in shift | top sign-off, 0f07a12 |
-| Across the hierarchy | flat timing | setup -276.4 ps (SS), hold -20.5 ps (FF) | make flat-timing, 0f07a12 build |
-| Tile cells | about 24,000 | 21,191 at synthesis, 21,538 routed | tile sign-off, 0f07a12 |
-| Top cells | about 14,000 | 18,035 at synthesis; 25,143 at global route with 4,217 hold buffers | whole build, 0f07a12 |
-| Total cells | about 206,000 | 197,447 with the top at global route | whole build, 0f07a12 (make vt-mix) |
-| Tile utilization | 54% | 53.3% routed | tile sign-off, 0f07a12 |
+| Throughput | 48 symbols per cycle | 48 | testbench workload, b55d5fa |
+| Sample-to-decision latency | at most 11 cycles | 8 | testbench workload, b55d5fa |
+| Table update interval | an update every 12 cycles or less | 12 | testbench workload (TE = 0), b55d5fa |
+| Update loop | at most 12 cycles | 8 by design (interface 5.3), matched edge by edge against the model | testbench, b55d5fa |
+| Bit-exact results | against the reference model | every output at every edge, 10 runs | testbench, b55d5fa; on netlists, tile sign-off of 92e224d |
+| clk_core, tile | 889 ps at SS, hold at FF | setup +31.1 ps (SS), hold +5.9 ps (FF), both modes | tile sign-off, 92e224d |
+| clk_core, top | 889 ps at SS, hold at FF | routed: setup -127.6 ps, hold -20.5 ps in func, -762 ps in shift (0f07a12); at global route: TOPGRT | top sign-off, 0f07a12; runs/top_grt.rst |
+| Across the hierarchy | flat timing | setup -276.4 ps (SS), hold -20.5 ps (FF), 0f07a12; the broadcast is a two-cycle path since 92e224d | make flat-timing, 0f07a12 build |
+| Tile cells | about 24,000 | 21,596 at synthesis, 21,652 routed | tile sign-off, 92e224d |
+| Top cells | about 14,000 (planned 25,000 after repair, specification 4.3) | 17,398 at synthesis; TOPCELLS at global route | top, b55d5fa |
+| Tile utilization | 54% | 53.9% routed | tile sign-off, 92e224d |
 | Top outline | 1.4:1 | 323.568 x 231.12 um, 1.400:1 | top floorplan, 0f07a12 |
 | Channels between tiles | at most 12 um | 10.0 um | top floorplan, ef10116 |
-| Clock skew | (sign-off port skew) | tile 14.8 ps; top 164.3 ps over all clk_core registers at SS | make clock-report, 0f07a12 build |
+| Clock skew | (sign-off port skew) | top 28.3 ps at SS and 28.6 ps at FF over all clk_core registers with the tiles' insertion, after the tree; 164.3 ps routed in 0f07a12 | top clock report, b55d5fa |
 | SLVT share | at most 25% at each level | tile 8.7%; top 19.0% at global route; 10.0% in total | whole build, 0f07a12 (make vt-mix) |
-| RVT share | at least 35% after recovery | tile 77.6%; top 51.5%; 74.3% in total (no recovery run yet) | whole build, 0f07a12 (make vt-mix) |
-| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.588%; top 2.96% (VDD), 2.47% (VSS) | sign-off of each level, 0f07a12 |
-| DRC, LVS | no error beyond a stock block's | tile pass; top DRC pass (159 of 792 windows), LVS fails on 3 M6 shorts | sign-off of each level, 0f07a12 |
+| RVT share | at least 35% after recovery | tile 97.7% after the recovery ECO on the tile of c82922a | make tile-eco, runs/eco_tile.rst |
+| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.380% (sign-off); top 1.727% own estimate on the new grid, 2.96% at sign-off in 0f07a12 | runs/power_grid.rst |
+| DRC, LVS | no error beyond a stock block's | tile pass (92e224d); top LVS failed on 3 M6 shorts in 0f07a12, whose cause the new grid removes (not routed yet) | sign-off of each level |
 
 ## Layout of the repository
 
@@ -118,6 +126,8 @@ project's sign-off. Python packages are listed in requirements.txt.
 | `make tile-signoff`, `make top-signoff` | `signoff run` on one level, into build/LEVEL/signoff |
 | `make checks`, `make checks-faults` | the project's own checks: four-state reset run, scan shift of every chain, Vt mix, flat timing, and each check on its planted fault |
 | `make clock-report` | insertion delay and skew of both routed levels at SS and FF |
+| `make hier-compare` | the worst 100 setup and 100 hold paths through the tile pins, timed on the tile's views and flat, each mode and corner, against a 10 ps bound |
+| `make tile-eco`, `make top-eco` | the leakage recovery ECO on a level's final database, with `-signoff` and `-report` targets |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDCs of both routed levels into build/handoff |
 | `make pictures`, `make pictures-routed` | layout pictures into doc/images |
 
