@@ -91,6 +91,35 @@ The comparison still fails its 10 ps bound at SS. Three causes are known:
 - The inputs with the most pessimistic setup (-24.5 ps on slot_sel of tile 5)
   were not traced in this session.
 
-Not run: shift mode, the new tile and the new top (the RTL of commit
-92e224d), and any routed top. The comparison is to be repeated on the next
+4 On the new top
+================
+
+`make hier-compare` then ran on the top of run 2 of the record Top at global
+route (commit b55d5fa with the trunk tree, after the tree, wires estimated
+from placement) with its tile. Table 2 gives the ranges.
+
+.. table:: Table 2. Range of view slack less flat slack (ps), run 2
+
+   =======  =====  =====  ==============  ==============
+   Mode     Check  Side   SS              FF
+   =======  =====  =====  ==============  ==============
+   func     setup  in     -17.9 to +3.8   -8.4 to +2.0
+   func     setup  out    +35.3 to +35.8  +29.5 to +30.3
+   func     hold   in     -6.5 to +38.3   -7.9 to -0.8
+   func     hold   out    +16.0 to +16.3  +9.9 to +11.0
+   shift    setup  in     -54.2 to +4.0   -43.5 to +1.5
+   shift    setup  out    +32.2 to +33.0  +30.9 to +32.1
+   shift    hold   in     -6.5 to +42.7   -7.9 to -0.8
+   shift    hold   out    +16.0 to +16.3  +9.9 to +11.0
+   =======  =====  =====  ==============  ==============
+
+The paths into the tiles now agree within 10 ps but for the scan ports. All
+paths out of the tiles in setup end at the top's scan_out ports, and the
+largest hold difference in starts at the scan_in port: both count from the
+mean clock arrival, which is the first cause above. In shift mode the
+setup of some paths into the tiles reads up to 54.2 ps pessimistic, which
+was not traced.
+
+Not run: any routed top, and the planted fault of the comparison
+(make hier-compare-fault). The comparison is to be repeated on the next
 whole build, where it runs on the final databases.

@@ -40,3 +40,4 @@ describes.
    "top, trunk tree (run 1)", "-", "clock tree", "-2.8", "-", "+5.0", "-", "-", "-", "top_grt.rst"
    "top, run 1", "-", "global route", "-189.7", "-2,210.2", "+5.0", "0", "-", "-", "top_grt.rst"
    "top, trunk tree, 20 ps tile budget (run 2)", "-", "clock tree", "+7.8", "0", "+5.0", "-", "-", "-", "top_grt.rst"
+   "top, run 2", "-", "global route (hold repair not ended)", "-59.1", "-96.8", "-", "0", "-", "-", "top_grt.rst"

@@ -83,10 +83,10 @@ under a private configuration name.
 | Update loop | at most 12 cycles | 8 by design (interface 5.3), matched edge by edge against the model | testbench, b55d5fa |
 | Bit-exact results | against the reference model | every output at every edge, 10 runs | testbench, b55d5fa; on netlists, tile sign-off of 92e224d |
 | clk_core, tile | 889 ps at SS, hold at FF | setup +31.1 ps (SS), hold +5.9 ps (FF), both modes | tile sign-off, 92e224d |
-| clk_core, top | 889 ps at SS, hold at FF | routed: setup -127.6 ps, hold -20.5 ps in func, -762 ps in shift (0f07a12); at global route: TOPGRT | top sign-off, 0f07a12; runs/top_grt.rst |
+| clk_core, top | 889 ps at SS, hold at FF | routed: setup -127.6 ps, hold -20.5 ps in func, -762 ps in shift (0f07a12); at global route of b55d5fa: setup -59.1 ps at A1 (3 endpoints), crossings +1,083.9 ps and +889.0 ps after the tree | top sign-off, 0f07a12; runs/top_grt.rst |
 | Across the hierarchy | flat timing | setup -276.4 ps (SS), hold -20.5 ps (FF), 0f07a12; the broadcast is a two-cycle path since 92e224d | make flat-timing, 0f07a12 build |
 | Tile cells | about 24,000 | 21,596 at synthesis, 21,652 routed | tile sign-off, 92e224d |
-| Top cells | about 14,000 (planned 25,000 after repair, specification 4.3) | 17,398 at synthesis; TOPCELLS at global route | top, b55d5fa |
+| Top cells | about 14,000 (planned 25,000 after repair, specification 4.3) | 17,398 at synthesis (b55d5fa); 26,499 at global route (run 1, a9ebd75) | runs/top_grt.rst |
 | Tile utilization | 54% | 53.9% routed | tile sign-off, 92e224d |
 | Top outline | 1.4:1 | 323.568 x 231.12 um, 1.400:1 | top floorplan, 0f07a12 |
 | Channels between tiles | at most 12 um | 10.0 um | top floorplan, ef10116 |
