@@ -29,11 +29,14 @@ What changed after c82922a:
   reason are in specification section 13.
 - The tile's timing views carry a slew limit on every input, take their
   checks at a slew inside it, count the derates inside the tile and leave
-  the SDC's output load out. The largest difference between the views and
-  flat timing went from 121.4 ps to 24.5 ps (runs/hier_compare.rst).
+  the SDC's output load out. On the baseline top the largest difference
+  between the views and flat timing went from 121.4 ps to 24.5 ps
+  (runs/hier_compare.rst).
 - The top's clock tree is a trunk from the south pin to the tile clock pins
   and to taps among the top's registers, with the tiles' insertion delay
-  counted: skew 32.8 ps at SS against 139.3 ps before (runs/top_grt.rst).
+  counted: skew after the tree 28.3 ps at SS against 139.3 ps before
+  (runs/top_grt.rst). At global route it reads 58.7 ps on the baseline
+  placement (runs/top_clock.rst), which is open.
 - Both power grids were redesigned. The tile drops 0.380% at sign-off
   against 0.588%, and the top's M6 straps keep clear of the tile clock pins,
   the cause of the three M6 shorts (runs/power_grid.rst).
@@ -57,12 +60,14 @@ Closed:
 Open (signoff/pending gives each with its figure):
 
 - ffe_top has not been routed or signed off since the changes. At global
-  route of commit b55d5fa it reads as in runs/top_grt.rst.
+  route of commit b55d5fa setup misses by 59.1 ps at three bits of A1, on
+  single-cycle paths whose data holds for several cycles (runs/top_grt.rst).
 - The tile of commit b55d5fa, with the 20 ps input budget, failed sign-off
   hold in shift mode, whose SDC kept 0 ps (fixed in 47f81a1, not rebuilt),
   and by 0.4 ps at one input register at FF in func.
-- Views against flat timing differ by up to 21.6 ps at SS on paths out of
-  the tiles, against 10 ps (runs/hier_compare.rst). The tile's maximum input
+- Views against flat timing differ by up to 35.8 ps on the scan ports and
+  54.2 ps in shift mode on the new top, against 10 ps
+  (runs/hier_compare.rst). The tile's maximum input
   budget and the views' single slew point are open review rows R5 and R6.
 - The leakage recovery on the closed databases, the hand-off of the top and
   the release.
