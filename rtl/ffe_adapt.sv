@@ -43,6 +43,7 @@ module ffe_adapt
   localparam logic [PHASE_W-1:0] SUM_PHASE     = PHASE_W'(1);
   localparam logic [PHASE_W-1:0] HOLD_PHASE    = PHASE_W'(1);
   localparam logic [PHASE_W-1:0] CAPTURE_PHASE = PHASE_W'(5);
+  localparam logic [PHASE_W-1:0] STROBE_PHASE  = CAPTURE_PHASE - PHASE_W'(1);
   localparam logic [PHASE_W-1:0] ERROR_PHASE   = PHASE_W'(6);
 
   logic [PHASE_W-1:0]                            phase;
@@ -52,6 +53,7 @@ module ffe_adapt
   logic                                          fresh;
   logic [TILE_SEL_W-1:0]                         tile_select;
   logic [TILE_SEL_W-1:0]                         capture_select;
+  logic                                          capture;
   logic                                          slot_fresh;
   logic [GROUPS-1:0][ENTRIES-1:0][DELTA_W-1:0]   deltas;
   logic [SOFT_W-1:0]                             slot_soft;
@@ -129,13 +131,18 @@ module ffe_adapt
   // A1 selects with its own copy of the tile select, which the placer keeps
   // beside the select mux. Driven from the sample-sum logic in the west
   // strip, the select missed setup at global route by up to 190 ps. The copy
-  // follows the tick edge by one edge, well ahead of E+6.
+  // loads at E+1, one edge after the tile select, and holds to the next
+  // E+1, so its path to slot_soft and slot_dec is a two-cycle path
+  // (multicycle in the SDC). The capture strobe is a register of its own,
+  // set after E+5 only, so that the phase decode stays out of the capture
+  // path.
   always_ff @(posedge clk_core) begin
     capture_select <= tile_select;
+    capture <= (phase == STROBE_PHASE);
   end
 
   always_ff @(posedge clk_core) begin
-    if (phase == CAPTURE_PHASE) begin
+    if (capture) begin
       slot_soft <= tile_soft[capture_select];
       slot_dec <= tile_dec[capture_select];
     end

@@ -2,8 +2,9 @@
 // multicycle_checks.sv : update loop crossing checks bound into the RTL
 // ============================================================================
 
-// Both crossings of the update loop are timed as two-cycle paths, so the
-// data that a capture takes must not have changed at the edge before it.
+// Both crossings of the update loop, and A1's select copy, are timed as
+// two-cycle paths, so the data that a capture takes must not have changed at
+// the edge before it.
 // The checks are bound into the RTL and count into the testbench's errors.
 // They are compiled only by tests/multicycle_fault.sh, because the sign-off
 // bench may not reach inside the design.
@@ -18,6 +19,7 @@ module ffe_soft_return_check
   input logic                         clk_core,
   input logic                         core_reset_n,
   input logic                         capture,
+  input logic [TILE_SEL_W-1:0]        capture_select,
   input logic [TILES-1:0][SOFT_W-1:0] tile_soft,
   input logic [TILES-1:0][DEC_W-1:0]  tile_dec
 );
@@ -26,6 +28,7 @@ module ffe_soft_return_check
   logic                         reset_seen  = 1'b0;
   logic [TILES-1:0][SOFT_W-1:0] soft_before = '0;
   logic [TILES-1:0][DEC_W-1:0]  dec_before  = '0;
+  logic [TILE_SEL_W-1:0]        select_before = '0;
 
   // Every tile is checked, not only the selected one, because all tiles load
   // R7 on the same soft_load.
@@ -42,10 +45,17 @@ module ffe_soft_return_check
                    tile, edge_index, tile_soft[tile], tile_dec[tile], edge_index - 1);
         end
       end
+      // A1's select copy is a two-cycle path into slot_soft and slot_dec too.
+      if (capture_select !== select_before) begin
+        ffe_tb.errors++;
+        $display("MULTICYCLE capture select: edge %0d, A1 captures with select %0d that changed at edge %0d",
+                 edge_index, capture_select, edge_index - 1);
+      end
     end
 
     soft_before = tile_soft;
     dec_before  = tile_dec;
+    select_before = capture_select;
   end
 
 endmodule
@@ -96,7 +106,8 @@ endmodule
 bind ffe_adapt ffe_soft_return_check u_soft_return_check (
   .clk_core     (clk_core),
   .core_reset_n (core_reset_n),
-  .capture      (phase == CAPTURE_PHASE),
+  .capture      (capture),
+  .capture_select (capture_select),
   .tile_soft    (tile_soft),
   .tile_dec     (tile_dec)
 );

@@ -2,7 +2,7 @@
 # ============================================================================
 # multicycle_fault.sh : crossing checks of the update loop, with planted faults
 # ============================================================================
-# Usage: tests/multicycle_fault.sh none | broadcast | soft_return
+# Usage: tests/multicycle_fault.sh none | broadcast | soft_return | capture_select
 # none runs every testbench run with tests/multicycle_checks.sv bound into
 # the RTL, and each must pass with no crossing message. A fault runs one
 # short case, which must end with BENCH FAIL and that crossing's message.
@@ -10,13 +10,14 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
-fault=${1:?usage: tests/multicycle_fault.sh none|broadcast|soft_return}
+fault=${1:?usage: tests/multicycle_fault.sh none|broadcast|soft_return|capture_select}
 work=${MULTICYCLE_FAULT_WORK:-$root/build/multicycle_fault}/$fault
 
 case $fault in
   none)        message="" ;;
   broadcast)   message="MULTICYCLE table broadcast" ;;
   soft_return) message="MULTICYCLE soft return" ;;
+  capture_select) message="MULTICYCLE capture select" ;;
   *)           echo "unknown fault $fault"; exit 2 ;;
 esac
 
@@ -45,6 +46,8 @@ grep -q 'mem\[addr_in\] <= (wd_in);' "$work/models/fakeram_256x64.v"
 # broadcast: tbl_load follows the send at the next edge, so the tiles load
 # tbl_data one edge after it changed.
 # soft_return: A1 captures at E+5, one edge after R7 loads.
+# capture_select: the select copy takes the inverted select at E+5, the edge
+# before the capture, and the true one again at E+6.
 adapt=$work/rtl/ffe_adapt.sv
 case $fault in
   broadcast)
@@ -54,6 +57,10 @@ case $fault in
   soft_return)
     sed -i "s/CAPTURE_PHASE = PHASE_W'(5);/CAPTURE_PHASE = PHASE_W'(4);/" "$adapt"
     grep -q "CAPTURE_PHASE = PHASE_W'(4);" "$adapt"
+    ;;
+  capture_select)
+    sed -i 's/capture_select <= tile_select;/capture_select <= (phase == STROBE_PHASE) ? ~tile_select : tile_select;/' "$adapt"
+    grep -q 'capture_select <= (phase == STROBE_PHASE) ? ~tile_select : tile_select;' "$adapt"
     ;;
 esac
 

@@ -61,6 +61,7 @@ function_checks() {
   step multicycle bash tests/multicycle_fault.sh none
   step multicycle_broadcast_fault bash tests/multicycle_fault.sh broadcast
   step multicycle_soft_return_fault bash tests/multicycle_fault.sh soft_return
+  step multicycle_capture_select_fault bash tests/multicycle_fault.sh capture_select
 }
 
 # ---------------------------------------------------------------- flow

@@ -121,6 +121,19 @@ set broadcast [get_pins {u_tile*/tbl_data[*]}]
 set_multicycle_path -setup 2 -through $broadcast
 set_multicycle_path -hold 1 -through $broadcast
 
+# Exception, setup of 2 cycles with hold at the launch edge: A1's copy of the
+# tile select into the capture registers' data pins. The copy loads at E+1
+# and holds for twelve cycles, and A1 captures only at E+6. Evidence: the
+# soft return checker also tests at every A1 capture that the select copy did
+# not change at the edge before (tests/multicycle_checks.sv, as above, seen
+# to fire on a planted change by tests/multicycle_fault.sh capture_select).
+# The exception ends at the D pins, so the scan path into each flop's SI pin
+# keeps its single-cycle check.
+set capture_select [get_cells {u_adapt/capture_select*}]
+set capture_data   [get_pins {u_adapt/slot_soft*/D u_adapt/slot_dec*/D}]
+set_multicycle_path -setup 2 -from $capture_select -to $capture_data
+set_multicycle_path -hold 1 -from $capture_select -to $capture_data
+
 # =============================================================================
 # clk_cfg ports
 # =============================================================================
