@@ -840,8 +840,9 @@ timing).
 8.3 Multicycle paths
 --------------------
 
-The two crossings of the update loop (section 3.2) are the only multicycle
-paths. They are set in the functional constraints only. In scan
+The two crossings of the update loop (section 3.2) and A1's select copy
+are the only multicycle paths. They are set in the functional constraints
+only. In scan
 shift mode every flop changes at every edge, and the single-cycle check at
 10 ns covers both paths with a wide margin. Table 19 lists them with the registers at both ends and the condition
 that makes two cycles safe. Both are set with a setup multiplier of 2 and a
@@ -858,19 +859,22 @@ single-cycle path.
    table broadcast   A4 tbl_data             tile table flops        a load follows a send by two
                                                                      edges, and no send follows
                                                                      another directly
+   A1 select         A1 capture_select       D pins of A1 slot_soft  the copy loads only at E+1 and
+                                             and slot_dec            A1 takes data only at E+6
    ================  ======================  ======================  ==============================
 
 Two checkers (tests/multicycle_checks.sv) test each condition at every clock
 edge. The first is bound into the adaptation unit: at each edge at which A1
 captures, no tile's soft_data or soft_dec may differ from its value at the
-edge before. The second is bound into every tile: at each edge at which the
+edge before, and neither may A1's select copy. The second is bound into every tile: at each edge at which the
 table flops load outside reset, tbl_data must equal its value at the edge
 before. A failed check counts as a testbench error, so the run ends with
 BENCH FAIL. The checkers reach inside the design, which the sign-off bench
 may not do, so tests/multicycle_fault.sh compiles them with the RTL and the
 testbench and runs all ten cases in CI. It also plants one fault for each
 check in a copy of the RTL (tbl_load one edge after the send is taken away,
-and A1 captures at E+5) and requires the check's message and BENCH FAIL. The
+A1 captures at E+5, and the select copy takes an inverted select at E+5) and
+requires the check's message and BENCH FAIL. The
 checkers run on the RTL only, not on the netlists.
 
 9 Scan
@@ -1030,4 +1034,9 @@ sample-to-decision latency is unchanged. At global route of the next top (commit
 with the tree of section 6.3) the tile select into A1 missed setup by up to
 190 ps, since it came from the sample-sum registers in the west strip. A1
 now selects with a copy of its own, loaded one edge after the tick, which
-the placer keeps beside the select mux. It changes no port behaviour.
+the placer keeps beside the select mux. It changes no port behaviour. At
+global route of run 2 (commit b55d5fa) three bits of A1 still missed by
+59.1 ps, reached by the phase decode of the capture strobe and by the select
+copy (run record Top at global route). The strobe is now a register of its
+own, set after E+5, and the select copy's path into A1's data pins is the
+third multicycle path of Table 19 (commit 186a540).
