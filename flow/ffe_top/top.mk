@@ -28,7 +28,7 @@ FFE_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DONT_USE_CELLS='$(FFE_TOP_DONT_USE)' \
                FILL_CELLS='$(FFE_TOP_FILL)'
 
-.PHONY: top-signoff top-views top-synth top-floorplan top-floorplan-check top-place top-cts top-route top-final top-power-sources top-clean
+.PHONY: top-signoff top-views top-synth top-floorplan top-floorplan-check top-place top-cts top-grt top-route top-final top-power-sources top-clean
 
 # =============================================================================
 # Tile views
@@ -59,6 +59,11 @@ top-place: top-views
 # Clock tree, port budgets and repair: 4_cts.odb
 top-cts: top-views
 	$(FFE_TOP_ORFS) cts
+
+# Global routing and its repair alone, where a run is judged before
+# detailed routing: 5_1_grt.odb
+top-grt: top-views
+	$(FFE_TOP_ORFS) $(FFE_TOP_RESULTS)/5_1_grt.odb
 
 # Global and detailed routing with fill: 5_route.odb
 top-route: top-views
