@@ -919,9 +919,21 @@ def run_core_reset(run):
     run.wait_idle()
     run.read(TE, expect=(OKAY, 0))
 
+    # A reset that ends on an even edge puts every table write below an odd
+    # number of edges after it. A broadcast that ran at every other edge from
+    # the reset on would then send each write one edge late, and the beat
+    # that follows the write would show it.
+    run.to_even()
+    run.core_reset(5)
+    last = run.last_core_reset()
+    run.check(last % 2 == 0, f"core reset ends at odd edge {last}")
+    run.until(lambda: run.edge > last, 20, "end of the core reset")
+
     # equalizer again, frozen
+    run.traffic("on")
     run.write(CTRL, FREEZE)
     run.load_taps(start_taps(run.taps))
+    run.traffic("rate", 0.016)
     run.load_slicer()
     run.edges(200)
     run.read_masters(static=True)
@@ -1196,6 +1208,24 @@ def run_adapt_off(run):
     run.check(running > 0, "no update while running")
     run.edges(120)
     run.read(UPDATES, expect=(OKAY, running))
+    run.read_masters(static=True)
+
+    # Samples of +1 read only entry 7 of each table, in plane 0. With T_0[7] = 16
+    # every soft output is 4, and REF2 = 0 gives an error of exactly -TE, which
+    # applies one update. The soft output is 3 after it, and an error of -3
+    # applies none.
+    run.source = lambda: [1] * LANES
+    run.traffic("on")
+    run.write(CTRL, ADAPT_EN | FREEZE)
+    for group in range(run.groups):
+        run.write(master_address(group, 7), 256 if group == 0 else 0)
+    run.write(REF[2], 0)
+    run.write(TE, 4)
+    run.edges(40)
+    run.write(CTRL, ADAPT_EN)
+    run.edges(120)
+    run.write(CTRL, ADAPT_EN | FREEZE)
+    run.read(UPDATES, expect=(OKAY, running + 1))
     run.read_masters(static=True)
 
 
