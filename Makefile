@@ -122,7 +122,7 @@ tile-views: tile-final
 # limit of its data inputs, which the top repairs to (ps). The input slews
 # lie inside the range that the top delivers under that limit.
 VIEW_SLEWS_SS = VIEW_INPUT_SLEW=60 VIEW_CLOCK_SLEW=25 VIEW_INPUT_MAX_SLEW=100
-VIEW_SLEWS_FF = VIEW_INPUT_SLEW=35 VIEW_CLOCK_SLEW=15 VIEW_INPUT_MAX_SLEW=100
+VIEW_SLEWS_FF = VIEW_INPUT_SLEW=35 VIEW_CLOCK_SLEW=15 VIEW_INPUT_MAX_SLEW=100 VIEW_OUTPUT_ARCS=early
 VIEW_SLEWS_TT = VIEW_INPUT_SLEW=45 VIEW_CLOCK_SLEW=20 VIEW_INPUT_MAX_SLEW=100
 
 # Abstract and the three timing views: $(1) the database's settings, $(2)

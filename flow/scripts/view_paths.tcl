@@ -42,6 +42,13 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The register that the port budgets count from, for the flat side
+set reference [open $::env(VIEW_PATHS).reference w]
+foreach key [array names ::clock_arrival::chosen clk_core,*] {
+  puts $reference [sta::get_full_name $::clock_arrival::chosen($key)]
+}
+close $reference
+
 # ============================================================================
 # Paths
 # ============================================================================
