@@ -120,6 +120,58 @@ mean clock arrival, which is the first cause above. In shift mode the
 setup of some paths into the tiles reads up to 54.2 ps pessimistic, which
 was not traced.
 
-Not run: any routed top, and the planted fault of the comparison
-(make hier-compare-fault). The comparison is to be repeated on the next
-whole build, where it runs on the final databases.
+5 At global route, commit 186a540
+==================================
+
+The comparison ran again on the top of commit 186a540 at global route
+(5_1_grt.odb, wires estimated from placement on both sides), with the tile
+built from the same commit. Two further causes were found and mended in
+commit ae685d2:
+
+- write_timing_model gives each output one arc, from the late analysis. In
+  the tile alone at FF, with no derates, the late clock-to-output of
+  dec_data[7] is 148.4 ps and the early one 139.1 ps, since the rising and
+  falling edges take different slews through the tile's clock tree. The
+  fast view now takes each output arc from the early analysis: views.tcl
+  moves its delay tables down by the difference measured for each output
+  and transition (8.3 ps at dec_data[7]). The slow view keeps the late arcs,
+  since setup is judged there.
+- The SDC counts port budgets from the register nearest the mean clock
+  arrival. On the views that mean is over the top's own registers, as in
+  sign-off, while flat timing also counts the tiles' 21,000 registers and
+  picked a register 27 to 29 ps earlier. The flat side now counts port
+  paths from the view's register (hier_compare.tcl), and the report gives
+  the shift between the two.
+
+Table 3 gives the ranges before (commit 31eff08's scripts; its shift-mode
+run at FF was stopped) and after.
+
+.. table:: Table 3. Range of view slack less flat slack (ps), top of 186a540 at global route
+
+   =======  =====  =====  ==============  ==============  ==============  ==============
+   Mode     Check  Side   SS before       SS after        FF before       FF after
+   =======  =====  =====  ==============  ==============  ==============  ==============
+   func     setup  in     -18.6 to -3.2   -18.6 to -3.2   -8.8 to +2.9    -8.8 to +2.9
+   func     setup  out    +28.5 to +28.9  +0.1 to +0.4    +25.5 to +26.4  +6.6 to +7.6
+   func     hold   in     -5.8 to +25.9   -5.8 to +5.0    -4.0 to +23.3   -4.0 to +0.7
+   func     hold   out    +15.6 to +16.4  +15.6 to +16.4  +9.4 to +10.0   +1.5 to +2.2
+   shift    setup  in     -50.5 to -2.3   -22.0 to -2.3   not run         -12.0 to +3.6
+   shift    setup  out    +28.5 to +29.5  -0.0 to +1.0    not run         +7.1 to +8.6
+   shift    hold   in     -5.8 to +25.7   -5.8 to +5.0    not run         -4.5 to +0.7
+   shift    hold   out    +15.6 to +16.4  +15.6 to +16.4  not run         +1.5 to +2.2
+   =======  =====  =====  ==============  ==============  ==============  ==============
+
+The fast corner passes in functional mode and misses by 2.0 ps in shift
+mode. The slow corner still misses the 10 ps bound in two ways, both on the
+safe side for the check that SS judges. Hold out of the tiles reads up to
+16.4 ps optimistic at SS, because the slow view keeps the late arcs. Setup
+into the tiles reads up to 18.6 ps (func) and 22.0 ps (shift) pessimistic,
+because a view's input check is one value taken at 60 ps of input slew, and
+most tile pins see less. Both stay open (signoff/pending, hier_compare).
+
+make hier-compare-fault ran once, on run 2's top at the tree with its tile
+and views: it failed on its planted fault as it must (the fast corner timed
+on the slow view gave a difference over 10 ps). It was not run again after
+the reference change.
+
+Not run: the comparison on a routed top.
