@@ -270,7 +270,7 @@ pictures-routed:
 	mkdir -p doc/images build/pictures
 	PICTURE_ODB=$(TILE_FINAL) PICTURE_PNG=build/pictures/ffe_tile_routed.png $(PICTURE)
 	convert build/pictures/ffe_tile_routed.png -resize 300x300 -colors 48 doc/images/ffe_tile_routed.png
-	PICTURE_ODB=$(FFE_TOP_RESULTS)/6_final.odb PICTURE_PNG=build/pictures/ffe_top_routed.png $(PICTURE)
+	PICTURE_ODB=$(FFE_TOP_FIX)/6_final.odb PICTURE_PNG=build/pictures/ffe_top_routed.png $(PICTURE)
 	convert build/pictures/ffe_top_routed.png -resize 560x560 -colors 48 doc/images/ffe_top_routed.png
 
 # ============================================================================

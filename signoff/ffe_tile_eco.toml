@@ -39,7 +39,8 @@ sdc  = ["flow/ffe_tile/ffe_tile_shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
 # The tile's share of each crossing with the top (doc/spec.rst, tile port
-# budgets): 550 ps of the 889 ps period lie outside the tile.
+# budgets): 550 ps of the 889 ps period lie outside the tile, and the top
+# delivers every input at least 20 ps after the tile's mean clock arrival.
 [[timing.port]]
 name   = ["clk_core"]
 modes  = ["func", "shift"]
@@ -48,7 +49,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.550]
+input_ns  = [0.020, 0.550]
 output_ns = [0.0, 0.550]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
@@ -56,7 +57,7 @@ load_ff   = 4.0
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [0.0, 50.0]
+input_pct  = [0.2, 50.0]
 output_pct = [0.0, 50.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4.0

@@ -11,10 +11,12 @@ related_clocks = [["clk_core", "clk_cfg"]]
 [vars]
 tile_views = "build/ffe_tile/views"
 
+# The routed top is signed off after its hold ECO (make top-fix), which
+# writes the flow variant fix beside the flow's own result.
 [files]
 synth = "build/ffe_top/results/asap7/ffe_top/base/1_2_yosys.v"
-odb   = "build/ffe_top/results/asap7/ffe_top/base/6_final.odb"
-gds   = "build/ffe_top/results/asap7/ffe_top/base/6_final.gds"
+odb   = "build/ffe_top/results/asap7/ffe_top/fix/6_final.odb"
+gds   = "build/ffe_top/results/asap7/ffe_top/fix/6_final.gds"
 
 [[mode]]
 name = "func"

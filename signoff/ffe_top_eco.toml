@@ -23,7 +23,7 @@ gds   = "build/ffe_top/results/asap7/ffe_top/eco/6_final.gds"
 # no cell moved and no wire changed. The netlist and the base layers are
 # not held, since the cell names and the threshold implants change.
 [frozen]
-start  = "build/ffe_top/results/asap7/ffe_top/base/6_final.odb"
+start  = "build/ffe_top/results/asap7/ffe_top/fix/6_final.odb"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
@@ -113,358 +113,615 @@ reason = "responses are OKAY (00) or SLVERR (10) only (interface and register ma
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 15.080, 23.080],
-  ["M9", 15.080, 15.080],
-  ["M9", 7.080, 23.080],
-  ["M9", 7.080, 15.080],
-  ["M9", 15.080, 63.080],
-  ["M9", 15.080, 55.080],
-  ["M9", 7.080, 63.080],
-  ["M9", 7.080, 55.080],
-  ["M9", 15.080, 103.080],
-  ["M9", 15.080, 95.080],
-  ["M9", 7.080, 103.080],
-  ["M9", 7.080, 95.080],
-  ["M9", 15.080, 143.080],
-  ["M9", 15.080, 135.080],
-  ["M9", 7.080, 143.080],
-  ["M9", 7.080, 135.080],
-  ["M9", 15.080, 183.080],
-  ["M9", 15.080, 175.080],
-  ["M9", 7.080, 183.080],
-  ["M9", 7.080, 175.080],
-  ["M9", 15.080, 223.080],
-  ["M9", 15.080, 215.080],
-  ["M9", 7.080, 223.080],
-  ["M9", 7.080, 215.080],
-  ["M9", 55.080, 23.080],
-  ["M9", 55.080, 15.080],
-  ["M9", 47.080, 23.080],
-  ["M9", 47.080, 15.080],
-  ["M9", 55.080, 63.080],
-  ["M9", 55.080, 55.080],
-  ["M9", 47.080, 63.080],
-  ["M9", 47.080, 55.080],
-  ["M9", 55.080, 103.080],
-  ["M9", 55.080, 95.080],
-  ["M9", 47.080, 103.080],
-  ["M9", 47.080, 95.080],
-  ["M9", 55.080, 143.080],
-  ["M9", 55.080, 135.080],
-  ["M9", 47.080, 143.080],
-  ["M9", 47.080, 135.080],
-  ["M9", 55.080, 183.080],
-  ["M9", 55.080, 175.080],
-  ["M9", 47.080, 183.080],
-  ["M9", 47.080, 175.080],
-  ["M9", 55.080, 223.080],
-  ["M9", 55.080, 215.080],
-  ["M9", 47.080, 223.080],
-  ["M9", 47.080, 215.080],
-  ["M9", 95.080, 23.080],
-  ["M9", 95.080, 15.080],
-  ["M9", 87.080, 23.080],
-  ["M9", 87.080, 15.080],
-  ["M9", 95.080, 63.080],
-  ["M9", 95.080, 55.080],
-  ["M9", 87.080, 63.080],
-  ["M9", 87.080, 55.080],
-  ["M9", 95.080, 103.080],
-  ["M9", 95.080, 95.080],
-  ["M9", 87.080, 103.080],
-  ["M9", 87.080, 95.080],
-  ["M9", 95.080, 143.080],
-  ["M9", 95.080, 135.080],
-  ["M9", 87.080, 143.080],
-  ["M9", 87.080, 135.080],
-  ["M9", 95.080, 183.080],
-  ["M9", 95.080, 175.080],
-  ["M9", 87.080, 183.080],
-  ["M9", 87.080, 175.080],
-  ["M9", 95.080, 223.080],
-  ["M9", 95.080, 215.080],
-  ["M9", 87.080, 223.080],
-  ["M9", 87.080, 215.080],
-  ["M9", 135.080, 23.080],
-  ["M9", 135.080, 15.080],
-  ["M9", 127.080, 23.080],
-  ["M9", 127.080, 15.080],
-  ["M9", 135.080, 63.080],
-  ["M9", 135.080, 55.080],
-  ["M9", 127.080, 63.080],
-  ["M9", 127.080, 55.080],
-  ["M9", 135.080, 103.080],
-  ["M9", 135.080, 95.080],
-  ["M9", 127.080, 103.080],
-  ["M9", 127.080, 95.080],
-  ["M9", 135.080, 143.080],
-  ["M9", 135.080, 135.080],
-  ["M9", 127.080, 143.080],
-  ["M9", 127.080, 135.080],
-  ["M9", 135.080, 183.080],
-  ["M9", 135.080, 175.080],
-  ["M9", 127.080, 183.080],
-  ["M9", 127.080, 175.080],
-  ["M9", 135.080, 223.080],
-  ["M9", 135.080, 215.080],
-  ["M9", 127.080, 223.080],
-  ["M9", 127.080, 215.080],
-  ["M9", 175.080, 23.080],
-  ["M9", 175.080, 15.080],
-  ["M9", 167.080, 23.080],
-  ["M9", 167.080, 15.080],
-  ["M9", 175.080, 63.080],
-  ["M9", 175.080, 55.080],
-  ["M9", 167.080, 63.080],
-  ["M9", 167.080, 55.080],
-  ["M9", 175.080, 103.080],
-  ["M9", 175.080, 95.080],
-  ["M9", 167.080, 103.080],
-  ["M9", 167.080, 95.080],
-  ["M9", 175.080, 143.080],
-  ["M9", 175.080, 135.080],
-  ["M9", 167.080, 143.080],
-  ["M9", 167.080, 135.080],
-  ["M9", 175.080, 183.080],
-  ["M9", 175.080, 175.080],
-  ["M9", 167.080, 183.080],
-  ["M9", 167.080, 175.080],
-  ["M9", 175.080, 223.080],
-  ["M9", 175.080, 215.080],
-  ["M9", 167.080, 223.080],
-  ["M9", 167.080, 215.080],
-  ["M9", 215.080, 23.080],
-  ["M9", 215.080, 15.080],
-  ["M9", 207.080, 23.080],
-  ["M9", 207.080, 15.080],
-  ["M9", 215.080, 63.080],
-  ["M9", 215.080, 55.080],
-  ["M9", 207.080, 63.080],
-  ["M9", 207.080, 55.080],
-  ["M9", 215.080, 103.080],
-  ["M9", 215.080, 95.080],
-  ["M9", 207.080, 103.080],
-  ["M9", 207.080, 95.080],
-  ["M9", 215.080, 143.080],
-  ["M9", 215.080, 135.080],
-  ["M9", 207.080, 143.080],
-  ["M9", 207.080, 135.080],
-  ["M9", 215.080, 183.080],
-  ["M9", 215.080, 175.080],
-  ["M9", 207.080, 183.080],
-  ["M9", 207.080, 175.080],
-  ["M9", 215.080, 223.080],
-  ["M9", 215.080, 215.080],
-  ["M9", 207.080, 223.080],
-  ["M9", 207.080, 215.080],
-  ["M9", 255.080, 23.080],
-  ["M9", 255.080, 15.080],
-  ["M9", 247.080, 23.080],
-  ["M9", 247.080, 15.080],
-  ["M9", 255.080, 63.080],
-  ["M9", 255.080, 55.080],
-  ["M9", 247.080, 63.080],
-  ["M9", 247.080, 55.080],
-  ["M9", 255.080, 103.080],
-  ["M9", 255.080, 95.080],
-  ["M9", 247.080, 103.080],
-  ["M9", 247.080, 95.080],
-  ["M9", 255.080, 143.080],
-  ["M9", 255.080, 135.080],
-  ["M9", 247.080, 143.080],
-  ["M9", 247.080, 135.080],
-  ["M9", 255.080, 183.080],
-  ["M9", 255.080, 175.080],
-  ["M9", 247.080, 183.080],
-  ["M9", 247.080, 175.080],
-  ["M9", 255.080, 223.080],
-  ["M9", 255.080, 215.080],
-  ["M9", 247.080, 223.080],
-  ["M9", 247.080, 215.080],
-  ["M9", 295.080, 23.080],
-  ["M9", 295.080, 15.080],
-  ["M9", 287.080, 23.080],
-  ["M9", 287.080, 15.080],
-  ["M9", 295.080, 63.080],
-  ["M9", 295.080, 55.080],
-  ["M9", 287.080, 63.080],
-  ["M9", 287.080, 55.080],
-  ["M9", 295.080, 103.080],
-  ["M9", 295.080, 95.080],
-  ["M9", 287.080, 103.080],
-  ["M9", 287.080, 95.080],
-  ["M9", 295.080, 143.080],
-  ["M9", 295.080, 135.080],
-  ["M9", 287.080, 143.080],
-  ["M9", 287.080, 135.080],
-  ["M9", 295.080, 183.080],
-  ["M9", 295.080, 175.080],
-  ["M9", 287.080, 183.080],
-  ["M9", 287.080, 175.080],
-  ["M9", 295.080, 223.080],
-  ["M9", 295.080, 215.080],
-  ["M9", 287.080, 223.080],
-  ["M9", 287.080, 215.080],
+  ["M9", 18.080, 18.080],
+  ["M9", 18.080, 12.080],
+  ["M9", 12.080, 18.080],
+  ["M9", 12.080, 12.080],
+  ["M9", 6.080, 18.080],
+  ["M9", 6.080, 12.080],
+  ["M9", 18.080, 60.080],
+  ["M9", 18.080, 54.080],
+  ["M9", 18.080, 48.080],
+  ["M9", 12.080, 60.080],
+  ["M9", 12.080, 54.080],
+  ["M9", 12.080, 48.080],
+  ["M9", 6.080, 60.080],
+  ["M9", 6.080, 54.080],
+  ["M9", 6.080, 48.080],
+  ["M9", 18.080, 102.080],
+  ["M9", 18.080, 96.080],
+  ["M9", 18.080, 90.080],
+  ["M9", 12.080, 102.080],
+  ["M9", 12.080, 96.080],
+  ["M9", 12.080, 90.080],
+  ["M9", 6.080, 102.080],
+  ["M9", 6.080, 96.080],
+  ["M9", 6.080, 90.080],
+  ["M9", 18.080, 138.080],
+  ["M9", 18.080, 132.080],
+  ["M9", 12.080, 138.080],
+  ["M9", 12.080, 132.080],
+  ["M9", 6.080, 138.080],
+  ["M9", 6.080, 132.080],
+  ["M9", 18.080, 180.080],
+  ["M9", 18.080, 174.080],
+  ["M9", 18.080, 168.080],
+  ["M9", 12.080, 180.080],
+  ["M9", 12.080, 174.080],
+  ["M9", 12.080, 168.080],
+  ["M9", 6.080, 180.080],
+  ["M9", 6.080, 174.080],
+  ["M9", 6.080, 168.080],
+  ["M9", 18.080, 222.080],
+  ["M9", 18.080, 216.080],
+  ["M9", 18.080, 210.080],
+  ["M9", 12.080, 222.080],
+  ["M9", 12.080, 216.080],
+  ["M9", 12.080, 210.080],
+  ["M9", 6.080, 222.080],
+  ["M9", 6.080, 216.080],
+  ["M9", 6.080, 210.080],
+  ["M9", 54.080, 18.080],
+  ["M9", 54.080, 12.080],
+  ["M9", 48.080, 18.080],
+  ["M9", 48.080, 12.080],
+  ["M9", 54.080, 60.080],
+  ["M9", 54.080, 54.080],
+  ["M9", 54.080, 48.080],
+  ["M9", 48.080, 60.080],
+  ["M9", 48.080, 54.080],
+  ["M9", 48.080, 48.080],
+  ["M9", 54.080, 102.080],
+  ["M9", 54.080, 96.080],
+  ["M9", 54.080, 90.080],
+  ["M9", 48.080, 102.080],
+  ["M9", 48.080, 96.080],
+  ["M9", 48.080, 90.080],
+  ["M9", 54.080, 138.080],
+  ["M9", 54.080, 132.080],
+  ["M9", 48.080, 138.080],
+  ["M9", 48.080, 132.080],
+  ["M9", 54.080, 180.080],
+  ["M9", 54.080, 174.080],
+  ["M9", 54.080, 168.080],
+  ["M9", 48.080, 180.080],
+  ["M9", 48.080, 174.080],
+  ["M9", 48.080, 168.080],
+  ["M9", 54.080, 222.080],
+  ["M9", 54.080, 216.080],
+  ["M9", 54.080, 210.080],
+  ["M9", 48.080, 222.080],
+  ["M9", 48.080, 216.080],
+  ["M9", 48.080, 210.080],
+  ["M9", 96.080, 18.080],
+  ["M9", 96.080, 12.080],
+  ["M9", 90.080, 18.080],
+  ["M9", 90.080, 12.080],
+  ["M9", 84.080, 18.080],
+  ["M9", 84.080, 12.080],
+  ["M9", 96.080, 60.080],
+  ["M9", 96.080, 54.080],
+  ["M9", 96.080, 48.080],
+  ["M9", 90.080, 60.080],
+  ["M9", 90.080, 54.080],
+  ["M9", 90.080, 48.080],
+  ["M9", 84.080, 60.080],
+  ["M9", 84.080, 54.080],
+  ["M9", 84.080, 48.080],
+  ["M9", 96.080, 102.080],
+  ["M9", 96.080, 96.080],
+  ["M9", 96.080, 90.080],
+  ["M9", 90.080, 102.080],
+  ["M9", 90.080, 96.080],
+  ["M9", 90.080, 90.080],
+  ["M9", 84.080, 102.080],
+  ["M9", 84.080, 96.080],
+  ["M9", 84.080, 90.080],
+  ["M9", 96.080, 138.080],
+  ["M9", 96.080, 132.080],
+  ["M9", 90.080, 138.080],
+  ["M9", 90.080, 132.080],
+  ["M9", 84.080, 138.080],
+  ["M9", 84.080, 132.080],
+  ["M9", 96.080, 180.080],
+  ["M9", 96.080, 174.080],
+  ["M9", 96.080, 168.080],
+  ["M9", 90.080, 180.080],
+  ["M9", 90.080, 174.080],
+  ["M9", 90.080, 168.080],
+  ["M9", 84.080, 180.080],
+  ["M9", 84.080, 174.080],
+  ["M9", 84.080, 168.080],
+  ["M9", 96.080, 222.080],
+  ["M9", 96.080, 216.080],
+  ["M9", 96.080, 210.080],
+  ["M9", 90.080, 222.080],
+  ["M9", 90.080, 216.080],
+  ["M9", 90.080, 210.080],
+  ["M9", 84.080, 222.080],
+  ["M9", 84.080, 216.080],
+  ["M9", 84.080, 210.080],
+  ["M9", 138.080, 18.080],
+  ["M9", 138.080, 12.080],
+  ["M9", 132.080, 18.080],
+  ["M9", 132.080, 12.080],
+  ["M9", 126.080, 18.080],
+  ["M9", 126.080, 12.080],
+  ["M9", 138.080, 60.080],
+  ["M9", 138.080, 54.080],
+  ["M9", 138.080, 48.080],
+  ["M9", 132.080, 60.080],
+  ["M9", 132.080, 54.080],
+  ["M9", 132.080, 48.080],
+  ["M9", 126.080, 60.080],
+  ["M9", 126.080, 54.080],
+  ["M9", 126.080, 48.080],
+  ["M9", 138.080, 102.080],
+  ["M9", 138.080, 96.080],
+  ["M9", 138.080, 90.080],
+  ["M9", 132.080, 102.080],
+  ["M9", 132.080, 96.080],
+  ["M9", 132.080, 90.080],
+  ["M9", 126.080, 102.080],
+  ["M9", 126.080, 96.080],
+  ["M9", 126.080, 90.080],
+  ["M9", 138.080, 138.080],
+  ["M9", 138.080, 132.080],
+  ["M9", 132.080, 138.080],
+  ["M9", 132.080, 132.080],
+  ["M9", 126.080, 138.080],
+  ["M9", 126.080, 132.080],
+  ["M9", 138.080, 180.080],
+  ["M9", 138.080, 174.080],
+  ["M9", 138.080, 168.080],
+  ["M9", 132.080, 180.080],
+  ["M9", 132.080, 174.080],
+  ["M9", 132.080, 168.080],
+  ["M9", 126.080, 180.080],
+  ["M9", 126.080, 174.080],
+  ["M9", 126.080, 168.080],
+  ["M9", 138.080, 222.080],
+  ["M9", 138.080, 216.080],
+  ["M9", 138.080, 210.080],
+  ["M9", 132.080, 222.080],
+  ["M9", 132.080, 216.080],
+  ["M9", 132.080, 210.080],
+  ["M9", 126.080, 222.080],
+  ["M9", 126.080, 216.080],
+  ["M9", 126.080, 210.080],
+  ["M9", 174.080, 18.080],
+  ["M9", 174.080, 12.080],
+  ["M9", 168.080, 18.080],
+  ["M9", 168.080, 12.080],
+  ["M9", 174.080, 60.080],
+  ["M9", 174.080, 54.080],
+  ["M9", 174.080, 48.080],
+  ["M9", 168.080, 60.080],
+  ["M9", 168.080, 54.080],
+  ["M9", 168.080, 48.080],
+  ["M9", 174.080, 102.080],
+  ["M9", 174.080, 96.080],
+  ["M9", 174.080, 90.080],
+  ["M9", 168.080, 102.080],
+  ["M9", 168.080, 96.080],
+  ["M9", 168.080, 90.080],
+  ["M9", 174.080, 138.080],
+  ["M9", 174.080, 132.080],
+  ["M9", 168.080, 138.080],
+  ["M9", 168.080, 132.080],
+  ["M9", 174.080, 180.080],
+  ["M9", 174.080, 174.080],
+  ["M9", 174.080, 168.080],
+  ["M9", 168.080, 180.080],
+  ["M9", 168.080, 174.080],
+  ["M9", 168.080, 168.080],
+  ["M9", 174.080, 222.080],
+  ["M9", 174.080, 216.080],
+  ["M9", 174.080, 210.080],
+  ["M9", 168.080, 222.080],
+  ["M9", 168.080, 216.080],
+  ["M9", 168.080, 210.080],
+  ["M9", 216.080, 18.080],
+  ["M9", 216.080, 12.080],
+  ["M9", 210.080, 18.080],
+  ["M9", 210.080, 12.080],
+  ["M9", 204.080, 18.080],
+  ["M9", 204.080, 12.080],
+  ["M9", 216.080, 60.080],
+  ["M9", 216.080, 54.080],
+  ["M9", 216.080, 48.080],
+  ["M9", 210.080, 60.080],
+  ["M9", 210.080, 54.080],
+  ["M9", 210.080, 48.080],
+  ["M9", 204.080, 60.080],
+  ["M9", 204.080, 54.080],
+  ["M9", 204.080, 48.080],
+  ["M9", 216.080, 102.080],
+  ["M9", 216.080, 96.080],
+  ["M9", 216.080, 90.080],
+  ["M9", 210.080, 102.080],
+  ["M9", 210.080, 96.080],
+  ["M9", 210.080, 90.080],
+  ["M9", 204.080, 102.080],
+  ["M9", 204.080, 96.080],
+  ["M9", 204.080, 90.080],
+  ["M9", 216.080, 138.080],
+  ["M9", 216.080, 132.080],
+  ["M9", 210.080, 138.080],
+  ["M9", 210.080, 132.080],
+  ["M9", 204.080, 138.080],
+  ["M9", 204.080, 132.080],
+  ["M9", 216.080, 180.080],
+  ["M9", 216.080, 174.080],
+  ["M9", 216.080, 168.080],
+  ["M9", 210.080, 180.080],
+  ["M9", 210.080, 174.080],
+  ["M9", 210.080, 168.080],
+  ["M9", 204.080, 180.080],
+  ["M9", 204.080, 174.080],
+  ["M9", 204.080, 168.080],
+  ["M9", 216.080, 222.080],
+  ["M9", 216.080, 216.080],
+  ["M9", 216.080, 210.080],
+  ["M9", 210.080, 222.080],
+  ["M9", 210.080, 216.080],
+  ["M9", 210.080, 210.080],
+  ["M9", 204.080, 222.080],
+  ["M9", 204.080, 216.080],
+  ["M9", 204.080, 210.080],
+  ["M9", 258.080, 18.080],
+  ["M9", 258.080, 12.080],
+  ["M9", 252.080, 18.080],
+  ["M9", 252.080, 12.080],
+  ["M9", 246.080, 18.080],
+  ["M9", 246.080, 12.080],
+  ["M9", 258.080, 60.080],
+  ["M9", 258.080, 54.080],
+  ["M9", 258.080, 48.080],
+  ["M9", 252.080, 60.080],
+  ["M9", 252.080, 54.080],
+  ["M9", 252.080, 48.080],
+  ["M9", 246.080, 60.080],
+  ["M9", 246.080, 54.080],
+  ["M9", 246.080, 48.080],
+  ["M9", 258.080, 102.080],
+  ["M9", 258.080, 96.080],
+  ["M9", 258.080, 90.080],
+  ["M9", 252.080, 102.080],
+  ["M9", 252.080, 96.080],
+  ["M9", 252.080, 90.080],
+  ["M9", 246.080, 102.080],
+  ["M9", 246.080, 96.080],
+  ["M9", 246.080, 90.080],
+  ["M9", 258.080, 138.080],
+  ["M9", 258.080, 132.080],
+  ["M9", 252.080, 138.080],
+  ["M9", 252.080, 132.080],
+  ["M9", 246.080, 138.080],
+  ["M9", 246.080, 132.080],
+  ["M9", 258.080, 180.080],
+  ["M9", 258.080, 174.080],
+  ["M9", 258.080, 168.080],
+  ["M9", 252.080, 180.080],
+  ["M9", 252.080, 174.080],
+  ["M9", 252.080, 168.080],
+  ["M9", 246.080, 180.080],
+  ["M9", 246.080, 174.080],
+  ["M9", 246.080, 168.080],
+  ["M9", 258.080, 222.080],
+  ["M9", 258.080, 216.080],
+  ["M9", 258.080, 210.080],
+  ["M9", 252.080, 222.080],
+  ["M9", 252.080, 216.080],
+  ["M9", 252.080, 210.080],
+  ["M9", 246.080, 222.080],
+  ["M9", 246.080, 216.080],
+  ["M9", 246.080, 210.080],
+  ["M9", 294.080, 18.080],
+  ["M9", 294.080, 12.080],
+  ["M9", 288.080, 18.080],
+  ["M9", 288.080, 12.080],
+  ["M9", 294.080, 60.080],
+  ["M9", 294.080, 54.080],
+  ["M9", 294.080, 48.080],
+  ["M9", 288.080, 60.080],
+  ["M9", 288.080, 54.080],
+  ["M9", 288.080, 48.080],
+  ["M9", 294.080, 102.080],
+  ["M9", 294.080, 96.080],
+  ["M9", 294.080, 90.080],
+  ["M9", 288.080, 102.080],
+  ["M9", 288.080, 96.080],
+  ["M9", 288.080, 90.080],
+  ["M9", 294.080, 138.080],
+  ["M9", 294.080, 132.080],
+  ["M9", 288.080, 138.080],
+  ["M9", 288.080, 132.080],
+  ["M9", 294.080, 180.080],
+  ["M9", 294.080, 174.080],
+  ["M9", 294.080, 168.080],
+  ["M9", 288.080, 180.080],
+  ["M9", 288.080, 174.080],
+  ["M9", 288.080, 168.080],
+  ["M9", 294.080, 222.080],
+  ["M9", 294.080, 216.080],
+  ["M9", 294.080, 210.080],
+  ["M9", 288.080, 222.080],
+  ["M9", 288.080, 216.080],
+  ["M9", 288.080, 210.080],
 ]
 sources.VSS = [
-  ["M9", 35.080, 43.080],
-  ["M9", 35.080, 35.080],
-  ["M9", 27.080, 43.080],
-  ["M9", 27.080, 35.080],
-  ["M9", 35.080, 83.080],
-  ["M9", 35.080, 75.080],
-  ["M9", 27.080, 83.080],
+  ["M9", 39.080, 39.080],
+  ["M9", 39.080, 33.080],
+  ["M9", 33.080, 39.080],
+  ["M9", 33.080, 33.080],
+  ["M9", 27.080, 39.080],
+  ["M9", 27.080, 33.080],
+  ["M9", 39.080, 81.080],
+  ["M9", 39.080, 75.080],
+  ["M9", 39.080, 69.080],
+  ["M9", 33.080, 81.080],
+  ["M9", 33.080, 75.080],
+  ["M9", 33.080, 69.080],
+  ["M9", 27.080, 81.080],
   ["M9", 27.080, 75.080],
-  ["M9", 35.080, 123.080],
-  ["M9", 35.080, 115.080],
+  ["M9", 27.080, 69.080],
+  ["M9", 39.080, 123.080],
+  ["M9", 39.080, 117.080],
+  ["M9", 39.080, 111.080],
+  ["M9", 33.080, 123.080],
+  ["M9", 33.080, 117.080],
+  ["M9", 33.080, 111.080],
   ["M9", 27.080, 123.080],
-  ["M9", 27.080, 115.080],
-  ["M9", 35.080, 163.080],
-  ["M9", 35.080, 155.080],
-  ["M9", 27.080, 163.080],
-  ["M9", 27.080, 155.080],
-  ["M9", 35.080, 203.080],
-  ["M9", 35.080, 195.080],
-  ["M9", 27.080, 203.080],
+  ["M9", 27.080, 117.080],
+  ["M9", 27.080, 111.080],
+  ["M9", 39.080, 159.080],
+  ["M9", 39.080, 153.080],
+  ["M9", 33.080, 159.080],
+  ["M9", 33.080, 153.080],
+  ["M9", 27.080, 159.080],
+  ["M9", 27.080, 153.080],
+  ["M9", 39.080, 201.080],
+  ["M9", 39.080, 195.080],
+  ["M9", 39.080, 189.080],
+  ["M9", 33.080, 201.080],
+  ["M9", 33.080, 195.080],
+  ["M9", 33.080, 189.080],
+  ["M9", 27.080, 201.080],
   ["M9", 27.080, 195.080],
-  ["M9", 75.080, 43.080],
-  ["M9", 75.080, 35.080],
-  ["M9", 67.080, 43.080],
-  ["M9", 67.080, 35.080],
-  ["M9", 75.080, 83.080],
+  ["M9", 27.080, 189.080],
+  ["M9", 75.080, 39.080],
+  ["M9", 75.080, 33.080],
+  ["M9", 69.080, 39.080],
+  ["M9", 69.080, 33.080],
+  ["M9", 75.080, 81.080],
   ["M9", 75.080, 75.080],
-  ["M9", 67.080, 83.080],
-  ["M9", 67.080, 75.080],
+  ["M9", 75.080, 69.080],
+  ["M9", 69.080, 81.080],
+  ["M9", 69.080, 75.080],
+  ["M9", 69.080, 69.080],
   ["M9", 75.080, 123.080],
-  ["M9", 75.080, 115.080],
-  ["M9", 67.080, 123.080],
-  ["M9", 67.080, 115.080],
-  ["M9", 75.080, 163.080],
-  ["M9", 75.080, 155.080],
-  ["M9", 67.080, 163.080],
-  ["M9", 67.080, 155.080],
-  ["M9", 75.080, 203.080],
+  ["M9", 75.080, 117.080],
+  ["M9", 75.080, 111.080],
+  ["M9", 69.080, 123.080],
+  ["M9", 69.080, 117.080],
+  ["M9", 69.080, 111.080],
+  ["M9", 75.080, 159.080],
+  ["M9", 75.080, 153.080],
+  ["M9", 69.080, 159.080],
+  ["M9", 69.080, 153.080],
+  ["M9", 75.080, 201.080],
   ["M9", 75.080, 195.080],
-  ["M9", 67.080, 203.080],
-  ["M9", 67.080, 195.080],
-  ["M9", 115.080, 43.080],
-  ["M9", 115.080, 35.080],
-  ["M9", 107.080, 43.080],
-  ["M9", 107.080, 35.080],
-  ["M9", 115.080, 83.080],
-  ["M9", 115.080, 75.080],
-  ["M9", 107.080, 83.080],
-  ["M9", 107.080, 75.080],
-  ["M9", 115.080, 123.080],
-  ["M9", 115.080, 115.080],
-  ["M9", 107.080, 123.080],
-  ["M9", 107.080, 115.080],
-  ["M9", 115.080, 163.080],
-  ["M9", 115.080, 155.080],
-  ["M9", 107.080, 163.080],
-  ["M9", 107.080, 155.080],
-  ["M9", 115.080, 203.080],
-  ["M9", 115.080, 195.080],
-  ["M9", 107.080, 203.080],
-  ["M9", 107.080, 195.080],
-  ["M9", 155.080, 43.080],
-  ["M9", 155.080, 35.080],
-  ["M9", 147.080, 43.080],
-  ["M9", 147.080, 35.080],
-  ["M9", 155.080, 83.080],
-  ["M9", 155.080, 75.080],
-  ["M9", 147.080, 83.080],
+  ["M9", 75.080, 189.080],
+  ["M9", 69.080, 201.080],
+  ["M9", 69.080, 195.080],
+  ["M9", 69.080, 189.080],
+  ["M9", 117.080, 39.080],
+  ["M9", 117.080, 33.080],
+  ["M9", 111.080, 39.080],
+  ["M9", 111.080, 33.080],
+  ["M9", 105.080, 39.080],
+  ["M9", 105.080, 33.080],
+  ["M9", 117.080, 81.080],
+  ["M9", 117.080, 75.080],
+  ["M9", 117.080, 69.080],
+  ["M9", 111.080, 81.080],
+  ["M9", 111.080, 75.080],
+  ["M9", 111.080, 69.080],
+  ["M9", 105.080, 81.080],
+  ["M9", 105.080, 75.080],
+  ["M9", 105.080, 69.080],
+  ["M9", 117.080, 123.080],
+  ["M9", 117.080, 117.080],
+  ["M9", 117.080, 111.080],
+  ["M9", 111.080, 123.080],
+  ["M9", 111.080, 117.080],
+  ["M9", 111.080, 111.080],
+  ["M9", 105.080, 123.080],
+  ["M9", 105.080, 117.080],
+  ["M9", 105.080, 111.080],
+  ["M9", 117.080, 159.080],
+  ["M9", 117.080, 153.080],
+  ["M9", 111.080, 159.080],
+  ["M9", 111.080, 153.080],
+  ["M9", 105.080, 159.080],
+  ["M9", 105.080, 153.080],
+  ["M9", 117.080, 201.080],
+  ["M9", 117.080, 195.080],
+  ["M9", 117.080, 189.080],
+  ["M9", 111.080, 201.080],
+  ["M9", 111.080, 195.080],
+  ["M9", 111.080, 189.080],
+  ["M9", 105.080, 201.080],
+  ["M9", 105.080, 195.080],
+  ["M9", 105.080, 189.080],
+  ["M9", 159.080, 39.080],
+  ["M9", 159.080, 33.080],
+  ["M9", 153.080, 39.080],
+  ["M9", 153.080, 33.080],
+  ["M9", 147.080, 39.080],
+  ["M9", 147.080, 33.080],
+  ["M9", 159.080, 81.080],
+  ["M9", 159.080, 75.080],
+  ["M9", 159.080, 69.080],
+  ["M9", 153.080, 81.080],
+  ["M9", 153.080, 75.080],
+  ["M9", 153.080, 69.080],
+  ["M9", 147.080, 81.080],
   ["M9", 147.080, 75.080],
-  ["M9", 155.080, 123.080],
-  ["M9", 155.080, 115.080],
+  ["M9", 147.080, 69.080],
+  ["M9", 159.080, 123.080],
+  ["M9", 159.080, 117.080],
+  ["M9", 159.080, 111.080],
+  ["M9", 153.080, 123.080],
+  ["M9", 153.080, 117.080],
+  ["M9", 153.080, 111.080],
   ["M9", 147.080, 123.080],
-  ["M9", 147.080, 115.080],
-  ["M9", 155.080, 163.080],
-  ["M9", 155.080, 155.080],
-  ["M9", 147.080, 163.080],
-  ["M9", 147.080, 155.080],
-  ["M9", 155.080, 203.080],
-  ["M9", 155.080, 195.080],
-  ["M9", 147.080, 203.080],
+  ["M9", 147.080, 117.080],
+  ["M9", 147.080, 111.080],
+  ["M9", 159.080, 159.080],
+  ["M9", 159.080, 153.080],
+  ["M9", 153.080, 159.080],
+  ["M9", 153.080, 153.080],
+  ["M9", 147.080, 159.080],
+  ["M9", 147.080, 153.080],
+  ["M9", 159.080, 201.080],
+  ["M9", 159.080, 195.080],
+  ["M9", 159.080, 189.080],
+  ["M9", 153.080, 201.080],
+  ["M9", 153.080, 195.080],
+  ["M9", 153.080, 189.080],
+  ["M9", 147.080, 201.080],
   ["M9", 147.080, 195.080],
-  ["M9", 195.080, 43.080],
-  ["M9", 195.080, 35.080],
-  ["M9", 187.080, 43.080],
-  ["M9", 187.080, 35.080],
-  ["M9", 195.080, 83.080],
+  ["M9", 147.080, 189.080],
+  ["M9", 195.080, 39.080],
+  ["M9", 195.080, 33.080],
+  ["M9", 189.080, 39.080],
+  ["M9", 189.080, 33.080],
+  ["M9", 195.080, 81.080],
   ["M9", 195.080, 75.080],
-  ["M9", 187.080, 83.080],
-  ["M9", 187.080, 75.080],
+  ["M9", 195.080, 69.080],
+  ["M9", 189.080, 81.080],
+  ["M9", 189.080, 75.080],
+  ["M9", 189.080, 69.080],
   ["M9", 195.080, 123.080],
-  ["M9", 195.080, 115.080],
-  ["M9", 187.080, 123.080],
-  ["M9", 187.080, 115.080],
-  ["M9", 195.080, 163.080],
-  ["M9", 195.080, 155.080],
-  ["M9", 187.080, 163.080],
-  ["M9", 187.080, 155.080],
-  ["M9", 195.080, 203.080],
+  ["M9", 195.080, 117.080],
+  ["M9", 195.080, 111.080],
+  ["M9", 189.080, 123.080],
+  ["M9", 189.080, 117.080],
+  ["M9", 189.080, 111.080],
+  ["M9", 195.080, 159.080],
+  ["M9", 195.080, 153.080],
+  ["M9", 189.080, 159.080],
+  ["M9", 189.080, 153.080],
+  ["M9", 195.080, 201.080],
   ["M9", 195.080, 195.080],
-  ["M9", 187.080, 203.080],
-  ["M9", 187.080, 195.080],
-  ["M9", 235.080, 43.080],
-  ["M9", 235.080, 35.080],
-  ["M9", 227.080, 43.080],
-  ["M9", 227.080, 35.080],
-  ["M9", 235.080, 83.080],
-  ["M9", 235.080, 75.080],
-  ["M9", 227.080, 83.080],
-  ["M9", 227.080, 75.080],
-  ["M9", 235.080, 123.080],
-  ["M9", 235.080, 115.080],
-  ["M9", 227.080, 123.080],
-  ["M9", 227.080, 115.080],
-  ["M9", 235.080, 163.080],
-  ["M9", 235.080, 155.080],
-  ["M9", 227.080, 163.080],
-  ["M9", 227.080, 155.080],
-  ["M9", 235.080, 203.080],
-  ["M9", 235.080, 195.080],
-  ["M9", 227.080, 203.080],
-  ["M9", 227.080, 195.080],
-  ["M9", 275.080, 43.080],
-  ["M9", 275.080, 35.080],
-  ["M9", 267.080, 43.080],
-  ["M9", 267.080, 35.080],
-  ["M9", 275.080, 83.080],
-  ["M9", 275.080, 75.080],
-  ["M9", 267.080, 83.080],
+  ["M9", 195.080, 189.080],
+  ["M9", 189.080, 201.080],
+  ["M9", 189.080, 195.080],
+  ["M9", 189.080, 189.080],
+  ["M9", 237.080, 39.080],
+  ["M9", 237.080, 33.080],
+  ["M9", 231.080, 39.080],
+  ["M9", 231.080, 33.080],
+  ["M9", 225.080, 39.080],
+  ["M9", 225.080, 33.080],
+  ["M9", 237.080, 81.080],
+  ["M9", 237.080, 75.080],
+  ["M9", 237.080, 69.080],
+  ["M9", 231.080, 81.080],
+  ["M9", 231.080, 75.080],
+  ["M9", 231.080, 69.080],
+  ["M9", 225.080, 81.080],
+  ["M9", 225.080, 75.080],
+  ["M9", 225.080, 69.080],
+  ["M9", 237.080, 123.080],
+  ["M9", 237.080, 117.080],
+  ["M9", 237.080, 111.080],
+  ["M9", 231.080, 123.080],
+  ["M9", 231.080, 117.080],
+  ["M9", 231.080, 111.080],
+  ["M9", 225.080, 123.080],
+  ["M9", 225.080, 117.080],
+  ["M9", 225.080, 111.080],
+  ["M9", 237.080, 159.080],
+  ["M9", 237.080, 153.080],
+  ["M9", 231.080, 159.080],
+  ["M9", 231.080, 153.080],
+  ["M9", 225.080, 159.080],
+  ["M9", 225.080, 153.080],
+  ["M9", 237.080, 201.080],
+  ["M9", 237.080, 195.080],
+  ["M9", 237.080, 189.080],
+  ["M9", 231.080, 201.080],
+  ["M9", 231.080, 195.080],
+  ["M9", 231.080, 189.080],
+  ["M9", 225.080, 201.080],
+  ["M9", 225.080, 195.080],
+  ["M9", 225.080, 189.080],
+  ["M9", 279.080, 39.080],
+  ["M9", 279.080, 33.080],
+  ["M9", 273.080, 39.080],
+  ["M9", 273.080, 33.080],
+  ["M9", 267.080, 39.080],
+  ["M9", 267.080, 33.080],
+  ["M9", 279.080, 81.080],
+  ["M9", 279.080, 75.080],
+  ["M9", 279.080, 69.080],
+  ["M9", 273.080, 81.080],
+  ["M9", 273.080, 75.080],
+  ["M9", 273.080, 69.080],
+  ["M9", 267.080, 81.080],
   ["M9", 267.080, 75.080],
-  ["M9", 275.080, 123.080],
-  ["M9", 275.080, 115.080],
+  ["M9", 267.080, 69.080],
+  ["M9", 279.080, 123.080],
+  ["M9", 279.080, 117.080],
+  ["M9", 279.080, 111.080],
+  ["M9", 273.080, 123.080],
+  ["M9", 273.080, 117.080],
+  ["M9", 273.080, 111.080],
   ["M9", 267.080, 123.080],
-  ["M9", 267.080, 115.080],
-  ["M9", 275.080, 163.080],
-  ["M9", 275.080, 155.080],
-  ["M9", 267.080, 163.080],
-  ["M9", 267.080, 155.080],
-  ["M9", 275.080, 203.080],
-  ["M9", 275.080, 195.080],
-  ["M9", 267.080, 203.080],
+  ["M9", 267.080, 117.080],
+  ["M9", 267.080, 111.080],
+  ["M9", 279.080, 159.080],
+  ["M9", 279.080, 153.080],
+  ["M9", 273.080, 159.080],
+  ["M9", 273.080, 153.080],
+  ["M9", 267.080, 159.080],
+  ["M9", 267.080, 153.080],
+  ["M9", 279.080, 201.080],
+  ["M9", 279.080, 195.080],
+  ["M9", 279.080, 189.080],
+  ["M9", 273.080, 201.080],
+  ["M9", 273.080, 195.080],
+  ["M9", 273.080, 189.080],
+  ["M9", 267.080, 201.080],
   ["M9", 267.080, 195.080],
-  ["M9", 315.080, 43.080],
-  ["M9", 315.080, 35.080],
-  ["M9", 307.080, 43.080],
-  ["M9", 307.080, 35.080],
-  ["M9", 315.080, 83.080],
+  ["M9", 267.080, 189.080],
+  ["M9", 315.080, 39.080],
+  ["M9", 315.080, 33.080],
+  ["M9", 309.080, 39.080],
+  ["M9", 309.080, 33.080],
+  ["M9", 315.080, 81.080],
   ["M9", 315.080, 75.080],
-  ["M9", 307.080, 83.080],
-  ["M9", 307.080, 75.080],
+  ["M9", 315.080, 69.080],
+  ["M9", 309.080, 81.080],
+  ["M9", 309.080, 75.080],
+  ["M9", 309.080, 69.080],
   ["M9", 315.080, 123.080],
-  ["M9", 315.080, 115.080],
-  ["M9", 307.080, 123.080],
-  ["M9", 307.080, 115.080],
-  ["M9", 315.080, 163.080],
-  ["M9", 315.080, 155.080],
-  ["M9", 307.080, 163.080],
-  ["M9", 307.080, 155.080],
-  ["M9", 315.080, 203.080],
+  ["M9", 315.080, 117.080],
+  ["M9", 315.080, 111.080],
+  ["M9", 309.080, 123.080],
+  ["M9", 309.080, 117.080],
+  ["M9", 309.080, 111.080],
+  ["M9", 315.080, 159.080],
+  ["M9", 315.080, 153.080],
+  ["M9", 309.080, 159.080],
+  ["M9", 309.080, 153.080],
+  ["M9", 315.080, 201.080],
   ["M9", 315.080, 195.080],
-  ["M9", 307.080, 203.080],
-  ["M9", 307.080, 195.080],
+  ["M9", 315.080, 189.080],
+  ["M9", 309.080, 201.080],
+  ["M9", 309.080, 195.080],
+  ["M9", 309.080, 189.080],
 ]

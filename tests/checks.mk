@@ -151,9 +151,9 @@ $(FLAT_TOP_NETLIST): $(CHECK_TOP_ODB) tests/scan/write_netlist.tcl
 flat-timing-inputs: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
 else
 FLAT_TILE_NETLIST ?= build/ffe_tile/results/asap7/ffe_tile/base/6_final.v
-FLAT_TOP_NETLIST  ?= build/ffe_top/results/asap7/ffe_top/base/6_final.v
+FLAT_TOP_NETLIST  ?= build/ffe_top/results/asap7/ffe_top/fix/6_final.v
 FLAT_TILE_SPEF    ?= build/ffe_tile/results/asap7/ffe_tile/base/6_final.spef
-FLAT_TOP_SPEF     ?= build/ffe_top/results/asap7/ffe_top/base/6_final.spef
+FLAT_TOP_SPEF     ?= build/ffe_top/results/asap7/ffe_top/fix/6_final.spef
 FLAT_PROPAGATED   = 1
 
 flat-timing-inputs:
@@ -207,8 +207,8 @@ CLOCK_WORK       = $(CHECK_WORK)/clocks
 CLOCK_LEVELS    ?= tile top
 CLOCK_TILE_ODB  ?= build/ffe_tile/results/asap7/ffe_tile/base/6_final.odb
 CLOCK_TILE_SPEF ?= build/ffe_tile/results/asap7/ffe_tile/base/6_final.spef
-CLOCK_TOP_ODB   ?= build/ffe_top/results/asap7/ffe_top/base/6_final.odb
-CLOCK_TOP_SPEF  ?= build/ffe_top/results/asap7/ffe_top/base/6_final.spef
+CLOCK_TOP_ODB   ?= build/ffe_top/results/asap7/ffe_top/fix/6_final.odb
+CLOCK_TOP_SPEF  ?= build/ffe_top/results/asap7/ffe_top/fix/6_final.spef
 CLOCK_VIEWS     ?= build/ffe_tile/views
 CLOCK_SRAM       = $(KIT_NLDM)/fakeram_256x64.lib
 
@@ -272,8 +272,8 @@ HIER_TILE     ?= build/ffe_tile/results/asap7/ffe_tile/base
 HIER_TILE_RUN  = FLAT_TILE_NETLIST=$(HIER_TILE)/6_final.v FLAT_TILE_SPEF=$(HIER_TILE)/6_final.spef
 
 ifeq ($(HIER_STAGE),final)
-HIER_TOP_NETLIST = build/ffe_top/results/asap7/ffe_top/base/6_final.v
-HIER_TOP_SPEF    = build/ffe_top/results/asap7/ffe_top/base/6_final.spef
+HIER_TOP_NETLIST = build/ffe_top/results/asap7/ffe_top/fix/6_final.v
+HIER_TOP_SPEF    = build/ffe_top/results/asap7/ffe_top/fix/6_final.spef
 
 hier-compare-inputs:
 else
@@ -340,7 +340,7 @@ hier-compare-fault: hier-compare-inputs
 # views, as sign-off does.
 EXCERPT_DIR   ?= runs/excerpts
 EXCERPT_TILE  ?= build/ffe_tile/results/asap7/ffe_tile/base
-EXCERPT_TOP   ?= build/ffe_top/results/asap7/ffe_top/base
+EXCERPT_TOP   ?= build/ffe_top/results/asap7/ffe_top/fix
 EXCERPT_VIEWS ?= build/ffe_tile/views
 
 .PHONY: excerpts

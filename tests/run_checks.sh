@@ -44,9 +44,24 @@ same_cases() {
   done
 }
 
+# The leakage-recovery configurations are written from the main ones. The
+# fault plants the tile budget that they once kept after the main one moved.
+stale_eco_config() {
+  local scratch=$logs/eco_configs
+  rm -rf "$scratch"
+  mkdir -p "$scratch"
+  cp signoff/ffe_tile.toml signoff/ffe_top.toml signoff/ffe_tile_eco.toml signoff/ffe_top_eco.toml \
+     signoff/eco_configs.py "$scratch/"
+  sed -i 's/^input_ns  = \[0.020, 0.550\]/input_ns  = [0.0, 0.550]/' "$scratch/ffe_tile_eco.toml"
+  cmp -s signoff/ffe_tile_eco.toml "$scratch/ffe_tile_eco.toml" && return 1
+  python3 "$scratch/eco_configs.py" --check 2>&1 | grep -q "ffe_tile_eco.toml differ"
+}
+
 function_checks() {
   step model python3 -m pytest -q model/tests
   step cases same_cases
+  step eco_configs python3 signoff/eco_configs.py --check
+  step eco_configs_fault stale_eco_config
   step signoff_function signoff run signoff/ffe_top.toml --only lock,design,bench,coverage,mutants \
     -j $((cores / 2)) --out build/signoff/ci_function
   step signoff_tile_function signoff run signoff/ffe_tile.toml --only lock,design,bench,coverage,mutants \

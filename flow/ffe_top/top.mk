@@ -127,7 +127,7 @@ $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_
 
 # The tile's own run (make tile-signoff) must be there first: the top's
 # levels check reads its report.
-top-signoff: top-final
+top-signoff: top-fix
 	signoff run signoff/ffe_top.toml -j $(NUM_CORES) --out $(FFE_TOP_WORK)/signoff
 
 # =============================================================================
@@ -160,7 +160,7 @@ top-clean:
 # =============================================================================
 
 # The ECO moves the top's own cells to a higher threshold in place, on the
-# frozen database and with the recovered tile's views (make tile-eco). Its
+# frozen database (the hold ECO's result) and with the recovered tile's views (make tile-eco). Its
 # database becomes 6_1_fill.odb of the flow variant eco, whose final report
 # extracts the parasitics again and whose GDS step streams the layout with
 # the recovered tile: 6_final.odb, .v, .spef and .gds in $(FFE_TOP_ECO).
@@ -184,7 +184,7 @@ FFE_TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # The ECO keeps the flow's own slack margins.
 ffe_top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FFE_TOP_FLOW)/config.mk)
 
-FFE_TOP_SWAP = ECO_ODB=$(FFE_TOP_RESULTS)/6_final.odb ECO_SPEF=$(FFE_TOP_RESULTS)/6_final.spef \
+FFE_TOP_SWAP = ECO_ODB=$(FFE_TOP_FIX)/6_final.odb ECO_SPEF=$(FFE_TOP_FIX)/6_final.spef \
                ECO_SETUP_MARGIN=$(call ffe_top_setting,SETUP_SLACK_MARGIN) \
                ECO_HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) \
                ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TILE_ECO_VIEWS)/ffe_tile_slow.lib $(FFE_TOP_SRAM_LIB)" \
@@ -206,7 +206,7 @@ top-eco: $(FFE_TOP_ECO)/6_final.gds
 # when several are loaded, so every session of the top holds one corner. The
 # swaps are chosen at SS with the flow's SDC, in which scan_en is free, and
 # each mode and corner then takes back any swap that breaks a check there.
-$(FFE_TOP_ECO)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_final.spef \
+$(FFE_TOP_ECO)/6_final.gds: $(FFE_TOP_FIX)/6_final.odb $(FFE_TOP_FIX)/6_final.spef \
                             $(FFE_TILE_ECO_VIEWS)/insertion_delay.txt $(FFE_TILE_ECO_GDS) \
                             $(FFE_TOP_ROOT)/flow/scripts/vt_swap.tcl \
                             $(FFE_TOP_FLOW)/ffe_top_func.sdc $(FFE_TOP_FLOW)/ffe_top_shift.sdc
@@ -223,7 +223,7 @@ $(FFE_TOP_ECO)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_
 	$(call ffe_top_swap,shift_fast,ECO_SDC=flow/ffe_top/ffe_top_shift.sdc ECO_CORNERS=fast ECO_SELECT=0 \
 	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_shift_slow.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps.tsv \
 	  ECO_ODB_OUT=$(FFE_TOP_ECO)/6_1_fill.odb)
-	cp $(FFE_TOP_RESULTS)/6_final.sdc $(FFE_TOP_ECO)/6_1_fill.sdc
+	cp $(FFE_TOP_FIX)/6_final.sdc $(FFE_TOP_ECO)/6_1_fill.sdc
 	$(FFE_TOP_ECO_ORFS) do-6_report do-gds
 
 # The recovered tile's own run is the one that make tile-eco-signoff writes.

@@ -21,7 +21,7 @@ summary=$logs/summary.txt
 failed=0
 
 tile_base=build/ffe_tile/results/asap7/ffe_tile/base
-top_base=build/ffe_top/results/asap7/ffe_top/base
+top_base=build/ffe_top/results/asap7/ffe_top/fix
 final_dbs=(CHECK_TILE_ODB=$tile_base/6_final.odb CHECK_TOP_ODB=$top_base/6_final.odb)
 
 step() {
@@ -59,6 +59,7 @@ tile_signoff=$!
 
 # ---------------------------------------------------------------- ffe_top
 step top_final make top-final NUM_CORES="$cores"
+step top_fix make top-fix NUM_CORES="$cores"
 wait $tile_signoff || failed=1
 verdict "$logs/tile_signoff.log"
 step top_signoff make top-signoff NUM_CORES="$cores"
