@@ -74,15 +74,16 @@ top-final: top-views
 	$(FFE_TOP_ORFS) finish
 
 # =============================================================================
-# Hold ECO on the routed top
+# Timing ECO on the routed top
 # =============================================================================
 
-# The last hold misses at FF are repaired on the routed database with the
-# tile's fast view, whose output arcs come from the early analysis (the flow
-# repaired with the views of its own run). Only new buffers move, their nets
-# are routed again, and the flow variant fix extracts and streams the result:
-# 6_final.odb, .v, .spef and .gds in $(FFE_TOP_FIX). scan_en is free, so
-# shift paths are repaired too.
+# The last slew, setup and hold misses are repaired on the routed database
+# (flow/scripts/timing_eco.tcl), with the tile's final views: the flow
+# repaired with the views of its own run, whose fast view took its output
+# arcs from the late analysis. Cells already placed stay in place, new and
+# resized cells are legalized and their nets routed again, and the flow
+# variant fix extracts and streams the result: 6_final.odb, .v, .spef and
+# .gds in $(FFE_TOP_FIX). scan_en is free, so shift paths are repaired too.
 FFE_TOP_FIX      := $(FFE_TOP_WORK)/results/asap7/ffe_top/fix
 FFE_TOP_FIX_WORK := $(FFE_TOP_WORK)/fix
 
@@ -99,8 +100,8 @@ FFE_TOP_FIX_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 top-fix: $(FFE_TOP_FIX)/6_final.gds
 
 $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_final.spef \
-                            $(FFE_TILE_VIEWS)/ffe_tile_fast.lib $(FFE_TOP_ROOT)/flow/scripts/hold_eco.tcl \
-                            $(FFE_TOP_FLOW)/ffe_top_func.sdc
+                            $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TILE_VIEWS)/ffe_tile_fast.lib \
+                            $(FFE_TOP_ROOT)/flow/scripts/timing_eco.tcl $(FFE_TOP_FLOW)/ffe_top_func.sdc
 	rm -rf $(FFE_TOP_FIX_WORK) $(foreach folder,results logs reports objects,$(FFE_TOP_WORK)/$(folder)/asap7/ffe_top/fix)
 	mkdir -p $(FFE_TOP_FIX) $(FFE_TOP_FIX_WORK)
 	cd $(FFE_TOP_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCAN_FREE=1 \
@@ -108,16 +109,19 @@ $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_
 	  MAX_ROUTING_LAYER=$(call ffe_top_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
 	  ECO_ODB=$(FFE_TOP_RESULTS)/6_final.odb ECO_SPEF=$(FFE_TOP_RESULTS)/6_final.spef \
-	  ECO_LIBS="$(call kit_libs,FF) $(FFE_TILE_VIEWS)/ffe_tile_fast.lib $(FFE_TOP_SRAM_LIB)" \
+	  ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TOP_SRAM_LIB)" \
+	  ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TILE_VIEWS)/ffe_tile_fast.lib $(FFE_TOP_SRAM_LIB)" \
 	  ECO_SDC=$(FFE_TOP_FLOW)/ffe_top_func.sdc \
 	  ECO_RC="$(FLOW_HOME)/platforms/asap7/setRC.tcl $(FFE_TOP_FLOW)/layer_rc.tcl" \
 	  ECO_ROUTE_SETUP="$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(FFE_TOP_FLOW)/global_route.tcl" \
-	  ECO_HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) ECO_FILL="$(FFE_TOP_FILL)" \
-	  ECO_DONT_USE="$(FFE_TOP_DONT_USE)" \
-	  ECO_ODB_OUT=$(FFE_TOP_FIX)/6_1_fill.odb ECO_LIST_OUT=$(FFE_TOP_FIX_WORK)/buffers.tsv \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/hold_eco.tcl > $(FFE_TOP_FIX_WORK)/hold_eco.log 2>&1 \
-	  || { tail -n 20 $(FFE_TOP_FIX_WORK)/hold_eco.log; exit 1; }
-	grep '^hold_eco' $(FFE_TOP_FIX_WORK)/hold_eco.log
+	  ECO_SETUP_MARGIN=$(call ffe_top_setting,SETUP_SLACK_MARGIN) \
+	  ECO_HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) \
+	  ECO_FILL="$(FFE_TOP_FILL)" ECO_DONT_USE="$(FFE_TOP_DONT_USE)" \
+	  ECO_ODB_OUT=$(FFE_TOP_FIX)/6_1_fill.odb ECO_LIST_OUT=$(FFE_TOP_FIX_WORK)/cells.tsv \
+	  ECO_DRC_OUT=$(FFE_TOP_FIX_WORK)/route_drc.rpt \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/timing_eco.tcl > $(FFE_TOP_FIX_WORK)/timing_eco.log 2>&1 \
+	  || { tail -n 20 $(FFE_TOP_FIX_WORK)/timing_eco.log; exit 1; }
+	grep '^timing_eco' $(FFE_TOP_FIX_WORK)/timing_eco.log
 	cp $(FFE_TOP_RESULTS)/6_final.sdc $(FFE_TOP_FIX)/6_1_fill.sdc
 	$(FFE_TOP_FIX_ORFS) do-6_report do-gds
 

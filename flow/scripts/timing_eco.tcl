@@ -1,0 +1,177 @@
+# ============================================================================
+# timing_eco.tcl : last slew, setup and hold repair on a routed database
+# ============================================================================
+
+proc eco_fail {message} {
+  puts "timing_eco: $message"
+  puts "TIMING ECO FAIL"
+  exit 1
+}
+
+foreach name {ECO_ODB ECO_SPEF ECO_LIBS_SLOW ECO_LIBS_FAST ECO_SDC ECO_RC ECO_ROUTE_SETUP
+              ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FILL ECO_ODB_OUT ECO_LIST_OUT ECO_DRC_OUT} {
+  if {![info exists ::env($name)]} { eco_fail "$name is not set" }
+}
+foreach file [list $::env(ECO_ODB) $::env(ECO_SPEF) $::env(ECO_SDC) {*}$::env(ECO_RC) \
+                {*}$::env(ECO_ROUTE_SETUP) {*}$::env(ECO_LIBS_SLOW) {*}$::env(ECO_LIBS_FAST)] {
+  if {![file exists $file]} { eco_fail "$file is missing" }
+}
+
+# ============================================================================
+# Design at both corners
+# ============================================================================
+
+# Both corners are loaded, as in the flow's own repair, whose final report
+# read the same setup and hold as sign-off on this design. The extracted
+# parasitics are read for each corner.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env(ECO_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(ECO_ODB)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+foreach script $::env(ECO_RC) {
+  source $script
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_DONT_USE)]} {
+  set_dont_use $::env(ECO_DONT_USE)
+}
+
+set block [ord::get_db_block]
+proc eco_figures {label} {
+  puts [format "timing_eco: %s, setup WNS %.1f ps, hold WNS %.1f ps, %d slew misses" $label \
+          [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
+          [sta::max_slew_violation_count]]
+}
+eco_figures before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [$inst getMaster]
+}
+
+# The flow's routing layers and adjustments, as at its global route
+foreach script $::env(ECO_ROUTE_SETUP) {
+  source $script
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+
+# Nets that still miss a slew limit mostly cross a tile on M6, where no
+# buffer can stand, so their driving buffer or inverter takes the strongest
+# size of its kind and threshold.
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+set strongest {BUF {BUFx24 24} INV {INVx13 13}}
+set upsized {}
+foreach pin_name [eco_slew_pins] {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind size flavour]} continue
+    lassign [dict get $strongest $kind] target_name target_size
+    if {$size >= $target_size || [dict exists $upsized [get_full_name $inst]]} continue
+    set target "${target_name}_ASAP7_75t_$flavour"
+    replace_cell $inst $target
+    dict set upsized [get_full_name $inst] $master
+  }
+}
+puts [format "timing_eco: %d slew misses left after repair_design and %d drivers upsized" \
+        [llength [eco_slew_pins]] [dict size $upsized]]
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
+eco_figures "after repair (changed nets estimated)"
+
+# Cells that were there stay in place: only new cells and cells that
+# changed width are legalized, into the space that the fillers leave. A
+# swap to another threshold keeps footprint and pins.
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
+    lappend added $inst
+  } elseif {[[dict get $existing $name] getWidth] != [[$inst getMaster] getWidth]} {
+    lappend resized $inst
+    dict unset existing $name
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net of a new or resized cell is routed again.
+set touched {}
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_OUT) -verbose 1
+filler_placement $::env(ECO_FILL)
+
+set list [open $::env(ECO_LIST_OUT) w]
+foreach inst $added {
+  puts $list [join [list [$inst getName] [[$inst getMaster] getName]] "\t"]
+}
+close $list
+
+# ============================================================================
+# Result
+# ============================================================================
+
+if {![file exists $::env(ECO_DRC_OUT)]} { eco_fail "detailed routing wrote no report" }
+set channel [open $::env(ECO_DRC_OUT)]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+if {$violations > 0} {
+  eco_fail "$violations routing violations after the ECO's detailed routing, see $::env(ECO_DRC_OUT)"
+}
+puts [format "timing_eco: %d new and %d resized cells, %d nets routed again without violations" \
+        [llength $added] [llength $resized] [dict size $touched]]
+write_db $::env(ECO_ODB_OUT)
+puts "TIMING ECO DONE"
