@@ -265,13 +265,13 @@ pictures:
 	PICTURE_ODB=$(FFE_TOP_RESULTS)/3_3_place_gp.odb PICTURE_PNG=build/pictures/ffe_top_placed.png $(PICTURE)
 	convert build/pictures/ffe_top_placed.png -resize 560x560 -colors 48 doc/images/ffe_top_placed.png
 
-# Small layout pictures of the routed levels
+# Layout pictures of the routed levels, 1,600 pixels wide, in few colours
 pictures-routed:
 	mkdir -p doc/images build/pictures
-	PICTURE_ODB=$(TILE_FINAL) PICTURE_PNG=build/pictures/ffe_tile_routed.png $(PICTURE)
-	convert build/pictures/ffe_tile_routed.png -resize 300x300 -colors 48 doc/images/ffe_tile_routed.png
-	PICTURE_ODB=$(FFE_TOP_FIX)/6_final.odb PICTURE_PNG=build/pictures/ffe_top_routed.png $(PICTURE)
-	convert build/pictures/ffe_top_routed.png -resize 560x560 -colors 48 doc/images/ffe_top_routed.png
+	PICTURE_RESOLUTION=0.04 PICTURE_ODB=$(TILE_FINAL) PICTURE_PNG=build/pictures/ffe_tile_routed.png $(PICTURE)
+	convert build/pictures/ffe_tile_routed.png -resize 1600x -colors 8 -define png:compression-level=9 doc/images/ffe_tile_routed.png
+	PICTURE_RESOLUTION=0.2 PICTURE_ODB=$(FFE_TOP_FIX)/6_final.odb PICTURE_PNG=build/pictures/ffe_top_routed.png $(PICTURE)
+	convert build/pictures/ffe_top_routed.png -resize 1600x -colors 8 -define png:compression-level=9 doc/images/ffe_top_routed.png
 
 # ============================================================================
 # Whole run

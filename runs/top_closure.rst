@@ -1,0 +1,100 @@
+==============================================
+Routed top after the closure work (run 3)
+==============================================
+
+This record gives the third top built since the whole build of commit
+0f07a12, and the first routed one. It was built from synthesis to GDS in
+/work/main's build folder, on the tile rebuilt with the settings of commit
+47f81a1 (which then signed off, run record make_signoff and runs/signoff.csv).
+Its figures come from the flow's logs and from sign-off runs on the final
+database. A timing ECO on the routed database follows in section 4.
+
+1 Changes since run 2
+=====================
+
+- A1's capture strobe is a register of its own, and the select copy's path
+  into A1 is a two-cycle path with a checker (commit 186a540, specification
+  Table 19). Run 2 missed setup there by 59.1 ps at global route.
+- Global routing keeps a tenth of M6 and M7 free instead of a quarter
+  (flow/ffe_top/global_route.tcl). M6 is the only horizontal routing layer
+  over the tiles. With the platform's quarter the first global route of this
+  top ended with 281 overflow on M6 after 30 rounds, in gcells of capacity 3
+  at the west and east edges of tiles 4 and 5, where the nets that cross a
+  tile climb to M6.
+- The tile views of the flow's run are those of the rebuilt tile, before the
+  fast view took its output arcs from the early analysis (commit ae685d2).
+
+2 Flow
+======
+
+Table 1 gives the stages. The flow ran on 6 threads through global route
+and on 10 threads from detailed routing on.
+
+.. table:: Table 1. Stages of run 3
+
+   ======================================  =====================================
+   Stage                                   Figure
+   ======================================  =====================================
+   clock tree, skew at SS / FF             28.9 / 24.8 ps (flow's clock report)
+   clock tree, setup after repair          +5.0 ps
+   clock tree, hold buffers                1,437
+   global route, overflow                  0, no extra round (187 s, against
+                                           1,806 s and 281 overflow before)
+   global route, slew repair               824 nets, 875 buffers
+   global route, setup after repair        -16.1 ps at one endpoint
+                                           (u_feeder/r1_data[224])
+   global route, hold buffers              190
+   detailed route, violations by round     7,909, 1,127, 704, 10, 1, 1, 0
+   detailed route, time                    1 h 15 min on 10 threads
+   cells placed (sign-off)                 25,845, of them 15,763 logic cells
+   ======================================  =====================================
+
+3 Sign-off of the flow's result
+===============================
+
+Sign-off ran on the final database of the flow variant base through a
+private copy of signoff/ffe_top.toml that names that variant, with every
+check but the function checks (design, bench, coverage, mutants, gatesim,
+equiv, rtl), structure, crossings, power and drc. It is therefore no sign-off
+run. Table 2 gives its result.
+
+.. table:: Table 2. Sign-off checks of run 3 before the ECO
+
+   ===========  ======  ============================================================
+   Check        Result  Figure
+   ===========  ======  ============================================================
+   slack        fail    setup -12.6 ps at SS in func (3 endpoints, smp_data[240] to
+                        u_feeder/r1_data[240]); hold -21.1 ps at FF (87 endpoints in
+                        func, 89 in shift), -9.0 ps at SS
+   electrical   fail    slew over its limit at 265 pins at SS (107 at FF): tile
+                        inputs up to 216 ps against the views' 100 ps
+                        (u_tile5/tbl_data[111]), buffer inputs up to 415 ps
+                        against 320 ps
+   clocks       pass    port registers within 24.7 ps of the mean at SS in func
+                        (limit 44.5 ps), 35.9 ps in shift (limit 500 ps); clock-pin
+                        slew 21.3 ps at TT (limit 60 ps)
+   ir           pass    1.497% on VDD, 1.329% on VSS (limit 2.4%)
+   routing      pass    0 shorts, 0 rule violations, 0 opens
+   lvs          pass    0 shorts, 0 opens
+   grid, sdc,   pass
+   macros,
+   constrained,
+   exceptions,
+   placement,
+   parasitics,
+   corners,
+   size
+   levels       fail    the tile's GDS had been streamed again after its own run
+                        (its sign-off was then run again)
+   ===========  ======  ============================================================
+
+The hold misses come from the routed tree: the flow's final report reads
+65.8 ps of skew at SS over all clk_core registers with the tiles' insertion
+(52.2 ps at FF), against 28.9 ps after the tree, as at global route of the
+earlier runs. The port registers stay within their limit.
+
+The slew misses lie at the far ends of nets that cross a tile. Over a tile
+only M6 and M7 are free, and no buffer can stand there, so a net that
+crosses one runs 64 to 83 um without a repeater. Most of the tile inputs
+over the limit are table broadcast bits (tbl_data), which fan out to all
+eight tiles.
