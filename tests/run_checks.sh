@@ -54,7 +54,9 @@ stale_eco_config() {
      signoff/eco_configs.py "$scratch/"
   sed -i 's/^input_ns  = \[0.020, 0.550\]/input_ns  = [0.0, 0.550]/' "$scratch/ffe_tile_eco.toml"
   cmp -s signoff/ffe_tile_eco.toml "$scratch/ffe_tile_eco.toml" && return 1
-  python3 "$scratch/eco_configs.py" --check 2>&1 | grep -q "ffe_tile_eco.toml differ"
+  local output
+  output=$(python3 "$scratch/eco_configs.py" --check 2>&1) && return 1
+  grep -q "ffe_tile_eco.toml differ" <<< "$output"
 }
 
 function_checks() {
