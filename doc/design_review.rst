@@ -81,13 +81,13 @@ the outcome of the covering run.
    |     | of valid trained 93,750 times on one     |          |                                          |                           |             |
    |     | held beat.                               |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | M5  | The top IR share was sized on the block  | moderate | The share is 2.4% at the top and 0.6% in | static IR-drop check at   | open        |
+   | M5  | The top IR share was sized on the block  | moderate | The share is 2.4% at the top and 0.6% in | static IR-drop check at   | pass        |
    |     | average. The tile field runs at about 3  |          | a tile, and the bumps are modelled at a  | sign-off, both levels     |             |
    |     | W/mm2, which with 50 um bumps gives      |          | 40 um pitch.                             |                           |             |
    |     | about 2.4% at the top against a share of |          |                                          |                           |             |
    |     | 2.2%.                                    |          |                                          |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | M6  | The top logic may exceed about 14,000    | moderate | Each shifted sample sum is stored once   | trial synthesis and       | open        |
+   | M6  | The top logic may exceed about 14,000    | moderate | Each shifted sample sum is stored once   | trial synthesis and       | pass        |
    |     | cells. SRAM hold buffers (about 2,200 at |          | and the error sign applied in A3. The    | placement (runs/)         |             |
    |     | five per input), scan hold buffers       |          | SRAM clock pins are clocked early enough |                           |             |
    |     | (about 950) and the adaptation logic     |          | to meet hold without delay chains.       |                           |             |
@@ -114,11 +114,11 @@ the outcome of the covering run.
    |     |                                          |          | ns with clk_core through the test-mode   |                           |             |
    |     |                                          |          | mux.                                     |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | R4  | The soft return and the table broadcast  | serious  | Both are two-cycle paths with held data: | the multicycle checkers   | pass at     |
-   |     | cross the die in one cycle each. The     |          | the tiles hold R7 on soft_load, A1       | on all ten runs, with a   | global      |
-   |     | whole build of commit 0f07a12 missed     |          | captures at E+6, and tbl_load follows a  | planted fault each; top   | route;      |
-   |     | setup by 127.6 ps at SS on the soft      |          | send by one edge with no send directly   | at global route           | routed top  |
-   |     | return and by 276.4 ps in flat timing on |          | after another. The loop grows to 8       | (runs/top_grt.rst)        | not run     |
+   | R4  | The soft return and the table broadcast  | serious  | Both are two-cycle paths with held data: | the multicycle checkers   | pass, routed|
+   |     | cross the die in one cycle each. The     |          | the tiles hold R7 on soft_load, A1       | on all ten runs, with a   | top         |
+   |     | whole build of commit 0f07a12 missed     |          | captures at E+6, and tbl_load follows a  | planted fault each; top   |             |
+   |     | setup by 127.6 ps at SS on the soft      |          | send by one edge with no send directly   | at global route           |             |
+   |     | return and by 276.4 ps in flat timing on |          | after another. The loop grows to 8       | (runs/top_grt.rst)        |             |
    |     | the broadcast.                           |          | cycles (specification 3.2).              |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
    | R5  | The top delivers single-cycle inputs up  | moderate | The maximum input delay of each port     | top sign-off on the       | open        |
@@ -142,15 +142,16 @@ reset run), tests/taps_sweep.sh (rail and workload runs at TAPS 12 and 15)
 and tests/check_floorplan.py on the globally placed levels (top at 1.40:1
 with 10.0 um channels). The testbench runs also passed inside both sign-off
 runs of the tile in the whole build of commit 0f07a12 (runs/make_signoff.rst).
-M5, M6 and R3 were graded again on the closure runs after commit c82922a,
-none of which has reached a routed top yet. M5 is open: the tile's static
-drop fell to 0.380% at sign-off (run record Power grids of both levels),
-inside its 0.6% share with a tenth spare, and the top's own estimate on the
-new grid reads 1.727% against 2.4%, but no sign-off run of the top has read
-it. M6 is open: the specification's planned size of the top is now 18,000
-cells at synthesis and about 25,000 after repair (specification section
-4.3), from its known causes, and the top of commit a9ebd75 had 17,398 cells
-at synthesis and 26,499 at global route, inside the limit of 28,000. R3 is
-open: the new clock tree puts both inputs of the test-mode mux on buffered
-branches (run record Top clock tree), and shift-mode timing of a routed top
-has not been run.
+M5, M6, R3 and R4 were graded again on the routed top of run 3 (commit
+5b9364c, runs/top_closure.rst), with sign-off's physical and timing checks
+run on its final database. M5 passes: the tile drops 0.381% in its own
+sign-off (commit 0523b05) and the top 1.497% on VDD and 1.329% on VSS,
+inside a tenth below each share. M6 passes: the top has 17,428 cells at
+synthesis and 25,845 placed, 15,763 of them logic cells, inside the limit of
+28,000 and near the planned 25,000 (specification section 4.3). R3 is open:
+shift-mode timing of the routed top ran, and hold misses by 21.1 ps at FF at
+89 endpoints in shift mode, as in func, from the routed tree's skew; the
+timing ECO repairs them on the routed database, and its result has not been
+signed off. R4 passes on the routed top: OpenSTA on run 3's final netlist
+and parasitics, with the tile's views, reads +922.4 ps of setup on the soft
+return, +734.3 ps on the broadcast and +645.1 ps on A1's select copy at SS.

@@ -129,6 +129,35 @@ Run from the RTL of commit 2dda937 (`--only power,ir,gatesim,rtl,sdc`), all
 five passed. record fails because runs/signoff.csv has no row for
 ffe_tile_eco, which is written with --record once the run passes.
 
+On the tile of this closure work
+================================
+
+make tile-eco ran again on the tile built with the settings of commit
+47f81a1, which had signed off (sign-off row ffe_tile in runs/signoff.csv),
+and make tile-eco-signoff with --record on its result gave SIGNOFF PASS at
+commit feec972 (row ffe_tile_eco). Its first run failed sdc, because
+signoff/ffe_tile_eco.toml had kept the tile's old input budget of 0 to
+550 ps after ffe_tile.toml moved to 20 to 550 ps. Both recovery
+configurations are now written from the main ones by signoff/eco_configs.py,
+which CI checks. Table 4 gives make tile-eco-report.
+
+.. table:: Table 4. Tile before and after the ECO, closure build
+
+   ======  =====  =====  =====  =====  =========  =======  ======  =======  =======
+   State   Cells  RVT %  LVT %  SLVT   TT uW      func S   func H  shift S  shift H
+   ======  =====  =====  =====  =====  =========  =======  ======  =======  =======
+   frozen  21383  80.6   14.0   5.4    18.306     +39.7    +10.3   +4703.4  +12.7
+   ECO     21383  97.8   2.0    0.2    3.601      +20.0    +11.8   +4683.4  +15.0
+   ======  =====  =====  =====  =====  =========  =======  ======  =======  =======
+
+The ECO swapped 3,696 cells (2,584 LVT to RVT, 1,097 SLVT to RVT, 15 SLVT
+to LVT) and left 447: 117 in the clock network, 290 refused and 17 taken
+back for setup, and 6 refused and 17 taken back for hold. It stops where the
+setup margin of 20 ps would be broken at SS, which is where the worst
+functional path now stands. The tile's views for the top were written from
+the frozen tile; the recovered tile's views (build/ffe_tile/eco_views) were
+written before the fast view took its output arcs from the early analysis.
+
 Not run or unchecked
 ====================
 

@@ -41,3 +41,9 @@ describes.
    "top, run 1", "-", "global route", "-189.7", "-2,210.2", "+5.0", "0", "-", "-", "top_grt.rst"
    "top, trunk tree, 20 ps tile budget (run 2)", "-", "clock tree", "+7.8", "0", "+5.0", "-", "-", "-", "top_grt.rst"
    "top, run 2", "-", "global route (hold repair not ended)", "-59.1", "-96.8", "-", "0", "-", "-", "top_grt.rst"
+   "tile, margin 15 ps, shift budget 20 ps", "0523b05", "sign-off (PASS)", "+39.7", "0", "+10.3", "0", "0", "2,651", "top_closure.rst"
+   "tile, leakage recovery ECO", "feec972", "sign-off (PASS)", "+20.0", "0", "+11.8", "0", "0", "2,651", "eco_tile.rst"
+   "top, quarter of M6 free (run 3)", "186a540", "global route (failed)", "-", "-", "-", "281", "-", "-", "top_closure.rst"
+   "top, tenth of M6 free (run 3)", "5b9364c", "clock tree", "+5.0", "0", "+5.0", "-", "-", "-", "top_closure.rst"
+   "top, run 3", "5b9364c", "global route", "-16.1", "-", "+5.0", "0", "-", "-", "top_closure.rst"
+   "top, run 3", "5b9364c", "sign-off, partial (FAIL)", "-12.6", "-27.5", "-21.1", "0", "0", "3,678", "top_closure.rst"

@@ -13,93 +13,104 @@ eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 
 ## Status
 
-The block is **not signed off**. Commit c82922a left ffe_tile signed off and
-ffe_top routed with its misses listed (runs/make_signoff.rst). The work since
-then changed the design at the causes of those misses and has been judged on
-rebuilt tiles and on the top at global route. No routed top and no top
-sign-off run exist for it yet, so the top's sign-off figures below are still
-those of commit 0f07a12.
+The block is **not signed off**. The tile is: ffe_tile gives SIGNOFF PASS and
+is recorded in runs/signoff.csv, and so is the tile after its leakage
+recovery ECO. ffe_top has been routed again (run 3, runs/top_closure.rst) on
+that tile, with 0 routing violations, and sign-off's physical and timing
+checks ran on it: routing, LVS, clocks, power grid and static drop pass;
+slack and electrical fail. A scripted timing ECO on the routed top
+(make top-fix) is the last stage before the top's sign-off; its first run is
+described in runs/top_closure.rst. No full sign-off run of the top (with its
+function checks and DRC) and no clean-checkout run of `make signoff` exist
+for these changes. The figures below come from the commits named in each row.
 
-What changed after c82922a:
+What changed in this round of closure work (issue 8):
 
-- The soft return and the table broadcast, which missed setup across the die,
-  are two-cycle paths with held data (specification section 3.2). The tile
-  gained the input soft_load, the update loop grew from 6 to 8 cycles, and
-  A1 selects with its own copy of the tile select. The RTL change and its
-  reason are in specification section 13.
-- The tile's timing views carry a slew limit on every input, take their
-  checks at a slew inside it, count the derates inside the tile and leave
-  the SDC's output load out. On the baseline top the largest difference
-  between the views and flat timing went from 121.4 ps to 24.5 ps
-  (runs/hier_compare.rst).
+- The soft return and the table broadcast are two-cycle paths with held data
+  (specification section 3.2), and A1's select copy is the third multicycle
+  path (Table 19). A checker bound into the RTL tests each on all ten
+  testbench runs and fires on a planted fault of each (CI).
 - The top's clock tree is a trunk from the south pin to the tile clock pins
   and to taps among the top's registers, with the tiles' insertion delay
-  counted: skew after the tree 28.3 ps at SS against 139.3 ps before
-  (runs/top_grt.rst). At global route it reads 58.7 ps on the baseline
-  placement (runs/top_clock.rst), which is open.
-- Both power grids were redesigned. The tile drops 0.380% at sign-off
-  against 0.588%, and the top's M6 straps keep clear of the tile clock pins,
-  the cause of the three M6 shorts (runs/power_grid.rst).
-- The tile's minimum input delay is 20 ps, from the top's measured arrivals
-  (specification Table 18), and the tile's hold buffers fell from 873 to 294.
-- The leakage recovery ECO is a scripted stage with its own sign-off
-  configurations, run on a tile only (runs/eco_tile.rst).
-- SYNTH_ARGS = -noabc is gone (runs/synth_abc.rst).
+  counted. On the routed top of run 3 every port register lies within
+  24.7 ps of the mean at SS (limit 44.5 ps) and the clock pins see 21.3 ps of
+  slew at TT (limit 60 ps); the routed tree spreads 65.8 ps over all
+  registers at SS, against 28.9 ps after the tree.
+- Both power grids were redesigned. The tile drops 0.381% and the routed top
+  1.497% (VDD) and 1.329% (VSS) at sign-off, inside the 0.54% and 2.16% that
+  leave a tenth of each share spare. The M6 shorts beside the tile clock
+  pins are gone: 0 shorts and LVS clean on the routed top.
+- Global routing keeps a tenth of M6 and M7 free over the tiles, where the
+  platform's quarter left 281 overflow; global routing of the top now takes
+  3 minutes instead of 30.
+- The tile's fast view takes its output arcs from the early analysis, and
+  the comparison of views against flat timing counts port paths from the
+  same register. At the fast corner the views now agree with flat timing
+  within 8.8 ps in func and 12.0 ps in shift (runs/hier_compare.rst).
+- Two new stimuli kill two mutant survivors; three survivors are recorded as
+  equivalent with their reasoning (runs/mutants.rst).
+- The leakage-recovery configurations are written from the main ones
+  (signoff/eco_configs.py), after one of them had kept an old input budget.
 
 Closed:
 
 - RTL of both levels, the reference model and the self-checking testbench:
-  all ten runs pass against the model, with coverage and mutants, after the
-  update-loop change (`signoff run --only lock,design,bench,coverage,mutants`,
-  commit b55d5fa). Two checkers bound into the RTL test the held data of both
-  multicycle paths on all ten runs, each seen to fire on a planted fault.
-- ffe_tile of commit 92e224d with the centred straps: every sign-off check
-  passes (setup +31.1 ps at SS, hold +5.9 ps at FF, drop 0.380%, 53.9%
-  utilization) but record, since it ran under a private configuration name.
+  all ten runs pass against the model, with coverage and mutants
+  (`signoff run --only lock,design,bench,coverage,mutants` on both levels,
+  CI dry run of commit f3f5e6d).
+- ffe_tile: SIGNOFF PASS, recorded (setup +39.7 ps at SS, hold +10.3 ps at
+  FF, drop 0.381%), commit 0523b05.
+- ffe_tile after the leakage recovery ECO: SIGNOFF PASS, recorded (RVT 97.8%,
+  TT leakage 18.3 to 3.6 uW, setup +20.0 ps, hold +11.8 ps), commit feec972
+  (runs/eco_tile.rst).
 
 Open (signoff/pending gives each with its figure):
 
-- ffe_top has not been routed or signed off since the changes. At global
-  route of commit b55d5fa setup misses by 59.1 ps at three bits of A1, on
-  single-cycle paths whose data holds for several cycles (runs/top_grt.rst).
-- The tile of commit b55d5fa, with the 20 ps input budget, failed sign-off
-  hold in shift mode, whose SDC kept 0 ps (fixed in 47f81a1, not rebuilt),
-  and by 0.4 ps at one input register at FF in func.
-- Views against flat timing differ by up to 35.8 ps on the scan ports and
-  54.2 ps in shift mode on the new top, against 10 ps
-  (runs/hier_compare.rst). The tile's maximum input
-  budget and the views' single slew point are open review rows R5 and R6.
-- The leakage recovery on the closed databases, the hand-off of the top and
-  the release.
+- ffe_top slack: before its ECO, setup -12.6 ps at SS (3 input-port paths
+  into R1) and hold -21.1 ps at FF (87 endpoints), from the routed tree's
+  skew.
+- ffe_top electrical: 265 pins over their slew limit at SS, at the far ends
+  of nets that cross a tile, where no repeater can stand (tile inputs up to
+  216 ps against the views' 100 ps, buffer inputs up to 415 ps against
+  320 ps). The ECO's repair and driver upsizing leave 107; the cure lies in
+  the floorplan or the routing of those nets.
+- Views against flat timing at the slow corner: hold out of the tiles reads
+  16.4 ps optimistic (the slow view keeps the late arcs) and setup into them
+  up to 22.0 ps pessimistic (review rows R5 and R6).
+- Flat timing on the final netlists, the top's full sign-off and record, the
+  leakage recovery of the top, the hand-off views and notes and release 1.0
+  (issue 9).
 
 ## Targets and measured results
 
 The table gives each target of the requirements against the measured figure
-and the run that produced it. Rows marked 0f07a12 come from the whole build
-of that commit, the last routed top. The tile rows come from the tile of
-commit 92e224d with the centred straps (runs/power_grid.rst), signed off
-under a private configuration name.
+and the run that produced it. The tile rows come from the tile's sign-off at
+commit 0523b05. The top rows marked run 3 come from the routed top of
+commit 5b9364c (runs/top_closure.rst) before its timing ECO; sign-off's
+physical and timing checks ran on it, not its function checks or DRC.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | testbench workload, b55d5fa |
-| Sample-to-decision latency | at most 11 cycles | 8 | testbench workload, b55d5fa |
-| Table update interval | an update every 12 cycles or less | 12 | testbench workload (TE = 0), b55d5fa |
-| Update loop | at most 12 cycles | 8 by design (interface 5.3), matched edge by edge against the model | testbench, b55d5fa |
-| Bit-exact results | against the reference model | every output at every edge, 10 runs | testbench, b55d5fa; on netlists, tile sign-off of 92e224d |
-| clk_core, tile | 889 ps at SS, hold at FF | setup +31.1 ps (SS), hold +5.9 ps (FF), both modes | tile sign-off, 92e224d |
-| clk_core, top | 889 ps at SS, hold at FF | routed: setup -127.6 ps, hold -20.5 ps in func, -762 ps in shift (0f07a12); at global route of b55d5fa: setup -59.1 ps at A1 (3 endpoints), crossings +1,083.9 ps and +889.0 ps after the tree | top sign-off, 0f07a12; runs/top_grt.rst |
-| Across the hierarchy | flat timing | setup -276.4 ps (SS), hold -20.5 ps (FF), 0f07a12; the broadcast is a two-cycle path since 92e224d | make flat-timing, 0f07a12 build |
-| Tile cells | about 24,000 | 21,596 at synthesis, 21,652 routed | tile sign-off, 92e224d |
-| Top cells | about 14,000 (planned 25,000 after repair, specification 4.3) | 17,398 at synthesis (b55d5fa); 26,499 at global route (run 1, a9ebd75) | runs/top_grt.rst |
-| Tile utilization | 54% | 53.9% routed | tile sign-off, 92e224d |
+| Throughput | 48 symbols per cycle | 48 | testbench workload, sign-off bench at 0523b05 |
+| Sample-to-decision latency | at most 11 cycles | 8 | testbench workload, 0523b05 |
+| Table update interval | an update every 12 cycles or less | 12 | testbench workload (TE = 0), 0523b05 |
+| Update loop | at most 12 cycles | 8 by design (interface 5.3), matched edge by edge against the model | testbench, 0523b05 |
+| Bit-exact results | against the reference model | every output at every edge, 10 runs; on the tile's netlist in its sign-off | tile sign-off, 0523b05 |
+| clk_core, tile | 889 ps at SS, hold at FF | setup +39.7 ps (SS), hold +10.3 ps (FF), both modes | tile sign-off, 0523b05 |
+| clk_core, top | 889 ps at SS, hold at FF | setup -12.6 ps (SS, 3 endpoints), hold -21.1 ps (FF, 87 endpoints); shift mode hold -21.1 ps | run 3, sign-off slack check |
+| Update-loop crossings | two-cycle paths met | soft return +1,083.9 ps, broadcast +889.0 ps after the tree (run 2); the routed top's worst setup paths are elsewhere | runs/top_grt.rst, run 3 |
+| Across the hierarchy | flat timing | not run on run 3 | - |
+| Tile cells | about 24,000 | 21,596 at synthesis, 21,383 standard cells routed | tile sign-off and make vt-mix, 0523b05 |
+| Top cells | about 14,000 (planned 25,000 after repair, specification 4.3) | 17,428 at synthesis, 25,845 placed (15,763 logic cells) | run 3, sign-off size and placement |
+| Total cells | about 206,000 | 196,909 standard cells without taps and fill | run 3, make vt-mix |
+| Tile utilization | 54% | 53.0% (cell area 2,651.1 of 5,005.3 um2) | tile sign-off, 0523b05 |
 | Top outline | 1.4:1 | 323.568 x 231.12 um, 1.400:1 | top floorplan, 0f07a12 |
 | Channels between tiles | at most 12 um | 10.0 um | top floorplan, ef10116 |
-| Clock skew | (sign-off port skew) | top 28.3 ps at SS and 28.6 ps at FF over all clk_core registers with the tiles' insertion, after the tree; 164.3 ps routed in 0f07a12 | top clock report, b55d5fa |
-| SLVT share | at most 25% at each level | tile 8.7%; top 19.0% at global route; 10.0% in total | whole build, 0f07a12 (make vt-mix) |
-| RVT share | at least 35% after recovery | tile 97.7% after the recovery ECO on the tile of c82922a | make tile-eco, runs/eco_tile.rst |
-| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.380% (sign-off); top 1.727% own estimate on the new grid, 2.96% at sign-off in 0f07a12 | runs/power_grid.rst |
-| DRC, LVS | no error beyond a stock block's | tile pass (92e224d); top LVS failed on 3 M6 shorts in 0f07a12, whose cause the new grid removes (not routed yet) | sign-off of each level |
+| Clock skew | sign-off port skew | port registers within 24.7 ps of the mean at SS (limit 44.5 ps); 65.8 ps over all registers at SS in the flow's report | run 3, sign-off clocks check |
+| SLVT share | at most 25% at each level | tile 5.4%, top 17.0%, total 6.9% | run 3, make vt-mix |
+| RVT share | at least 35% after recovery | tile 97.8% after its recovery ECO (TT leakage 18.3 to 3.6 uW) | make tile-eco-report, feec972 |
+| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.353% (VDD) and 0.381% (VSS), top 1.497% (VDD) and 1.329% (VSS) | tile sign-off; run 3, sign-off ir check |
+| DRC, LVS | no error beyond a stock block's | tile pass; top LVS and routing pass (0 shorts), top DRC not run | tile sign-off; run 3 |
 
 ## Layout of the repository
 
