@@ -346,7 +346,7 @@ EXCERPT_VIEWS ?= build/ffe_tile/views
 .PHONY: excerpts
 excerpts:
 	mkdir -p $(EXCERPT_DIR)
-	@status=0; \
+	@mkdir -p $(CHECK_WORK); status=0; \
 	for level in tile top; do \
 	  for mode in func shift; do \
 	    for corner in slow fast; do \

@@ -95,8 +95,10 @@ set_output_delay -min 0          {*}$core_outside [get_ports {scan_out[*]}]
 # no data here. The shift mode times the same path at 10 ns. Evidence: the
 # testbench drives a new pseudo-random pattern on scan_in at every edge in
 # this mode, and its runs on the final netlists compare every output with
-# the model (tb/ffe_tb.sv, task apply).
-set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_pins {u_tile*/scan_in[*]}]
+# the model (tb/ffe_tb.sv, task apply). The exception runs through the tile
+# pins rather than ending at them, so that flat timing, where the pins are a
+# module's, drops the same paths (-98.5 ps at SS on run 3 with -to).
+set_false_path -setup -from [get_ports {scan_in[*]}] -through [get_pins {u_tile*/scan_in[*]}]
 
 # =============================================================================
 # Update loop crossings
