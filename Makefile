@@ -270,7 +270,7 @@ pictures-routed:
 	mkdir -p doc/images build/pictures
 	PICTURE_RESOLUTION=0.04 PICTURE_ODB=$(TILE_FINAL) PICTURE_PNG=build/pictures/ffe_tile_routed.png $(PICTURE)
 	convert build/pictures/ffe_tile_routed.png -resize 1600x -colors 8 -define png:compression-level=9 doc/images/ffe_tile_routed.png
-	PICTURE_RESOLUTION=0.2 PICTURE_ODB=$(FFE_TOP_FIX)/6_final.odb PICTURE_PNG=build/pictures/ffe_top_routed.png $(PICTURE)
+	PICTURE_HIDE="M7 V7 M8 V8 M9 V9" PICTURE_RESOLUTION=0.2 PICTURE_ODB=$(FFE_TOP_FIX)/6_final.odb PICTURE_PNG=build/pictures/ffe_top_routed.png $(PICTURE)
 	convert build/pictures/ffe_top_routed.png -resize 1600x -colors 8 -define png:compression-level=9 doc/images/ffe_top_routed.png
 
 # ============================================================================

@@ -8,4 +8,11 @@ read_db $::env(PICTURE_ODB)
 
 # The GUI draws only once it is shown, so the picture is taken in its event loop.
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
-gui::show "save_image -resolution $resolution $::env(PICTURE_PNG); exit" false
+# Layers named in PICTURE_HIDE, such as the top's supply mesh, are left out.
+set hide ""
+if {[info exists ::env(PICTURE_HIDE)]} {
+  foreach layer $::env(PICTURE_HIDE) {
+    append hide "gui::set_display_controls \"Layers/$layer\" visible false; "
+  }
+}
+gui::show "${hide}save_image -resolution $resolution $::env(PICTURE_PNG); exit" false

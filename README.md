@@ -9,7 +9,7 @@ later. The block is built as one hardened equalizer tile (ffe_tile), placed
 eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 256x64 capture SRAMs and an AXI4-Lite control port.
 
-![ffe_top routed: eight tiles in two rows, the six SRAMs in the north-east, under the M8 and M9 grid](doc/images/ffe_top_routed.png)
+![ffe_top routed (run 3, before its ECO): eight tiles in two rows, the six SRAMs in the north-east; M7 to M9 are hidden, so the M6 wires that cross the tiles show](doc/images/ffe_top_routed.png)
 
 ## Status
 
