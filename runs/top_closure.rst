@@ -98,3 +98,87 @@ only M6 and M7 are free, and no buffer can stand there, so a net that
 crosses one runs 64 to 83 um without a repeater. Most of the tile inputs
 over the limit are table broadcast bits (tbl_data), which fan out to all
 eight tiles.
+
+The routed crossings hold their two cycles with room to spare: OpenSTA on
+run 3's final netlist and parasitics, with the tile's views, reads +922.4 ps
+of setup on the soft return, +734.3 ps on the table broadcast and +645.1 ps
+on A1's select copy at SS in func.
+
+4 Flat timing
+=============
+
+make flat-timing (FLAT_STAGE=final) ran on run 3's final netlists and
+parasitics, both levels flat, before the ECO:
+
+.. table:: Table 3. Flat timing of run 3 (ps)
+
+   =====  ======  =========  ========  ==============================================
+   Mode   Corner  Setup WNS  Hold WNS  Note
+   =====  ======  =========  ========  ==============================================
+   func   SS      -98.5      -9.0      setup: scan_in into the tiles' first scan
+                                       flops, see below
+   func   FF      +96.3      -21.1     hold TNS -681.4
+   shift  SS      +1,602.7   -9.0
+   shift  FF      +2,897.7   -21.1
+   =====  ======  =========  ========  ==============================================
+
+The hold misses are the same top-level paths that sign-off finds on the
+views (u_capture/stage[67] to u_adapt/tbl_data[206] at -21.1 ps). The setup
+miss at SS in func is the scan_in port into the first scan flop of a tile's
+chain: the functional SDC made that path false with -to the tile's scan_in
+pins, which flat timing reads as a module's pins and so does not apply. The
+exception now runs -through those pins (commit 82dc745), which
+means the same on the views; flat timing was not run again with it.
+
+5 Timing ECO
+============
+
+make top-fix runs flow/scripts/timing_eco.tcl on the routed database: both
+corners loaded, the extracted parasitics read for each, repair_design, the
+drivers of nets still over their slew limit upsized to BUFx24 or INVx13,
+repair_timing for setup (no cloning, pin swaps or buffer removal) and for
+hold, then legalization of new and resized cells only, incremental global
+routing and detailed routing of their nets, and fill. The flow variant fix
+then extracts and streams the result.
+
+On run 3 (run by hand into the variant fix3 with the script of commit
+0523b05) the repair gave:
+
+.. table:: Table 4. Timing ECO on run 3, with the changed nets estimated
+
+   ====================================  =================  =================
+   Figure                                Before             After repair
+   ====================================  =================  =================
+   setup WNS, both corners loaded        -12.7 ps           +11.4 ps
+   hold WNS                              -21.1 ps           +5.1 ps
+   slew misses (SS)                      265                107
+   new buffers                                              87 (slew), 246
+                                                            (hold)
+   resized cells                                            151 (150 drivers
+                                                            upsized, 1 setup)
+   ====================================  =================  =================
+
+The detailed routing of the ECO did not keep the routed nets as they were:
+its first round reported 12,994 violations across the die, more than the
+flow's own first round (7,909), and it was still in its second round when
+this record was written, about an hour after it began on 6 threads. The ECO
+has therefore produced no routed database yet, and no sign-off has read its
+result. Routing only the changed nets, with the others held, is the next
+step for this stage.
+
+6 Report excerpts
+=================
+
+make excerpts wrote the ten worst setup and hold endpoints of each level,
+mode and corner to runs/excerpts (flow/scripts/path_excerpts.tcl, OpenSTA
+on the final netlists and the flow's parasitics, the top on the tile's
+views): the tile of commit 0523b05 and run 3 before its ECO. Their worst
+figures agree with sign-off's within 1.6 ps (sign-off extracts again).
+
+7 Pictures
+==========
+
+doc/images/ffe_top_routed.png is run 3's final database at 1,600 px with M7
+to M9 hidden (make pictures-routed, here on the variant base), and
+doc/images/ffe_top_clock_routed.png is the flow's own picture of the routed
+clock nets from its final report (final_clocks in the flow's reports).
