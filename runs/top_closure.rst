@@ -128,7 +128,9 @@ miss at SS in func is the scan_in port into the first scan flop of a tile's
 chain: the functional SDC made that path false with -to the tile's scan_in
 pins, which flat timing reads as a module's pins and so does not apply. The
 exception now runs -through those pins (commit 82dc745), which
-means the same on the views; flat timing was not run again with it.
+means the same on the views. Run again with it, flat timing reads setup
+-12.4 ps at SS in func (3 endpoints, the same input-port paths into R1 as
+sign-off's -12.6 ps), +123.2 ps at FF, and the same hold as before.
 
 5 Timing ECO
 ============

@@ -77,10 +77,10 @@ Open (signoff/pending gives each with its figure):
 - Views against flat timing at the slow corner: hold out of the tiles reads
   16.4 ps optimistic (the slow view keeps the late arcs) and setup into them
   up to 22.0 ps pessimistic (review rows R5 and R6).
-- Flat timing of run 3 (both levels flat, final netlists) misses hold by
-  21.1 ps at FF, on the same top paths as sign-off, and read -98.5 ps of
-  setup on scan_in paths that the SDC's false path did not reach in flat
-  timing (mended in 82dc745, not run again).
+- Flat timing of run 3 (both levels flat, final netlists) misses setup by
+  12.4 ps at SS and hold by 21.1 ps at FF, on the same top paths as
+  sign-off, once the SDC's scan_in false path runs through the tile pins
+  (82dc745); before, flat timing read -98.5 ps on those scan_in paths.
 - The timing ECO (make top-fix) repairs setup, hold and part of the slew
   misses, but its detailed routing re-routes far more than the changed nets
   and had not converged when this README was written.
@@ -106,7 +106,7 @@ physical and timing checks ran on it, not its function checks or DRC.
 | clk_core, tile | 889 ps at SS, hold at FF | setup +39.7 ps (SS), hold +10.3 ps (FF), both modes | tile sign-off, 0523b05 |
 | clk_core, top | 889 ps at SS, hold at FF | setup -12.6 ps (SS, 3 endpoints), hold -21.1 ps (FF, 87 endpoints); shift mode hold -21.1 ps | run 3, sign-off slack check |
 | Update-loop crossings | two-cycle paths met | soft return +1,083.9 ps, broadcast +889.0 ps after the tree (run 2); the routed top's worst setup paths are elsewhere | runs/top_grt.rst, run 3 |
-| Across the hierarchy | flat timing | hold -21.1 ps at FF, -9.0 ps at SS; setup met but for scan_in paths that a false path now covers | run 3, make flat-timing |
+| Across the hierarchy | flat timing | setup -12.4 ps at SS, hold -21.1 ps at FF and -9.0 ps at SS, the same paths as sign-off on the views | run 3, make flat-timing with the SDC of 82dc745 |
 | Tile cells | about 24,000 | 21,596 at synthesis, 21,383 standard cells routed | tile sign-off and make vt-mix, 0523b05 |
 | Top cells | about 14,000 (planned 25,000 after repair, specification 4.3) | 17,428 at synthesis, 25,845 placed (15,763 logic cells) | run 3, sign-off size and placement |
 | Total cells | about 206,000 | 196,909 standard cells without taps and fill | run 3, make vt-mix |
