@@ -88,6 +88,10 @@ run. Table 2 gives its result.
                         (its sign-off was then run again)
    ===========  ======  ============================================================
 
+Every other slack item passes, among them the output hold of dec_valid,
++26.9 ps at FF in shift mode (-11.9 ps in the whole build of 0f07a12), and
+setup in shift mode (+2,164.4 ps at SS).
+
 The hold misses come from the routed tree: the flow's final report reads
 65.8 ps of skew at SS over all clk_core registers with the tiles' insertion
 (52.2 ps at FF), against 28.9 ps after the tree, as at global route of the
