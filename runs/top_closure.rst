@@ -164,13 +164,16 @@ On run 3 (run by hand into the variant fix3 with the script of commit
                                                             upsized, 1 setup)
    ====================================  =================  =================
 
-The detailed routing of the ECO did not keep the routed nets as they were:
-its first round reported 12,994 violations across the die, more than the
-flow's own first round (7,909), and it was still in its second round when
-this record was written, about an hour after it began on 6 threads. The ECO
-has therefore produced no routed database yet, and no sign-off has read its
-result. Routing only the changed nets, with the others held, is the next
-step for this stage.
+The detailed routing of the ECO did not keep the routed nets as they were.
+Its first round reported 12,994 violations across the die, more than the
+flow's own first round (7,909), after 40 minutes on 6 threads, and its
+second round 802. In the third round it stopped with DRT-1231: the pin
+u_capture/later[1]/SE, on the scan enable net that the slew repair had
+buffered and whose wires were destroyed, had no access point. The ECO
+therefore produced no routed database, and no sign-off has read its result.
+Two steps are open for this stage: route only the changed nets with the
+others held, and on DRT-1231 destroy the wires of the net at the pin named
+and route again.
 
 6 Report excerpts
 =================

@@ -19,8 +19,8 @@ recovery ECO. ffe_top has been routed again (run 3, runs/top_closure.rst) on
 that tile, with 0 routing violations, and sign-off's physical and timing
 checks ran on it: routing, LVS, clocks, power grid and static drop pass;
 slack and electrical fail. A scripted timing ECO on the routed top
-(make top-fix) is the last stage before the top's sign-off; its first run is
-described in runs/top_closure.rst. No full sign-off run of the top (with its
+(make top-fix) is the last stage before the top's sign-off; its first run
+repaired the timing but stopped in detailed routing (runs/top_closure.rst). No full sign-off run of the top (with its
 function checks and DRC) and no clean-checkout run of `make signoff` exist
 for these changes. The figures below come from the commits named in each row.
 
@@ -82,8 +82,11 @@ Open (signoff/pending gives each with its figure):
   sign-off, once the SDC's scan_in false path runs through the tile pins
   (82dc745); before, flat timing read -98.5 ps on those scan_in paths.
 - The timing ECO (make top-fix) repairs setup, hold and part of the slew
-  misses, but its detailed routing re-routes far more than the changed nets
-  and had not converged when this README was written.
+  misses with the changed nets estimated, but its detailed routing re-routed
+  far more than the changed nets and stopped in its third round with
+  DRT-1231 (a pin on the re-routed scan enable net without access), so no
+  routed ECO database exists and `make top-signoff`, which reads it, has no
+  input yet.
 - The top's full sign-off (function checks and DRC) and its record, the
   leakage recovery of the top, the hand-off views and notes and release 1.0
   (issue 9).
