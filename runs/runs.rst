@@ -47,3 +47,4 @@ describes.
    "top, tenth of M6 free (run 3)", "5b9364c", "clock tree", "+5.0", "0", "+5.0", "-", "-", "-", "top_closure.rst"
    "top, run 3", "5b9364c", "global route", "-16.1", "-", "+5.0", "0", "-", "-", "top_closure.rst"
    "top, run 3", "5b9364c", "sign-off, partial (FAIL)", "-12.6", "-27.5", "-21.1", "0", "0", "3,678", "top_closure.rst"
+   "top, run 3, timing ECO", "0523b05", "ECO detailed route (stopped, DRT-1231)", "+11.4 (est.)", "-", "+5.1 (est.)", "-", "802 (round 2)", "-", "top_closure.rst"
