@@ -19,10 +19,12 @@ recovery ECO. ffe_top has been routed again (run 3, runs/top_closure.rst) on
 that tile, with 0 routing violations, and sign-off's physical and timing
 checks ran on it: routing, LVS, clocks, power grid and static drop pass;
 slack and electrical fail. A scripted timing ECO on the routed top
-(make top-fix) is the last stage before the top's sign-off; its first run
-repaired the timing but stopped in detailed routing (runs/top_closure.rst). No full sign-off run of the top (with its
+(make top-fix) is the last stage before the top's sign-off. Its first run
+met setup and hold with the changed nets estimated, but stopped in detailed
+routing (runs/top_closure.rst). No full sign-off run of the top (with its
 function checks and DRC) and no clean-checkout run of `make signoff` exist
-for these changes. The figures below come from the commits named in each row.
+for these changes. The figures below come from the commits named in each
+row; the README is current at the commit that last changed it.
 
 What changed in this round of closure work (issue 8):
 
