@@ -147,8 +147,12 @@ $(TILE_VIEWS)/insertion_delay.txt: $(TILE_FINAL) flow/ffe_tile/views.tcl flow/ff
 	$(call tile_views,$(TILE_VIEW),$(TILE_VIEWS))
 
 # ---------------------------------------------------------------- sign-off
+# SIGNOFF_ARGS passes more options to every sign-off run of make, such as
+# --record or --release.
+SIGNOFF_ARGS ?=
+
 tile-signoff: tile-final
-	signoff run signoff/ffe_tile.toml -j $(NUM_CORES) --out $(TILE_WORK)/signoff
+	signoff run signoff/ffe_tile.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(TILE_WORK)/signoff
 
 tile-clean:
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_VIEWS)
@@ -213,7 +217,7 @@ $(TILE_ECO_VIEWS)/insertion_delay.txt: $(TILE_FINAL) $(TILE_RESULTS)/6_final.spe
 	$(call tile_views,$(TILE_ECO_VIEW),$(TILE_ECO_VIEWS))
 
 tile-eco-signoff: $(TILE_ECO_FINAL)
-	signoff run signoff/ffe_tile_eco.toml -j $(NUM_CORES) -D tile_work=$(TILE_WORK) --out $(TILE_WORK)/eco_signoff
+	signoff run signoff/ffe_tile_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) -D tile_work=$(TILE_WORK) --out $(TILE_WORK)/eco_signoff
 
 # Vt mix, TT leakage and worst slack of the tile before and after the ECO,
 # with its swaps: $(TILE_WORK)/eco_report/vt_leakage.txt. make top-eco-report

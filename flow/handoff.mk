@@ -2,9 +2,12 @@
 # handoff.mk : integration views of both routed levels
 # ============================================================================
 
-HANDOFF             = build/handoff
-HANDOFF_TOP_RESULTS = build/ffe_top/results/asap7/ffe_top/base
-HANDOFF_TILE_VIEWS  = $(TILE_VIEWS)
+# The views are those of the leakage recovery ECO's databases of both
+# levels (make tile-eco top-eco), which are the released design.
+HANDOFF              = build/handoff
+HANDOFF_TOP_RESULTS  = $(FFE_TOP_ECO)
+HANDOFF_TILE_RESULTS = $(TILE_ECO)
+HANDOFF_TILE_VIEWS   = $(TILE_ECO_VIEWS)
 HANDOFF_SRAM_LIB    = $(NLDM)/fakeram_256x64.lib
 HANDOFF_CORNERS     = slow typical fast
 
@@ -51,23 +54,24 @@ endef
 # ffe_tile
 # ============================================================================
 
-HANDOFF_TILE_INPUTS = $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef
+HANDOFF_TILE_INPUTS = $(HANDOFF_TILE_RESULTS)/6_final.gds $(HANDOFF_TILE_RESULTS)/6_final.v \
+                      $(HANDOFF_TILE_RESULTS)/6_final.spef
 HANDOFF_TILE_VIEW_FILES = $(HANDOFF_TILE_VIEWS)/ffe_tile.lef \
                           $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/ffe_tile_$(corner).lib)
 HANDOFF_TILE_SDC = flow/ffe_tile/ffe_tile_func.sdc flow/ffe_tile/ffe_tile_shift.sdc
 
 handoff-tile:
-	$(call handoff_require,$(HANDOFF_TILE_INPUTS),make tile-final writes it)
-	$(call handoff_require,$(HANDOFF_TILE_VIEW_FILES),make tile-views writes it)
+	$(call handoff_require,$(HANDOFF_TILE_INPUTS),make tile-eco writes it)
+	$(call handoff_require,$(HANDOFF_TILE_VIEW_FILES),make tile-eco writes it)
 	$(call handoff_require,$(HANDOFF_TILE_SDC),it belongs to the checkout)
 	@for view in $(HANDOFF_TILE_VIEW_FILES); do \
-	  test $$view -nt $(TILE_RESULTS)/6_final.odb || \
-	    { echo "handoff: $$view is older than the tile's 6_final.odb (make tile-views)"; exit 1; }; \
+	  test $$view -nt $(HANDOFF_TILE_RESULTS)/6_final.odb || \
+	    { echo "handoff: $$view is older than the tile's 6_final.odb (make tile-eco)"; exit 1; }; \
 	done
 	$(call handoff_start,ffe_tile)
-	cp $(TILE_RESULTS)/6_final.gds   $(HANDOFF)/ffe_tile.partial/ffe_tile.gds
-	cp $(TILE_RESULTS)/6_final.v     $(HANDOFF)/ffe_tile.partial/ffe_tile.v
-	cp $(TILE_RESULTS)/6_final.spef  $(HANDOFF)/ffe_tile.partial/ffe_tile.spef
+	cp $(HANDOFF_TILE_RESULTS)/6_final.gds   $(HANDOFF)/ffe_tile.partial/ffe_tile.gds
+	cp $(HANDOFF_TILE_RESULTS)/6_final.v     $(HANDOFF)/ffe_tile.partial/ffe_tile.v
+	cp $(HANDOFF_TILE_RESULTS)/6_final.spef  $(HANDOFF)/ffe_tile.partial/ffe_tile.spef
 	cp $(HANDOFF_TILE_VIEW_FILES) $(HANDOFF_TILE_SDC) $(HANDOFF)/ffe_tile.partial/
 	$(call handoff_finish,ffe_tile)
 
@@ -88,8 +92,8 @@ HANDOFF_TOP_VIEW = HANDOFF_ODB=$(HANDOFF_TOP_FINAL) HANDOFF_SPEF=$(HANDOFF_TOP_R
                    HANDOFF_SDC=flow/ffe_top/ffe_top_func.sdc
 
 handoff-top:
-	$(call handoff_require,$(HANDOFF_TOP_INPUTS),make top-final writes it)
-	$(call handoff_require,$(HANDOFF_TOP_MACROS),make tile-views or the platform holds it)
+	$(call handoff_require,$(HANDOFF_TOP_INPUTS),make top-eco writes it)
+	$(call handoff_require,$(HANDOFF_TOP_MACROS),make tile-eco or the platform holds it)
 	$(call handoff_require,$(HANDOFF_TOP_SDC),it belongs to the checkout)
 	$(call handoff_start,ffe_top)
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds   $(HANDOFF)/ffe_top.partial/ffe_top.gds

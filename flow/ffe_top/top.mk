@@ -132,7 +132,7 @@ $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_
 # The tile's own run (make tile-signoff) must be there first: the top's
 # levels check reads its report.
 top-signoff: top-fix
-	signoff run signoff/ffe_top.toml -j $(NUM_CORES) --out $(FFE_TOP_WORK)/signoff
+	signoff run signoff/ffe_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(FFE_TOP_WORK)/signoff
 
 # =============================================================================
 # Floorplan check
@@ -232,13 +232,14 @@ $(FFE_TOP_ECO)/6_final.gds: $(FFE_TOP_FIX)/6_final.odb $(FFE_TOP_FIX)/6_final.sp
 
 # The recovered tile's own run is the one that make tile-eco-signoff writes.
 top-eco-signoff: $(FFE_TOP_ECO)/6_final.odb
-	signoff run signoff/ffe_top_eco.toml -j $(NUM_CORES) --out $(FFE_TOP_WORK)/eco_signoff
+	signoff run signoff/ffe_top_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(FFE_TOP_WORK)/eco_signoff
 
-# Vt mix, TT leakage and worst slack of both levels and in total, before and
-# after the ECO, with the swaps: $(FFE_TOP_WORK)/eco_report/vt_leakage.txt
+# Vt mix, TT leakage and worst slack of both levels and in total, before the
+# ECO (the frozen top is the timing ECO's result) and after it, with the
+# swaps: $(FFE_TOP_WORK)/eco_report/vt_leakage.txt
 top-eco-report: $(FFE_TOP_ECO)/6_final.odb
 	cd $(FFE_TOP_ROOT) && python3 flow/scripts/vt_leakage.py \
 	  --tile-frozen $(TILE_RESULTS) --tile-eco $(TILE_ECO) --tile-lists $(TILE_ECO_WORK) \
-	  --top-frozen $(FFE_TOP_RESULTS) --top-eco $(FFE_TOP_ECO) --top-lists $(FFE_TOP_ECO_WORK) \
+	  --top-frozen $(FFE_TOP_FIX) --top-eco $(FFE_TOP_ECO) --top-lists $(FFE_TOP_ECO_WORK) \
 	  --tile-views $(FFE_TILE_VIEWS) --tile-eco-views $(FFE_TILE_ECO_VIEWS) \
 	  --jobs $(NUM_CORES) --work $(FFE_TOP_WORK)/eco_report

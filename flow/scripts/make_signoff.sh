@@ -4,8 +4,11 @@
 # ============================================================================
 # Called by 'make signoff'. Builds the tile to GDS and its views, signs it
 # off, builds the top to GDS on those views, signs it off, runs the leakage
-# recovery ECO on both levels and signs off its results, then runs the
-# project's own checks on the final databases, each with its planted fault.
+# recovery ECO on both levels, writes the hand-off views of the recovered
+# levels and signs off the ECO's results, then runs the project's own checks
+# on the frozen databases, each with its planted fault. Steps that need
+# different inputs run side by side, with the cores shared between them.
+# SIGNOFF_ARGS (for example --record) goes to every sign-off run.
 # Stages already built are kept by make. Every step runs, whatever the one
 # before it gave, so that the summary lists every miss; a step that fails or
 # cannot run counts as failed. The summary is build/signoff_all/summary.txt.
@@ -53,30 +56,41 @@ verdict() {
 step tile_final make tile-final NUM_CORES="$cores"
 step tile_views make tile-views NUM_CORES="$cores"
 
-# The tile's sign-off runs beside the top's build, on half the cores.
-step tile_signoff make tile-signoff NUM_CORES=$((cores / 2)) &
-tile_signoff=$!
+# The tile's sign-off, its leakage recovery ECO and the ECO's sign-off need
+# only the tile, so they run beside the top's build on a quarter of the
+# cores (the top's build has the rest).
+quarter=$(( cores / 4 > 0 ? cores / 4 : 1 ))
+half=$(( cores / 2 > 0 ? cores / 2 : 1 ))
+tile_eco=build/ffe_tile/results/asap7/ffe_tile/eco/6_final.odb
+top_eco=build/ffe_top/results/asap7/ffe_top/eco/6_final.odb
+(
+  step tile_signoff make tile-signoff NUM_CORES=$quarter
+  verdict "$logs/tile_signoff.log"
+  step tile_eco make tile-eco NUM_CORES=$quarter
+  step tile_eco_signoff make tile-eco-signoff NUM_CORES=$quarter
+  verdict "$logs/tile_eco_signoff.log"
+) &
+tile_branch=$!
 
 # ---------------------------------------------------------------- ffe_top
 step top_final make top-final NUM_CORES="$cores"
 step top_fix make top-fix NUM_CORES="$cores"
-wait $tile_signoff || failed=1
-verdict "$logs/tile_signoff.log"
-step top_signoff make top-signoff NUM_CORES="$cores"
+wait $tile_branch
+
+# The frozen top's sign-off reads the tile's report, and runs beside the
+# top's leakage recovery ECO, which starts from the same frozen database.
+step top_signoff make top-signoff NUM_CORES=$half &
+top_signoff=$!
+step top_eco make top-eco NUM_CORES=$((cores - half))
+wait $top_signoff
 verdict "$logs/top_signoff.log"
 
-# ---------------------------------------------------------------- leakage recovery
-# The ECO on each frozen level, the tile first, since the top's runs on its
-# views. The Vt mix check then holds the recovered levels to the RVT floor.
-tile_eco=build/ffe_tile/results/asap7/ffe_tile/eco/6_final.odb
-top_eco=build/ffe_top/results/asap7/ffe_top/eco/6_final.odb
-step tile_eco make tile-eco NUM_CORES="$cores"
-step tile_eco_signoff make tile-eco-signoff NUM_CORES="$cores"
-verdict "$logs/tile_eco_signoff.log"
-step top_eco make top-eco NUM_CORES="$cores"
-step top_eco_signoff make top-eco-signoff NUM_CORES="$cores"
-verdict "$logs/top_eco_signoff.log"
-step eco_report make top-eco-report NUM_CORES="$cores"
+# The hand-off views of the recovered levels come before the ECO's sign-off,
+# which compares the committed views with them.
+step handoff make handoff NUM_CORES="$cores"
+step top_eco_signoff make top-eco-signoff NUM_CORES=$half &
+top_eco_signoff=$!
+step eco_report make top-eco-report NUM_CORES=$((cores - half))
 step vt_mix_eco make vt-mix VT_ARGS=--recovered CHECK_TILE_ODB=$tile_eco CHECK_TOP_ODB=$top_eco
 
 # ---------------------------------------------------------------- own checks
@@ -89,13 +103,22 @@ step vt_mix make vt-mix "${final_dbs[@]}"
 step vt_mix_fault make vt-mix-fault "${final_dbs[@]}"
 step flat_timing make flat-timing FLAT_STAGE=final
 step flat_timing_fault make flat-timing-fault FLAT_STAGE=final
+eco_results=(build/ffe_tile/results/asap7/ffe_tile/eco build/ffe_top/results/asap7/ffe_top/eco)
+step flat_timing_eco make flat-timing FLAT_STAGE=final FLAT_WORK=build/checks/flat_eco \
+  FLAT_TILE_NETLIST=${eco_results[0]}/6_final.v FLAT_TILE_SPEF=${eco_results[0]}/6_final.spef \
+  FLAT_TOP_NETLIST=${eco_results[1]}/6_final.v FLAT_TOP_SPEF=${eco_results[1]}/6_final.spef
 step clock_report make clock-report
 step clock_report_fault make clock-report-fault
-step tile_floorplan make tile-check NUM_CORES="$cores"
-step tile_floorplan_fault make tile-floorplan-test NUM_CORES="$cores"
-step top_floorplan make top-floorplan-check NUM_CORES="$cores"
+step tile_floorplan make tile-check NUM_CORES=$((cores - half))
+step tile_floorplan_fault make tile-floorplan-test NUM_CORES=$((cores - half))
+step top_floorplan make top-floorplan-check NUM_CORES=$((cores - half))
 step pictures make pictures-routed
-step handoff make handoff NUM_CORES="$cores"
+wait $top_eco_signoff
+verdict "$logs/top_eco_signoff.log"
+
+# A step of a branch that ran beside the main line marks its failure only in
+# the summary.
+grep -qE '^(FAIL|no verdict)' "$summary" && failed=1
 
 echo "make signoff: summary in $summary"
 exit $failed
