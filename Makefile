@@ -174,7 +174,9 @@ TILE_ECO_VIEW  = VIEW_ODB=$(TILE_ECO_FINAL) VIEW_SPEF=$(TILE_ECO)/6_final.spef \
 # The ECO keeps the flow's own slack margins.
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(2))
 
-TILE_SWAP = ECO_ODB=$(TILE_FINAL) ECO_SPEF=$(TILE_RESULTS)/6_final.spef \
+# The top is timed on the tile's views, so the tile keeps its port paths
+# (scan_en is held constant in every mode of both levels).
+TILE_SWAP = ECO_ODB=$(TILE_FINAL) ECO_SPEF=$(TILE_RESULTS)/6_final.spef ECO_KEEP_PORT_PATHS=scan_en \
             ECO_SETUP_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN,$(TILE_CONFIG)) \
             ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN,$(TILE_CONFIG)) \
             ECO_LIBS_SLOW="$(call kit_libs,SS)" ECO_LIBS_FAST="$(call kit_libs,FF)"

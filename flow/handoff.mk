@@ -114,3 +114,28 @@ handoff-top:
 	$(call handoff_require,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ffe_top.partial/ffe_top_$(corner).lib) \
 	  $(HANDOFF)/ffe_top.partial/ffe_top.lef,write_handoff.tcl writes it)
 	$(call handoff_finish,ffe_top)
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# The LEF abstracts and Liberty models of both levels are committed in
+# views/, so that a user has them without a build. make handoff-views copies
+# them there from make handoff's folders; sign-off's rebuilt check
+# ([[rebuilt]] in signoff/ffe_tile_eco.toml and signoff/ffe_top_eco.toml)
+# then compares them with each new build.
+HANDOFF_VIEW_LEVELS = ffe_tile ffe_top
+
+.PHONY: handoff-views
+handoff-views:
+	@for level in $(HANDOFF_VIEW_LEVELS); do \
+	  for file in $(HANDOFF)/$$level/$$level.lef \
+	              $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$$level/$${level}_$(corner).lib); do \
+	    test -s $$file || { echo "handoff-views: $$file is missing (make handoff)"; exit 1; }; \
+	  done; \
+	done
+	@for level in $(HANDOFF_VIEW_LEVELS); do \
+	  mkdir -p views/$$level; \
+	  cp $(HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/$${level}_*.lib views/$$level/; \
+	done
+	grep '^ffe_' $(HANDOFF)/README.txt

@@ -63,6 +63,7 @@ quarter=$(( cores / 4 > 0 ? cores / 4 : 1 ))
 half=$(( cores / 2 > 0 ? cores / 2 : 1 ))
 tile_eco=build/ffe_tile/results/asap7/ffe_tile/eco/6_final.odb
 top_eco=build/ffe_top/results/asap7/ffe_top/eco/6_final.odb
+eco_results=(build/ffe_tile/results/asap7/ffe_tile/eco build/ffe_top/results/asap7/ffe_top/eco)
 (
   step tile_signoff make tile-signoff NUM_CORES=$quarter
   verdict "$logs/tile_signoff.log"
@@ -94,6 +95,15 @@ step eco_report make top-eco-report NUM_CORES=$((cores - half))
 step vt_mix_eco make vt-mix VT_ARGS=--recovered CHECK_TILE_ODB=$tile_eco CHECK_TOP_ODB=$top_eco
 
 # ---------------------------------------------------------------- own checks
+# The tile's views against flat timing, on the frozen levels and on the
+# recovered ones, beside the other checks (one timing session at a time
+# each).
+step hier_compare make hier-compare HIER_STAGE=final &
+hier_frozen=$!
+step hier_compare_eco make hier-compare HIER_STAGE=final HIER_WORK=build/checks/hier_eco \
+  HIER_VIEWS=build/ffe_tile/eco_views HIER_TILE=${eco_results[0]} \
+  HIER_TOP_NETLIST=${eco_results[1]}/6_final.v HIER_TOP_SPEF=${eco_results[1]}/6_final.spef &
+hier_eco=$!
 step xcheck make xcheck
 step xcheck_fault make xcheck-fault
 step scan_tile make scan-tile "${final_dbs[@]}"
@@ -103,7 +113,6 @@ step vt_mix make vt-mix "${final_dbs[@]}"
 step vt_mix_fault make vt-mix-fault "${final_dbs[@]}"
 step flat_timing make flat-timing FLAT_STAGE=final
 step flat_timing_fault make flat-timing-fault FLAT_STAGE=final
-eco_results=(build/ffe_tile/results/asap7/ffe_tile/eco build/ffe_top/results/asap7/ffe_top/eco)
 step flat_timing_eco make flat-timing FLAT_STAGE=final FLAT_WORK=build/checks/flat_eco \
   FLAT_TILE_NETLIST=${eco_results[0]}/6_final.v FLAT_TILE_SPEF=${eco_results[0]}/6_final.spef \
   FLAT_TOP_NETLIST=${eco_results[1]}/6_final.v FLAT_TOP_SPEF=${eco_results[1]}/6_final.spef
@@ -112,7 +121,9 @@ step clock_report_fault make clock-report-fault
 step tile_floorplan make tile-check NUM_CORES=$((cores - half))
 step tile_floorplan_fault make tile-floorplan-test NUM_CORES=$((cores - half))
 step top_floorplan make top-floorplan-check NUM_CORES=$((cores - half))
+step hier_compare_fault make hier-compare-fault HIER_STAGE=final
 step pictures make pictures-routed
+wait $hier_frozen $hier_eco
 wait $top_eco_signoff
 verdict "$logs/top_eco_signoff.log"
 

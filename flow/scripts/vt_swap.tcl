@@ -22,6 +22,17 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# Port budgets are taken against a reference register's clock pin, which
+# the SDC's at_mean_arrival chooses (-reference_pin). A swapped register on
+# that pin's leaf moves its arrival, and with it the slack of every port
+# path of that clock.
+set reference_pins {}
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lappend reference_pins [get_full_name $::clock_arrival::chosen($key)]
+  }
+}
+
 set label        $::env(ECO_LABEL)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
@@ -119,8 +130,10 @@ proc electrical_violators {} {
 }
 
 # Swapped cells among those of the given pins, else among the loads on
-# their nets, whose input capacitance changed. The capturing register's
-# clock pin is among the pins, so that a register on the same leaf counts.
+# their nets, whose input capacitance changed. The launching and capturing
+# registers' clock pins are among the pins, so that a register on the same
+# leaf counts. A port path with none near looks at the leaves of the port
+# budgets' reference pins.
 proc swaps_near {pins} {
   global swapped
   set found {}
@@ -209,6 +222,24 @@ if {$::env(ECO_SELECT)} {
   # Every LVT and SLVT cell with a model, outside the clock network. A cell
   # counts as the clock network's when one of its outputs carries a clock,
   # so tree buffers and clock gates keep their flavour and registers do not.
+  # A level that the level above times on its views keeps the cells of its
+  # port paths as they were (ECO_KEEP_PORT_PATHS, with the ports that every
+  # mode holds constant): its views' arcs and checks then stay those of the
+  # frozen level, on which the level above was closed. Each port's cone runs
+  # to and includes the registers that launch or capture it.
+  set port_cells {}
+  if {[info exists ::env(ECO_KEEP_PORT_PATHS)]} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if {[get_full_name $port] ni $::env(ECO_KEEP_PORT_PATHS)} { lappend inputs $port }
+    }
+    foreach inst [concat [get_fanout -from $inputs -flat -only_cells] \
+                         [get_fanin -to [all_outputs] -flat -only_cells]] {
+      dict set port_cells [get_full_name $inst] 1
+    }
+    puts "vt_swap: $label: [dict size $port_cells] cells on port paths, kept"
+  }
+
   set candidates {}
   set clock_cells 0
   foreach inst [get_cells *] {
@@ -222,6 +253,10 @@ if {$::env(ECO_SELECT)} {
     if {$in_tree} {
       refuse $inst $master "clock network, kept"
       incr clock_cells
+      continue
+    }
+    if {[dict exists $port_cells [get_full_name $inst]]} {
+      refuse $inst $master "port path, kept"
       continue
     }
     if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
@@ -333,12 +368,17 @@ for {set round 1} {$round <= 10} {incr round} {
       set reason [format "%s %.1f ps at %s" [expr {$side eq "max" ? "setup" : "hold"}] $slack $endpoint]
       set pins [[$path_end path] pins]
       set endpoint_pin [get_property $path_end endpoint]
-      if {![$endpoint_pin is_top_level_port]} {
-        foreach pin [get_pins -of_objects [$endpoint_pin instance]] {
+      set startpoint_pin [get_property $path_end startpoint]
+      foreach end_pin [list $endpoint_pin $startpoint_pin] {
+        if {[$end_pin is_top_level_port]} continue
+        foreach pin [get_pins -of_objects [$end_pin instance]] {
           if {[sta::is_clock $pin]} { lappend pins $pin }
         }
       }
       set near [swaps_near $pins]
+      if {$near eq {} && ([$endpoint_pin is_top_level_port] || [$startpoint_pin is_top_level_port])} {
+        set near [swaps_near [lmap name $reference_pins {sta::find_pin $name}]]
+      }
       if {$near eq {}} { lappend stuck $reason }
       foreach name $near { dict set offenders $name $reason }
     }
