@@ -227,7 +227,7 @@ $(FFE_TOP_ECO)/6_final.gds: $(FFE_TOP_FIX)/6_final.odb $(FFE_TOP_FIX)/6_final.sp
 	$(call ffe_top_swap,shift_fast,ECO_SDC=flow/ffe_top/ffe_top_shift.sdc ECO_CORNERS=fast ECO_SELECT=0 \
 	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_shift_slow.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps.tsv \
 	  ECO_ODB_OUT=$(FFE_TOP_ECO)/6_1_fill.odb)
-	cp $(FFE_TOP_FIX)/6_final.sdc $(FFE_TOP_ECO)/6_1_fill.sdc
+	cp $(FFE_TOP_FIX)/6_1_fill.sdc $(FFE_TOP_ECO)/6_1_fill.sdc
 	$(FFE_TOP_ECO_ORFS) do-6_report do-gds
 
 # The recovered tile's own run is the one that make tile-eco-signoff writes.
