@@ -30,15 +30,18 @@ if {$::env(LEAK_KIND) eq "leakage"} {
   }
   puts "vt_leakage: tiles $blocks"
 
-  # Only the standard cells have leakage in their TT models, so macros and
-  # tiles add nothing.
+  # The standard cells' leakage is the total less the macros': the tiles'
+  # models carry none, but each capture SRAM's model carries 128.9 uW.
   sta::redirect_string_begin
   report_power -digits 6
   set text [sta::redirect_string_end]
-  if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $text -> leakage]} {
-    error "vt_leakage: no Total line in report_power"
+  foreach group {Total Macro} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)\\s+\\S+" $text -> leakage($group)]} {
+      error "vt_leakage: no $group line in report_power"
+    }
   }
-  puts "vt_leakage: leakage_w $leakage"
+  puts "vt_leakage: macro_leakage_w $leakage(Macro)"
+  puts "vt_leakage: leakage_w [expr {$leakage(Total) - $leakage(Macro)}]"
 }
 
 # ---------------------------------------------------------------- slack
