@@ -2,6 +2,8 @@
 # views.tcl : abstract and one-corner Liberty of the routed tile
 # ============================================================================
 
+source [file join [file dirname [file normalize [info script]]] ../scripts/liberty_arcs.tcl]
+
 # ---------------------------------------------------------------- inputs
 foreach library $::env(VIEW_LIBS) {
   read_liberty $library
@@ -81,34 +83,8 @@ set plain [ffe_input_slacks $data_inputs]
 set_clock_uncertainty 0 [all_clocks]
 
 # ---------------------------------------------------------------- early output arcs
-# write_timing_model gives each output one arc, from the late analysis, and
-# the top would time hold with it too. Inside the tile the late and the early
-# clock-to-output of one output differ by up to 15 ps at SS (different flops
-# and transitions through the clock tree), so hold out of the tiles read up
-# to 16 ps optimistic against flat timing. Every output therefore gets a
-# second arc from the early analysis: the late tables moved down by the
-# difference, measured at zero load for each transition. OpenSTA takes the
-# later arc for setup and the earlier for hold. The two are set apart by
-# mode, because OpenSTA times two groups with the same pins, type and
-# condition by the tables of the first.
-proc ffe_output_arrival {port check transition} {
-  set ends [find_timing_paths -${transition}_to $port -path_delay $check]
-  if {![llength $ends]} { return "" }
-  return [expr {1e12 * [[lindex $ends 0] data_arrival_time]}]
-}
-
-set early_shift {}
-foreach port [get_ports -filter "direction == output" *] {
-  foreach transition {rise fall} {
-    set late  [ffe_output_arrival $port max $transition]
-    set early [ffe_output_arrival $port min $transition]
-    if {$late eq "" || $early eq ""} continue
-    dict set early_shift [get_full_name $port] $transition [expr {$late - $early}]
-  }
-}
-if {![dict size $early_shift]} {
-  error "views.tcl: no output has a clock-to-output path for the early arcs"
-}
+# Each output gets a second arc from the early analysis (liberty_arcs.tcl).
+set early_shift [liberty_early_shifts]
 
 # ---------------------------------------------------------------- insertion delay
 set corner_name [file rootname [file tail $::env(VIEW_LIB_OUT)]]
@@ -124,30 +100,7 @@ set liberty [read $channel]
 close $channel
 
 # ---------------------------------------------------------------- model edits
-# Each pin group of one direction is handed to a command, which returns the
-# group's new text.
-proc ffe_edit_pins {liberty direction command} {
-  set pattern [string map [list DIRECTION $direction] {\n    pin\("([^"]+)"\) \{\n      direction : DIRECTION;}]
-  set output ""
-  set start  0
-  while {[regexp -start $start -indices $pattern $liberty header name_range]} {
-    lassign $header header_first header_last
-    set name [string range $liberty {*}$name_range]
-    set next [string first "\n    pin(\"" $liberty [expr {$header_last + 1}]]
-    if {$next < 0} { set next [string first "\n  \}" $liberty [expr {$header_last + 1}]] }
-    append output [string range $liberty $start $header_last]
-    append output [{*}$command $name [string range $liberty [expr {$header_last + 1}] [expr {$next - 1}]]]
-    set start $next
-  }
-  append output [string range $liberty $start end]
-  return $output
-}
-
-proc ffe_insert {text index insertion} {
-  return "[string range $text 0 [expr {$index - 1}]]$insertion[string range $text $index end]"
-}
-
-# Slew template and output arc modes
+# Slew template
 set slew_index [join [lmap slew $input_slews {format %.5f $slew}] ", "]
 set template "  lu_table_template(input_slew) \{
     variable_1 : constrained_pin_transition;
@@ -156,19 +109,7 @@ set template "  lu_table_template(input_slew) \{
 "
 set cell_start [string first "\n  cell (" $liberty]
 if {$cell_start < 0} { error "views.tcl: the model has no cell group" }
-set liberty [ffe_insert $liberty [expr {$cell_start + 1}] $template]
-
-set macro_line [string first "is_macro_cell : true;\n" $liberty]
-if {$macro_line < 0} { error "views.tcl: the model has no is_macro_cell line" }
-set modes "    mode_definition(clock_arc) \{
-      mode_value(late) \{
-      \}
-      mode_value(early) \{
-      \}
-    \}
-"
-set insert_at [expr {$macro_line + [string length "is_macro_cell : true;\n"]}]
-set liberty [ffe_insert $liberty $insert_at $modes]
+set liberty [liberty_insert $liberty [expr {$cell_start + 1}] $template]
 
 # Inputs: the slew limit, so that the top repairs its crossings to it and
 # sign-off checks it, and each check as a table over the input slew. The
@@ -213,7 +154,7 @@ proc ffe_input_pin {name body} {
   }
   return "\n      max_transition : $::env(VIEW_INPUT_MAX_SLEW);$body"
 }
-set liberty [ffe_edit_pins $liberty input ffe_input_pin]
+set liberty [liberty_edit_pins $liberty input ffe_input_pin]
 if {$limited != [llength $data_inputs]} {
   error "views.tcl: $limited input pins adjusted, expected [llength $data_inputs]"
 }
@@ -222,45 +163,7 @@ if {[regexp {_constraint\(scalar\)} $liberty]} {
 }
 
 # Outputs: the late arc as written, and the early arc after it
-set doubled 0
-
-proc ffe_output_pin {name body} {
-  global early_shift doubled
-  set group [string first "      timing() \{" $body]
-  if {$group < 0} { return $body }
-  if {![dict exists $early_shift $name]} { error "views.tcl: $name has an arc but no path" }
-  set group_end [expr {[string first "\n      \}" $body $group] + 7}]
-  set late [string range $body $group $group_end]
-  set type_line "timing_type : rising_edge;\n"
-  set mode_at [string first $type_line $late]
-  if {$mode_at < 0} { error "views.tcl: the arc of $name is not a rising_edge arc" }
-  incr mode_at [string length $type_line]
-  set early [ffe_insert $late $mode_at "        mode(clock_arc, \"early\");\n"]
-  set late  [ffe_insert $late $mode_at "        mode(clock_arc, \"late\");\n"]
-  foreach table {cell_rise cell_fall} transition {rise fall} {
-    set shift 0.0
-    if {[dict exists $early_shift $name $transition]} {
-      set shift [dict get $early_shift $name $transition]
-    }
-    set table_start [string first "$table\(" $early]
-    if {$table_start < 0} { error "views.tcl: $name has no $table table" }
-    set table_end [string first "\n        \}" $early $table_start]
-    set text [string range $early $table_start $table_end]
-    regexp -indices {values\("([^"]+)"\)} $text -> values_range
-    set values {}
-    foreach number [split [string range $text {*}$values_range] ","] {
-      lappend values [format %.5f [expr {[string trim $number] - $shift}]]
-    }
-    set text [string replace $text {*}$values_range [join $values ","]]
-    set early [string replace $early $table_start $table_end $text]
-  }
-  incr doubled
-  return [string replace $body $group $group_end "$late\n$early"]
-}
-set liberty [ffe_edit_pins $liberty output ffe_output_pin]
-if {$doubled != [dict size $early_shift]} {
-  error "views.tcl: $doubled outputs got an early arc, expected [dict size $early_shift]"
-}
+set liberty [liberty_early_arcs $liberty $early_shift]
 
 set channel [open $::env(VIEW_LIB_OUT) w]
 puts -nonewline $channel $liberty

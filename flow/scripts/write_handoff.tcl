@@ -11,6 +11,8 @@ if {[info exists ::env(HANDOFF_LEF_OUT)]} {
   exit
 }
 
+source [file join [file dirname [file normalize [info script]]] liberty_arcs.tcl]
+
 # ---------------------------------------------------------------- inputs
 # Kit, macro and SRAM Liberty of one corner, database and extraction
 foreach library $::env(HANDOFF_LIBS) {
@@ -35,5 +37,21 @@ set_clock_latency -source 0 [all_clocks]
 unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 
+# The output arcs are tables over the load of the level above, so the SDC's
+# load stays out of them.
+set_load 0 [all_outputs]
+
+# Each output gets a second arc from the early analysis (liberty_arcs.tcl).
+set early_shift [liberty_early_shifts]
+
 set library_name [file rootname [file tail $::env(HANDOFF_LIB_OUT)]]
 write_timing_model -library_name $library_name -cell_name [$block getName] $::env(HANDOFF_LIB_OUT)
+
+set channel [open $::env(HANDOFF_LIB_OUT)]
+set liberty [read $channel]
+close $channel
+set liberty [liberty_early_arcs $liberty $early_shift]
+set channel [open $::env(HANDOFF_LIB_OUT) w]
+puts -nonewline $channel $liberty
+close $channel
+puts "write_handoff: [dict size $early_shift] outputs with a late and an early arc"
