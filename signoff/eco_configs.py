@@ -39,6 +39,18 @@ gds   = "$tile_work/results/asap7/ffe_tile/eco/6_final.gds"
 start  = "$tile_work/results/asap7/ffe_tile/base/6_final.odb"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+
+# ---------------------------------------------------------------- views
+# The recovered tile's abstract and timing models are committed in
+# views/ffe_tile (make handoff-views) and must equal the ones that this
+# build wrote (make tile-eco).
+[[rebuilt]]
+committed = "views/ffe_tile/*.lef"
+built     = "$tile_work/eco_views/*.lef"
+
+[[rebuilt]]
+committed = "views/ffe_tile/*.lib"
+built     = "$tile_work/eco_views/*.lib"
 '''
 
 TOP_VIEWS = '''# The tile's views come from its routed database; CI, which only places the
@@ -76,6 +88,18 @@ gds   = "build/ffe_top/results/asap7/ffe_top/eco/6_final.gds"
 start  = "build/ffe_top/results/asap7/ffe_top/fix/6_final.odb"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# ---------------------------------------------------------------- views
+# The recovered top's abstract and timing models are committed in
+# views/ffe_top (make handoff-views) and must equal the ones that this
+# build wrote (make handoff).
+[[rebuilt]]
+committed = "views/ffe_top/*.lef"
+built     = "build/handoff/ffe_top/*.lef"
+
+[[rebuilt]]
+committed = "views/ffe_top/*.lib"
+built     = "build/handoff/ffe_top/*.lib"
 '''
 
 TOP_TILE = '''# The tile's own whole run is the one that make tile-signoff writes.

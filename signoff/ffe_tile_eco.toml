@@ -24,6 +24,18 @@ start  = "$tile_work/results/asap7/ffe_tile/base/6_final.odb"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
 
+# ---------------------------------------------------------------- views
+# The recovered tile's abstract and timing models are committed in
+# views/ffe_tile (make handoff-views) and must equal the ones that this
+# build wrote (make tile-eco).
+[[rebuilt]]
+committed = "views/ffe_tile/*.lef"
+built     = "$tile_work/eco_views/*.lef"
+
+[[rebuilt]]
+committed = "views/ffe_tile/*.lib"
+built     = "$tile_work/eco_views/*.lib"
+
 # The tile holds no macro. The top's bench, which tests the tile in place,
 # simulates the capture SRAMs from the kit's model.
 [[macro]]

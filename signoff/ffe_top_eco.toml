@@ -27,6 +27,18 @@ start  = "build/ffe_top/results/asap7/ffe_top/fix/6_final.odb"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
+# ---------------------------------------------------------------- views
+# The recovered top's abstract and timing models are committed in
+# views/ffe_top (make handoff-views) and must equal the ones that this
+# build wrote (make handoff).
+[[rebuilt]]
+committed = "views/ffe_top/*.lef"
+built     = "build/handoff/ffe_top/*.lef"
+
+[[rebuilt]]
+committed = "views/ffe_top/*.lib"
+built     = "build/handoff/ffe_top/*.lib"
+
 [[mode]]
 name = "func"
 sdc  = ["flow/ffe_top/ffe_top_func.sdc"]
