@@ -83,7 +83,12 @@ top-final: top-views
 # arcs from the late analysis. Cells already placed stay in place, new and
 # resized cells are legalized and their nets routed again, and the flow
 # variant fix extracts and streams the result: 6_final.odb, .v, .spef and
-# .gds in $(FFE_TOP_FIX). scan_en is free, so shift paths are repaired too.
+# .gds in $(FFE_TOP_FIX). scan_en is free, so shift paths are repaired too,
+# but at the functional clocks. In shift the configuration registers run on
+# clk_core, so their scan links get a hold check that the functional mode
+# does not make (the clean-checkout run of 61cc1c9 missed it by 2.6 ps at
+# FF): the shift mode's endpoints under the hold margin are listed at FF
+# and SS first, and the ECO puts delay buffers before them.
 FFE_TOP_FIX      := $(FFE_TOP_WORK)/results/asap7/ffe_top/fix
 FFE_TOP_FIX_WORK := $(FFE_TOP_WORK)/fix
 
@@ -99,11 +104,26 @@ FFE_TOP_FIX_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: top-fix
 top-fix: $(FFE_TOP_FIX)/6_final.gds
 
+# Hold of the shift mode, one corner a session (flow/scripts/hold_endpoints.tcl):
+# $(1) the corner, $(2) its kit Liberty
+define ffe_top_shift_hold
+	cd $(FFE_TOP_ROOT) && HOLD_ODB=$(FFE_TOP_RESULTS)/6_final.odb HOLD_SPEF=$(FFE_TOP_RESULTS)/6_final.spef \
+	  HOLD_SDC=$(FFE_TOP_FLOW)/ffe_top_shift.sdc HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) \
+	  HOLD_LIBS="$(2) $(FFE_TILE_VIEWS)/ffe_tile_$(1).lib $(FFE_TOP_SRAM_LIB)" \
+	  HOLD_OUT=$(FFE_TOP_FIX_WORK)/shift_hold_$(1).tsv \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/hold_endpoints.tcl > $(FFE_TOP_FIX_WORK)/shift_hold_$(1).log 2>&1 \
+	  || { tail -n 20 $(FFE_TOP_FIX_WORK)/shift_hold_$(1).log; exit 1; }
+	grep '^hold_endpoints' $(FFE_TOP_FIX_WORK)/shift_hold_$(1).log
+endef
+
 $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_final.spef \
                             $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TILE_VIEWS)/ffe_tile_fast.lib \
-                            $(FFE_TOP_ROOT)/flow/scripts/timing_eco.tcl $(FFE_TOP_FLOW)/ffe_top_func.sdc
+                            $(FFE_TOP_ROOT)/flow/scripts/timing_eco.tcl $(FFE_TOP_FLOW)/ffe_top_func.sdc \
+                            $(FFE_TOP_ROOT)/flow/scripts/hold_endpoints.tcl $(FFE_TOP_FLOW)/ffe_top_shift.sdc
 	rm -rf $(FFE_TOP_FIX_WORK) $(foreach folder,results logs reports objects,$(FFE_TOP_WORK)/$(folder)/asap7/ffe_top/fix)
 	mkdir -p $(FFE_TOP_FIX) $(FFE_TOP_FIX_WORK)
+	$(call ffe_top_shift_hold,fast,$(call kit_libs,FF))
+	$(call ffe_top_shift_hold,slow,$(call kit_libs,SS))
 	cd $(FFE_TOP_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCAN_FREE=1 \
 	  MIN_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(call ffe_top_setting,MAX_ROUTING_LAYER) \
@@ -117,6 +137,8 @@ $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_
 	  ECO_SETUP_MARGIN=$(call ffe_top_setting,SETUP_SLACK_MARGIN) \
 	  ECO_HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) \
 	  ECO_FILL="$(FFE_TOP_FILL)" ECO_DONT_USE="$(FFE_TOP_DONT_USE)" \
+	  ECO_HOLD_LISTS="$(FFE_TOP_FIX_WORK)/shift_hold_fast.tsv $(FFE_TOP_FIX_WORK)/shift_hold_slow.tsv" \
+	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=8 \
 	  ECO_ODB_OUT=$(FFE_TOP_FIX)/6_1_fill.odb ECO_LIST_OUT=$(FFE_TOP_FIX_WORK)/cells.tsv \
 	  ECO_DRC_OUT=$(FFE_TOP_FIX_WORK)/route_drc.rpt ECO_LOG=$(FFE_TOP_FIX_WORK)/timing_eco.log \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/timing_eco.tcl > $(FFE_TOP_FIX_WORK)/timing_eco.log 2>&1 \

@@ -107,6 +107,49 @@ puts [format "timing_eco: %d slew misses left after repair_design and %d drivers
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
+
+# Hold in the other modes (hold_endpoints.tcl, ECO_HOLD_LISTS): each listed
+# endpoint under the margin gets delay buffers before its pin, as many as
+# its shortfall needs at ECO_HOLD_BUFFER_PS each. An endpoint whose path in
+# this session has too little setup slack for the delay is left, and named.
+proc eco_other_mode_hold {} {
+  if {![info exists ::env(ECO_HOLD_LISTS)]} { return }
+  set shortfall {}
+  foreach file $::env(ECO_HOLD_LISTS) {
+    if {![file readable $file]} { eco_fail "$file is missing" }
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      if {$line eq ""} continue
+      if {[llength [split $line "\t"]] != 2} { eco_fail "$file: unread line '$line'" }
+      lassign [split $line "\t"] pin_name slack
+      set need [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
+      if {![dict exists $shortfall $pin_name] || $need > [dict get $shortfall $pin_name]} {
+        dict set shortfall $pin_name $need
+      }
+    }
+    close $channel
+  }
+  set inserted 0
+  set left {}
+  dict for {pin_name need} $shortfall {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} { eco_fail "the hold list names $pin_name, which the design lacks" }
+    set count [expr {max(1, int(ceil($need / $::env(ECO_HOLD_BUFFER_PS))))}]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < $::env(ECO_SETUP_MARGIN) + 4 * $count * $::env(ECO_HOLD_BUFFER_PS)} {
+      lappend left [format "%s (setup %.1f ps)" $pin_name $setup]
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      incr inserted
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
+        -buffer_name eco_mode_hold_$inserted -net_name eco_mode_hold_net_$inserted
+    }
+  }
+  puts [format "timing_eco: %d endpoints of the other modes under the hold margin, %d buffers inserted, %d left%s" \
+          [dict size $shortfall] $inserted [llength $left] [expr {[llength $left] ? ": [join $left {, }]" : ""}]]
+}
+eco_other_mode_hold
 eco_figures "after repair (changed nets estimated)"
 
 # Cells that were there stay in place: only new cells and cells that
