@@ -388,34 +388,34 @@ and the hand-off read the constraints without it, with scan_en held at 0.
 ================
 
 Table 13 gives the worst slack of each level, mode and corner that the
-records hold.
+records hold. Slack is sign-off's, one mode and one corner a run, with its
+own extraction.
 
 .. table:: Table 13. Worst slack (ps)
 
-   =======================  ========  ===================  =============  =========================================
-   Level                    Check     func                 shift          Record
-   =======================  ========  ===================  =============  =========================================
-   ffe_tile                 setup SS  +39.7                +4,703.4       runs/signoff.csv, row ffe_tile (func),
-                                                                          runs/eco_tile.rst, Table 4 (shift)
-   ffe_tile                 hold FF   +10.3                +12.7          as above
-   ffe_tile after recovery  setup SS  +20.0                +4,683.4       runs/signoff.csv, row ffe_tile_eco
-                                                                          (func), runs/eco_tile.rst, Table 4
-   ffe_tile after recovery  hold FF   +11.8                +15.0          as above
-   ffe_top, run 3           setup SS  -12.6 (3 endpoints)  +2,164.4       runs/top_closure.rst, Table 2 and
-                                                                          section 3
-   ffe_top, run 3           hold FF   -21.1 (87            -21.1 (89      runs/top_closure.rst, Table 2
-                                      endpoints)           endpoints)
-   ffe_top, run 3           hold SS   -9.0                 -9.0           runs/excerpts/ffe_top_func_SS.txt and
-                                                                          ffe_top_shift_SS.txt
-   =======================  ========  ===================  =============  =========================================
+   =======================  ========  ==========  ==========  =========================================
+   Level                    Check     func        shift       Record
+   =======================  ========  ==========  ==========  =========================================
+   ffe_tile                 setup SS  +39.7       +4,703.4    runs/signoff.csv, row ffe_tile (func);
+                                                              runs/leakage_recovery.rst, Table 1
+   ffe_tile                 hold FF   +10.3       +12.7       as above
+   ffe_tile after recovery  setup SS  +20.0       +4,703.5    clean-checkout run of 61cc1c9
+                                                              (runs/make_signoff_run2.rst);
+                                                              runs/leakage_recovery.rst, Table 1
+   ffe_tile after recovery  hold FF   +10.3       +12.6       as above
+   ffe_top, run 4           setup SS  +17.3       +2,691.8    runs/signoff.csv, row ffe_top;
+                                                              runs/top_run4.rst
+   ffe_top, run 4           hold FF   +5.5        +5.5        as above
+   ffe_top, run 4           hold SS   +9.8        +9.8        as above
+   =======================  ========  ==========  ==========  =========================================
 
-The top's figures are timed on the tile's views. Flat timing of run 3, with
-both levels flat, reads setup -12.4 ps at SS and hold -21.1 ps at FF on the
-same top-level paths (runs/top_closure.rst, section 4). The top's setup
-misses are three input-port paths from smp_data into R1, and its hold misses
-come from the skew of the routed tree. Paths through the capture SRAMs rest
-on the SRAM's typical view with a 10% derate, so their figures are
-estimates.
+The top's figures are timed on the tile's views. Flat timing of run 4 after
+its ECO, with both levels flat, reads setup +17.3 ps and hold +9.8 ps at SS
+and hold +3.0 ps at FF in func, and hold +2.9 ps at FF in shift
+(runs/top_run4.rst). The clean-checkout run of 61cc1c9 built a different
+top, which missed hold in shift at FF by 2.6 ps (runs/make_signoff_run2.rst,
+section 4). Paths through the capture SRAMs rest on the SRAM's typical view
+with a 10% derate, so their figures are estimates.
 
 8 Power and static drop
 =======================
@@ -434,21 +434,18 @@ gives the power and drop of each level.
                                                                             and the drop of the same sign-off run
                                                                             as the README quotes it (VSS also in
                                                                             the Souris-FFE design review record)
-   ffe_tile after          11.88 mW      not recorded  not recorded  0.6%   runs/signoff.csv, row ffe_tile_eco
-   recovery                                                                 (ir check passed)
-   ffe_top, run 3          not recorded  1.497%        1.329%        2.4%   runs/top_closure.rst, Table 2
+   ffe_tile after          11.89 mW      not recorded  not recorded  0.6%   clean-checkout run of 61cc1c9 (ir check
+   recovery                                                                 passed), runs/make_signoff_run2.rst
+   ffe_top, run 4          146.0 mW      1.447%        1.421%        2.4%   runs/signoff.csv, row ffe_top;
+                                                                            runs/top_run4.rst
    ======================  ============  ============  ============  =====  =========================================
 
 The tile's power is that of sign-off's power check, with the testbench
 workload's activity at TT (runs/eco_tile.rst, Table 1, gives the method).
-The top's drop check counts each fakeram_256x64 at 2.0 mW
-(signoff/ffe_top.limits.toml). The drops of the two levels add to 1.850% on
-VDD and 1.710% on VSS, against 3%.
-
-No power figure of the top's own cells exists for run 3, because the power
-check was not run on it. The only figure is an estimate on an earlier top:
-32.6 mW at OpenSTA's default activity at TT, on the top of commit c82922a at
-the clock tree (runs/power_grid.rst, run P1).
+The top's power is sign-off's, with the same workload, and counts each
+tile at its own run's power and each fakeram_256x64 at 2.0 mW
+(signoff/ffe_top.limits.toml). The drops of the two levels add to 1.800% on
+VDD and 1.802% on VSS, against 3%.
 
 The top is fed on M9 at bump sites on a 40 um pitch for each rail, and the
 drop analysis takes its sources from the strap points under each 16 um pad
@@ -464,61 +461,70 @@ Synthesis and repair use RVT, LVT and SLVT cells. Each level must keep SLVT
 at or below 25% of its cells when frozen, and reach at least 35% RVT after
 the leakage recovery ECO, which swaps cells to a higher threshold in place
 (Souris-FFE specification, section 11). Table 15 gives the mix and the TT
-leakage of the standard cells.
+leakage of the standard cells from make top-eco-report on the trial of the
+ECO on the run-4 databases (runs/leakage_recovery.rst, Table 1).
 
-.. table:: Table 15. Vt mix and TT leakage
+.. table:: Table 15. Vt mix and TT leakage, trial on run 4
 
-   ========  ================  =======  ============  ============  =====  ============  ==========================
-   Level     State             Cells    RVT           LVT           SLVT   TT leakage    Record
-   ========  ================  =======  ============  ============  =====  ============  ==========================
-   ffe_tile  frozen            21,383   80.6%         14.0%         5.4%   18.31 uW      runs/eco_tile.rst, Table 4
-   ffe_tile  after recovery    21,383   97.8%         2.0%          0.2%   3.60 uW       runs/eco_tile.rst, Table 4
-   ffe_top   run 3             not      not recorded  not recorded  17.0%  not recorded  make vt-mix on run 3
-                               counted
-   total     run 3             196,909  not recorded  not recorded  6.9%   not recorded  make vt-mix on run 3
-   ========  ================  =======  ============  ============  =====  ============  ==========================
+   ========  ==============  =======  =====  =====  =====  ==========  ===================
+   Level     State           Cells    RVT    LVT    SLVT   TT leakage  Setup SS, hold FF
+                                                                       (func)
+   ========  ==============  =======  =====  =====  =====  ==========  ===================
+   ffe_tile  frozen          21,383   80.6%  14.0%  5.4%   18.31 uW    +39.7, +10.3 ps
+   ffe_tile  after recovery  21,383   94.0%  5.8%   0.2%   4.86 uW     +20.0, +10.2 ps
+   ffe_top   frozen          29,243   43.6%  41.2%  15.1%  65.98 uW    +17.3, +5.5 ps
+   ffe_top   after recovery  29,243   91.4%  7.1%   1.5%   13.69 uW    +10.0, +9.9 ps
+   total     frozen          200,307  75.2%  18.0%  6.8%   212.43 uW   -
+   total     after recovery  200,307  93.6%  6.0%   0.4%   52.55 uW    -
+   ========  ==============  =======  =====  =====  =====  ==========  ===================
 
-The figures of make vt-mix on run 3 are held by no run record. The README's
-table of targets gives them. The total counts the standard cells of eight
-tiles and the top, without taps and fill. The top's recovery ECO has not run,
-so the top's and the total's mix after recovery are missing.
+The total counts the top's cells and eight copies of the tile, without
+taps, fill, tiles or SRAMs; each SRAM's model adds 128.9 uW of leakage,
+which the table leaves out. Slack is the worst of one mode and one corner in
+its own session with the flow's extraction.
 
-The tile's ECO swapped 3,696 cells (2,584 LVT to RVT, 1,097 SLVT to RVT and
-15 SLVT to LVT) and left 447: 117 in the clock network, which keeps its
-flavour, 307 refused or taken back for setup and 23 for hold. It stopped
-where the 20 ps setup margin would be broken at SS, which is where the worst
-functional path now stands (runs/eco_tile.rst). The ECO moves no cell and
-changes no wire. The recovered tile's sign-off found its ports, logic,
-placement, clock tree, pins, pin order, outline and the wires of M1 to M5
-unchanged (its [frozen] check, signoff/ffe_tile_eco.toml).
+The tile's ECO keeps the cells of its port paths (1,530 cells, 839 of them
+candidates), so that its views keep the arcs and checks on which the top
+was closed; it swapped 2,869 cells and stopped where its 20 ps setup margin
+binds at SS. The top's ECO swapped 14,133 cells on the trial and stopped at
+its 10 ps margin. Neither moves a cell or changes a wire. The recovered
+tile signs off (its [frozen] check found ports, logic, placement, clock
+tree, pins, pin order, outline and the wires of M1 to M5 unchanged); the
+recovered top has not yet signed off (section 12).
 
 10 Views
 ========
 
 make handoff writes the views of both routed levels into build/handoff, one
-folder for each level, and a README.txt that names the commit of each. Table
-16 lists the files and how each is made.
+folder for each level, and a README.txt that names the commit of each. The
+views are those of the released design: both levels after the leakage
+recovery ECO (section 9). make handoff-views copies the LEF and Liberty
+views into views/ of the repository, where they are committed, and the
+ECO's sign-off configurations compare them with each new build
+([[rebuilt]]). Table 16 lists the files and how each is made.
 
 .. table:: Table 16. Hand-off views
 
    ==============================  ============================  ===================================================
    File                            Made by                       Method
    ==============================  ============================  ===================================================
-   ffe_tile.gds, .v, .spef         make tile-final               the flow's final database, netlist and extraction,
-                                                                 copied by make handoff-tile
-   ffe_tile.lef                    make tile-views               flow/ffe_tile/views.tcl, M1 to M5 obstructed over
+   ffe_tile.gds, .v, .spef         make tile-eco                 the recovered tile's database, netlist and
+                                                                 extraction (flow variant eco), copied by make
+                                                                 handoff-tile
+   ffe_tile.lef                    make tile-eco                 flow/ffe_tile/views.tcl, M1 to M5 obstructed over
                                                                  the core, pins on the die edge
-   ffe_tile_slow.lib,              make tile-views               flow/ffe_tile/views.tcl, write_timing_model, one
+   ffe_tile_slow.lib,              make tile-eco                 flow/ffe_tile/views.tcl, write_timing_model, one
    _typical.lib, _fast.lib                                       corner a session
    ffe_tile_func.sdc,              the checkout                  flow/ffe_tile
    ffe_tile_shift.sdc
-   ffe_top.gds, .v, .spef          make top-final                the flow's final database, netlist and extraction,
-                                                                 copied by make handoff-top
+   ffe_top.gds, .v, .spef          make top-eco                  the recovered top's database, netlist and
+                                                                 extraction (flow variant eco), copied by make
+                                                                 handoff-top
    ffe_top.lef                     make handoff-top              flow/scripts/write_handoff.tcl, every used layer
                                                                  obstructed over the block
    ffe_top_slow.lib,               make handoff-top              flow/scripts/write_handoff.tcl, write_timing_model
-   _typical.lib, _fast.lib                                       on the tile's views and the SRAM's Liberty, one
-                                                                 corner a session
+   _typical.lib, _fast.lib                                       on the recovered tile's views and the SRAM's
+                                                                 Liberty, one corner a session
    ffe_top_func.sdc,               the checkout                  flow/ffe_top
    ffe_top_shift.sdc
    ==============================  ============================  ===================================================
@@ -552,9 +558,19 @@ The tile's models are edited after they are written (flow/ffe_tile/views.tcl):
 
 Each set of tile views also writes insertion_delay.txt, the mean clock
 arrival at the tile's flops for each corner. make tile-eco writes the
-recovered tile's views the same way into build/ffe_tile/eco_views. The top's
-models are written from its functional constraints only and keep the late
-arcs at every corner.
+recovered tile's views the same way into build/ffe_tile/eco_views. The
+tile's ECO keeps every cell on its port paths, so the recovered views keep
+the frozen tile's arcs and checks, on which the top was closed (section 9).
+
+The top's models are written from its functional constraints only. Each of
+its timed outputs has a late and an early arc, as the tile's outputs have
+(flow/scripts/liberty_arcs.tcl, shared by both levels), and the SDC's
+output load is left out of the arcs.
+
+The tile's abstract keeps obstructions on routing and cut layers only. The
+cells' threshold implants are left out: the top has no use for them, and
+they would differ between the frozen and the recovered tile, while the
+top's layout keeps the abstract it was made with.
 
 The SDC files of both levels source /opt/signoff/sdc.tcl, the sign-off kit's
 port budget procedures (at_mean_arrival), which must be installed where the
@@ -573,7 +589,7 @@ writes the views:
 
 ::
 
-   make signoff NUM_CORES=8
+   make signoff NUM_CORES=12
 
 It needs the installed tools that the README lists: Yosys with read_slang,
 Verilator, Icarus Verilog, OpenROAD with OpenROAD-flow-scripts in
@@ -588,63 +604,71 @@ flow/scripts/make_signoff.sh are given in Table 17.
    Step  Targets                                         Result
    ====  ==============================================  ================================================
    1     make tile-final, tile-views                     tile from synthesis to GDS, its views
-   2     make tile-signoff (beside step 3)               signoff run on signoff/ffe_tile.toml
+   2     make tile-signoff, tile-eco, tile-eco-signoff   sign-off of the frozen tile, its recovery ECO
+         (beside steps 3 and 4, on a quarter of the      with views, and the ECO's sign-off
+         cores)
    3     make top-final                                  top from synthesis to GDS on the tile's views
    4     make top-fix                                    timing ECO on the routed top (flow variant fix)
-   5     make top-signoff                                signoff run on signoff/ffe_top.toml, reading fix
-   6     make tile-eco, tile-eco-signoff                 recovery ECO of the tile, its views and sign-off
-   7     make top-eco, top-eco-signoff                   recovery ECO of the top on the recovered tile's
-                                                         views, and its sign-off
-   8     make top-eco-report, vt-mix (recovered)         Vt mix and TT leakage before and after, each
-                                                         level and in total
-   9     make xcheck, scan-tile, scan-top, vt-mix,       the project's own checks on the final databases,
-         flat-timing, clock-report, tile-check,          each but the top's floorplan check also on its
-         top-floorplan-check                             planted fault
-   10    make pictures-routed, handoff                   layout pictures and the hand-off views
+   5     make top-signoff, beside make top-eco           sign-off of the frozen top (variant fix), and
+                                                         the top's recovery ECO on the recovered tile's
+                                                         views (variant eco)
+   6     make handoff                                    hand-off views of both recovered levels
+   7     make top-eco-signoff, beside make               sign-off of the recovered top; Vt mix and TT
+         top-eco-report and vt-mix (recovered)           leakage before and after, each level and in
+                                                         total
+   8     make hier-compare on the frozen and on the      the tile's views against flat timing, frozen
+         recovered levels, beside step 9                 and recovered
+   9     make xcheck, scan-tile, scan-top, vt-mix,       the project's own checks on the frozen
+         flat-timing (frozen and recovered),             databases, each but the top's floorplan check
+         clock-report, tile-check,                       also on its planted fault
+         top-floorplan-check, hier-compare-fault
+   10    make pictures-routed                            layout pictures of both routed levels
    ====  ==============================================  ================================================
+
+SIGNOFF_ARGS passes options to every sign-off run, for example
+``make signoff SIGNOFF_ARGS=--record``.
 
 The stages of each level can also be run alone (make tile-synth to
 tile-final and top-synth to top-final, with top-grt stopping the top at
-global route). The last clean-checkout run (commit 0f07a12,
-runs/make_signoff.rst) took about 50 minutes for the tile and 3 hours 38
-minutes for the top on 8 threads. Detailed routing of run 3 took 1 hour 15
-minutes on 10 threads (runs/top_closure.rst, Table 1). No clean-checkout run
-of the present scripts exists. On run 4, make top-fix took about 55 minutes
-on 14 threads and routed clean (runs/top_run4.rst).
+global route). In the clean-checkout run of 61cc1c9 on 12 threads
+(runs/make_signoff_run2.rst) the tile took 23 minutes to GDS and repeated
+its recorded build exactly; the top took 2 hours 24 minutes to GDS (global
+route with its repair 62.5 minutes, detailed routing 66.8 minutes), and its
+timing ECO 57 minutes. The flow repeats exactly only at a fixed thread
+count, so the release is built with NUM_CORES=12.
 
 12 Known limits and open items
 ==============================
 
-signoff/pending lists no item: both levels give SIGNOFF PASS. The open items
-are listed below.
+signoff/pending lists no item. The open items are listed below.
 
-- Neither level has been built by make signoff from a clean checkout of the
-  present scripts. Run 4 of the top was built stage by stage, and its tile
-  views were written again (input slew limit 200 ps) after its flow had run.
-- The top's leakage recovery ECO (make top-eco) has not run, so the top's
-  and the total's Vt mix and TT leakage after recovery are missing.
-- No run of make handoff is recorded, and no view is committed. make
-  handoff reads the top from the flow variant base, while the top's sign-off
-  reads the timing ECO's variant fix, and it reads the tile's frozen database
-  and views rather than the recovered ones.
+- No clean-checkout build has signed off both levels. The run of 61cc1c9
+  (runs/make_signoff_run2.rst) signed off the tile and its recovery, and
+  its top missed hold in shift at FF by 2.6 ps. The timing ECO now repairs
+  the shift mode's hold too (commit 7366364); no whole build has run it.
+- No recovered top has signed off. On the trial, its sign-off failed only
+  the macros check, on the implants in the tile's abstract, which commit
+  a793854 leaves out, and record, which a recorded run writes.
+- The committed views (views/) were written from the clean-checkout run's
+  databases with the scripts of 4f0bb10. That the next whole build writes
+  the same files rests on the flow repeating exactly at 12 threads, shown
+  for the tile only.
+- The routed clock tree spreads further than the tree: to 58.1 ps over all
+  registers at SS in run 4 (38.1 ps after the tree) and to 84.9 ps in the
+  clean-checkout run (29.7 ps after the tree), where global route then
+  added 1,739 hold buffers.
 - The top's insertion delay is not recorded at any corner, nor is the
   signed-off tile's insertion delay or skew (section 3).
 - The top delivers single-cycle tile inputs up to 617.4 ps after the tiles'
   mean clock arrival, while the tile's constraints allow 550 ps (Souris-FFE
-  specification, Table 18, top of commit a9ebd75). A tile change that uses its
-  own 312 ps would pass the tile's sign-off and fail at the top. Setting each
-  port group's maximum input delay from the measured arrivals is open
-  (Souris-FFE design review record, row R5).
-- The recovered tile's views were written before the views took input
-  checks over slew and both output arcs (runs/eco_tile.rst).
+  specification, Table 18, top of commit a9ebd75). A tile change that uses
+  its own 312 ps would pass the tile's sign-off and fail at the top
+  (Souris-FFE design review record, row R5). The tile's recovery ECO keeps
+  its port paths for this reason.
 - The ECO's shift sessions do not time the tile's table registers, because
-  OpenSTA passes no clock through a clock gate whose scan enable is held at 1
-  (runs/eco_tile.rst).
-- The top's timing models are written in func only and keep the late output
-  arcs at every corner.
-- The routed clock tree of run 4 spreads to 58.1 ps over all registers at
-  SS, against 38.1 ps after the tree. Hold is met, at the cost of 1,855 hold
-  buffers at the tree and 435 at global route.
+  OpenSTA passes no clock through a clock gate whose scan enable is held at
+  1 (runs/eco_tile.rst).
+- The top's timing models are written in func only.
 - The capture SRAM has a typical view only, so every figure on an SRAM path
   is an estimate.
 - The multicycle checkers run on the RTL only, and the scan_in false path has

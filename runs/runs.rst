@@ -54,3 +54,9 @@ describes.
    "top, run 4", "cdd009d", "global route", "+10.2", "0", "+5.7", "0", "-", "-", "top_run4.rst"
    "top, run 4", "cdd009d", "final (flow parasitics)", "-12.0", "-", "+1.1", "0", "0", "-", "top_run4.rst"
    "top, run 4, timing ECO", "cbf069e", "ECO detailed route", "+17.3", "0", "+5.5", "-", "0", "-", "top_run4.rst"
+   "tile, recovery ECO trial, port paths kept", "5cddb5b", "sign-off (PASS)", "+20.0", "0", "+10.3", "0", "0", "2,651", "leakage_recovery.rst"
+   "top, run 4, recovery ECO trial", "5cddb5b", "sign-off (FAIL: macros, record)", "+10.0", "0", "+9.7", "0", "0", "4,115", "leakage_recovery.rst"
+   "tile, second clean checkout", "61cc1c9", "sign-off (PASS)", "+39.7", "0", "+10.3", "0", "0", "2,651", "make_signoff_run2.rst"
+   "tile, second clean checkout, recovery ECO", "c264f8e", "sign-off (PASS)", "+20.0", "0", "+10.3", "0", "0", "2,651", "make_signoff_run2.rst"
+   "top, second clean checkout", "61cc1c9", "final (flow parasitics)", "+10.7", "0", "-16.4", "0", "0", "-", "make_signoff_run2.rst"
+   "top, second clean checkout, timing ECO", "61cc1c9", "sign-off (FAIL: shift hold)", "+6.4", "0", "-2.6 (shift)", "0", "0", "3,980", "make_signoff_run2.rst"

@@ -24,10 +24,10 @@ ffe_tile_eco,core_area_um2,5005.26
 ffe_tile_eco,die_area_um2,5318.08
 ffe_tile_eco,excepted_endpoints,0
 ffe_tile_eco,exceptions,2
-ffe_tile_eco,hold_slack_ns,0.011818
+ffe_tile_eco,hold_slack_ns,0.010254
 ffe_tile_eco,period_ns,0.889
-ffe_tile_eco,power_mw,11.876
-ffe_tile_eco,setup_slack_ns,0.019991
+ffe_tile_eco,power_mw,11.8924
+ffe_tile_eco,setup_slack_ns,0.019998
 ffe_tile_eco,synth_cells,21596
 ffe_tile_eco,timed_endpoints,5156
 ffe_tile_eco,wire_length_um,142807

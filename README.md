@@ -13,61 +13,67 @@ eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 
 ## Status
 
-**Both levels give SIGNOFF PASS**, recorded in runs/signoff.csv: ffe_tile at
-commit 0523b05 and ffe_top at commit 40279c3 (run 4 and its timing ECO,
-runs/top_run4.rst). The tile after its leakage recovery ECO passes too
-(feec972). The block is **not released**: the top was built stage by stage
-in the working build folder, not by `make signoff` from a clean checkout, and
-the top's leakage recovery, the hand-off views and release 1.0 are still to
-come (issue 9). Each figure below names the run and commit that made it; the
-README is current at the commit that last changed it.
+**Both levels have given SIGNOFF PASS**, recorded in runs/signoff.csv:
+ffe_tile at commit 0523b05 and ffe_top at commit 40279c3 (run 4 and its
+timing ECO, runs/top_run4.rst), both built stage by stage in the working
+build folder. The block is **not released**. Figures below name the run and
+commit that made them; this README is current at the commit that last
+changed it.
 
-What changed in this round of closure work (issue 8), run 4 against run 3:
+This round (issues 8 and 9):
 
-- R1's flops are placed beside their sample pins (place.tcl). Placement had
-  pulled 58 of them up to 318 um east, and run 3 missed setup there by
-  12.6 ps.
-- Global route repairs hold with 20 ps and slew with a quarter of each limit
-  in hand, since the routed top had read up to 21.1 ps less hold and twice
-  the slew. Hold misses after routing went from 87 endpoints to none, and
-  slew misses at SS from 265 to 26.
-- The tile's views give each input check as a table over the input slew,
-  measured from the clock edge, and every output both its late and its early
-  arc. The views agree with flat timing within 5.1 ps at SS and FF in both
-  modes (runs/hier_compare.rst, runs/top_run4.rst), against 19.1 ps before.
-  The inputs' slew limit is the tables' last slew, 200 ps, and views.tcl
-  stops if the tile's own nets then miss theirs.
-- The timing ECO (make top-fix) routes again after DRT-1231 and skips routing
-  when it changes nothing. On run 4 it added 28 cells, resized 10 and routed
-  clean.
-- doc/handoff.rst gives the hand-off notes (first issue).
+- **A second whole build from a clean checkout** (`make signoff
+  NUM_CORES=12`, a clone of 61cc1c9, runs/make_signoff_run2.rst). The tile
+  repeated its recorded build exactly and signed off, and so did its
+  leakage recovery. The top built to GDS and through its timing ECO, but its
+  sign-off missed hold in shift at FF by 2.6 ps on three scan links into
+  u_axi_port, whose registers run on clk_core only in shift. The timing ECO
+  repaired with the functional constraints only; commit 7366364 makes it
+  list the shift mode's endpoints under the hold margin and delay them.
+- **Leakage recovery of both levels** (runs/leakage_recovery.rst). A trial
+  on the run-4 databases took the standard cells' TT leakage from 212.4 to
+  52.6 uW in total (tile 18.31 to 4.86 uW, top 65.98 to 13.69 uW) and RVT
+  to 93.6% of cells, with setup at the flow's margins (+20.0 ps in the tile,
+  +10.0 ps at the top). It found two faults, now fixed: the tile's ECO had
+  slowed its port paths, which left the top at -12.3 ps on the tile's new
+  views (the tile now keeps its 1,530 port-path cells), and the tile's
+  abstract carried the cells' threshold implants, so that the recovered
+  top's sign-off failed its macros check (commit a793854 leaves them out).
+  The recovered tile signs off; no recovered top has signed off yet.
+- **Views committed**: views/ holds the LEF and Liberty of both recovered
+  levels, compared with each build by [[rebuilt]] in the ECO's sign-off
+  configurations. The top's models now carry late and early output arcs,
+  as the tile's do.
 
 Closed:
 
 - RTL of both levels, the reference model and the self-checking testbench:
-  all ten runs pass against the model, with coverage and mutants, also inside
-  both sign-off runs.
+  all ten runs pass against the model, with coverage and mutants, also
+  inside every sign-off run.
 - ffe_tile: SIGNOFF PASS, recorded (setup +39.7 ps at SS, hold +10.3 ps at
-  FF, drop 0.381%), commit 0523b05.
-- ffe_tile after the leakage recovery ECO: SIGNOFF PASS, recorded (RVT 97.8%,
-  TT leakage 18.3 to 3.6 uW, setup +20.0 ps, hold +11.8 ps), commit feec972
-  (runs/eco_tile.rst).
-- ffe_top: SIGNOFF PASS, recorded (setup +17.3 ps at SS, hold +5.5 ps at FF,
-  drop 1.447%/1.421%, DRC and LVS clean), commit 40279c3.
-- Flat timing across the hierarchy passes at SS and FF in both modes on run 4
-  after its ECO (make flat-timing).
+  FF, drop 0.381%), commit 0523b05; repeated by the clean-checkout run.
+- ffe_tile after the leakage recovery ECO: SIGNOFF PASS in the
+  clean-checkout run (setup +20.0 ps, hold +10.3 ps, 11.89 mW), with the
+  tile's port paths kept.
+- ffe_top, run 4 after its timing ECO: SIGNOFF PASS, recorded (setup
+  +17.3 ps at SS, hold +5.5 ps at FF, drop 1.447%/1.421%, DRC and LVS
+  clean), commit 40279c3. Flat timing across the hierarchy passes at SS and
+  FF in both modes on it.
 - signoff/pending is empty.
 
 Open:
 
-- A clean-checkout run of `make signoff` (issue 8's last condition). A
-  rebuild from the present commit reads the tile views with the 200 ps limit
-  from the start, so its top will differ from run 4.
-- The routed clock tree still spreads to 58.1 ps over all registers at SS
-  against 38.1 ps after the tree; hold is met, with 1,855 hold buffers at the
-  tree and 435 at global route.
-- The leakage recovery of the top, the hand-off views from the recovery
-  databases, the Vt and leakage report and release 1.0 (issue 9).
+- Issue 8: a clean-checkout `make signoff` that signs off both levels. The
+  run of 61cc1c9 failed the top on shift hold (above); the fix has run
+  through the ECO's repair but not yet through a whole build.
+- Issue 9: the recovered top's sign-off, the release run with `signoff run
+  --release` on each configuration, and release 1.0. The committed views
+  come from the clean-checkout run's databases written with the scripts of
+  4f0bb10; that the next whole build writes the same views is expected from
+  the flow repeating exactly at 12 threads, not yet shown for the top.
+- The routed clock tree spreads further than the tree: 58.1 ps against
+  38.1 ps at SS in run 4, and 84.9 ps against 29.7 ps in the clean-checkout
+  run, where global route then added 1,739 hold buffers (run 4: 435).
 - The tile's rule that its table flops clear at every reset is checked only
   through the top (mutant 94, runs/mutants.rst).
 
@@ -97,7 +103,7 @@ runs/top_run4.rst).
 | Channels between tiles | at most 12 um | 10.0 um | top floorplan, ef10116 |
 | Clock skew | sign-off port skew | port registers within 21.6 ps of the mean at SS (limit 44.5 ps); 58.1 ps over all registers at SS in the flow's report | top sign-off, run 4 |
 | SLVT share | at most 25% at each level | tile 5.4%, top 15.1%, total 6.8% | run 4, make vt-mix |
-| RVT share | at least 35% after recovery | tile 97.8% after its recovery ECO (TT leakage 18.3 to 3.6 uW); top not yet recovered (43.6% before) | make tile-eco-report, feec972; run 4, make vt-mix |
+| RVT share | at least 35% after recovery | tile 94.0%, top 91.4%, total 93.6% after recovery; TT leakage of the standard cells 212.4 to 52.6 uW in total | trial of make tile-eco and top-eco on run 4, scripts of 5cddb5b (runs/leakage_recovery.rst) |
 | Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.353% (VDD) and 0.381% (VSS), top 1.447% (VDD) and 1.421% (VSS) | tile sign-off; top sign-off, 40279c3 |
 | DRC, LVS | no error beyond a stock block's | both levels pass (deck of 258 rules at the top, 0 shorts, 0 opens) | both sign-offs |
 
@@ -111,7 +117,8 @@ runs/top_run4.rst).
 | tests/ | the case generator, the generated cases (tests/cases), and the project's own checks |
 | flow/ | ORFS configurations, constraints by mode and the hook scripts of both levels |
 | designs/, signoff/ | sign-off configuration of each level, the locked limits and the open items |
-| doc/ | specification, interface and register map, design review record |
+| doc/ | specification, interface and register map, design review record, hand-off notes |
+| views/ | the committed LEF and Liberty views of both recovered levels (generated, see views/README.rst) |
 | runs/ | the run table and a record of each run that decided something |
 
 ## Tools
@@ -126,7 +133,7 @@ project's sign-off. Python packages are listed in requirements.txt.
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: model tests, cases against their generator, testbench with coverage and mutants, the tile through global placement with its checks, top synthesis and floorplan, early sign-off of both levels |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the project's own checks on the final databases with their planted faults; summary in build/signoff_all/summary.txt |
+| `make signoff` | both levels from their sources to GDS, their timing and leakage recovery ECOs, `signoff run` on each of the four configurations, the hand-off views and the project's own checks with their planted faults; summary in build/signoff_all/summary.txt. Give NUM_CORES=12, the count at which the build repeats the recorded one |
 | `make tile-final`, `make top-final` | one level to GDS (build/ffe_tile, build/ffe_top); `-place`, `-cts`, `-route` stop earlier |
 | `make top-grt` | the top to global route with its repair, where a run is judged before detailed routing |
 | `make top-fix` | the timing ECO on the routed top (slew, setup and hold), into the flow variant fix, which the top's sign-off reads |
@@ -136,7 +143,7 @@ project's sign-off. Python packages are listed in requirements.txt.
 | `make excerpts` | the ten worst setup and hold endpoints of each level, mode and corner from the final netlists, into runs/excerpts |
 | `make hier-compare` | the worst 100 setup and 100 hold paths through the tile pins, timed on the tile's views and flat, each mode and corner, against a 10 ps bound |
 | `make tile-eco`, `make top-eco` | the leakage recovery ECO on a level's final database, with `-signoff` and `-report` targets |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDCs of both routed levels into build/handoff |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDCs of both recovered levels into build/handoff; `make handoff-views` copies the LEF and Liberty into views/ |
 | `make pictures`, `make pictures-routed` | layout pictures into doc/images |
 
 The test command that CI runs (.ci/run) is `make test`.
