@@ -790,8 +790,9 @@ of Table 18 exceed it: up to 617.4 ps on single-cycle inputs, where the
 split allows 550 ps. The tile's input paths are shorter than their 312 ps,
 so the top's timing on the views passes, but the tile's constraints do not
 hold them there. A later change to the tile, such as its Vt recovery, could
-use that time and fail only at the top. Setting the tile's maximum input
-delay of each port group from Table 18 is open.
+use that time and fail only at the top; the recovery therefore keeps the
+tile's port paths (section 11). Setting the tile's maximum input delay of
+each port group from Table 18 is open.
 
 Table 18 gives the arrivals that the top delivers at the tile inputs, counted
 from the mean clock arrival at the tile's flops (the tile pin's clock arrival
@@ -962,6 +963,15 @@ below the flow's hold margin or its frozen value, whichever is lower. Each
 mode is then timed at each corner alone and takes back the swaps on any path
 that it finds short of that rule. The ECO goes as far as timing allows, which
 can be well past the RVT floor.
+
+The tile's ECO keeps every cell on its port paths: the fan-out of each data
+input up to and including the capturing registers, and the fan-in of each
+output back to the launching registers. The top is closed on the tile's
+views, and section 8.2 shows that the tile's own constraints do not hold its
+port paths to the time that the top leaves them, so a swap there could fail
+only at the top. On the run-4 databases it did: with the recovered tile's
+views the frozen top read -12.3 ps at scan_out[13] (runs/leakage_recovery.rst).
+The tile's ECO runs first, and the top's runs on the recovered tile's views.
 
 Each step of threshold costs about ten times the leakage in the TT Liberty of
 the kit, as Table 21 shows for one small gate (averaged over its input
