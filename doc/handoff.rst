@@ -646,6 +646,9 @@ signoff/pending lists no item. The open items are listed below.
   (runs/make_signoff_run2.rst) signed off the tile and its recovery, and
   its top missed hold in shift at FF by 2.6 ps. The timing ECO now repairs
   the shift mode's hold too (commit 7366364); no whole build has run it.
+  The same run's flat timing missed hold by up to 4.4 ps on the path from
+  scan_in[19] into u_feeder/r1_data[98], which the top's sign-off meets;
+  the cause is not yet shown (runs/make_signoff_run2.rst, section 5).
 - No recovered top has signed off. On the trial, its sign-off failed only
   the macros check, on the implants in the tile's abstract, which commit
   a793854 leaves out, and record, which a recorded run writes.

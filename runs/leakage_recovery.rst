@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Leakage recovery ECO of both levels, Vt and leakage
-==================================================
+===================================================
 
 The leakage recovery ECO (make tile-eco and make top-eco, with
 flow/scripts/vt_swap.tcl) swaps LVT and SLVT cells of a frozen, routed
@@ -107,7 +107,7 @@ Against the first tile ECO (runs/eco_tile.rst, Table 4: 3,696 swapped,
 eight tiles.
 
 1.3 Sign-off of the trial
-------------------------
+-------------------------
 
 make tile-eco-signoff on the trial's recovered tile gave SIGNOFF PASS
 ffe_tile_eco (29 passed). make top-eco-signoff on the trial's recovered top
@@ -150,6 +150,21 @@ extraction::
    vt_swap: swapped shift_slow: slow setup 1698.7 ps, hold 29.9 ps
    vt_swap: frozen shift_fast: fast setup 3434.6 ps, hold -2.6 ps
    vt_swap: swapped shift_fast: fast setup 3277.7 ps, hold 2.8 ps
+
+make top-eco-report on this run gave Table 2.
+
+.. table:: Table 2. Clean-checkout run of 61cc1c9 (make top-eco-report)
+
+   =====  ======  =======  =====  =====  =====  =======  =======  ======  =======  =======
+   Level  State   Cells    RVT %  LVT %  SLVT   TT uW    func S   func H  shift S  shift H
+   =====  ======  =======  =====  =====  =====  =======  =======  ======  =======  =======
+   tile   frozen  21,383   80.6   14.0   5.4    18.306   +39.7    +10.3   +4703.4  +12.7
+   tile   ECO     21,383   94.0   5.8    0.2    4.857    +20.0    +10.2   +4703.5  +12.6
+   top    frozen  28,785   45.1   39.5   15.3   63.037   +6.4     +5.3    +2357.6  -2.6
+   top    ECO     28,785   91.4   7.2    1.4    12.837   +7.2     +9.4    +1698.4  +2.8
+   total  frozen  199,849  75.5   17.7   6.8    209.484  -        -       -        -
+   total  ECO     199,849  93.6   6.0    0.4    51.695   -        -       -        -
+   =====  ======  =======  =====  =====  =====  =======  =======  ======  =======  =======
 
 The frozen top of this run misses hold in shift at FF by 2.6 ps
 (runs/make_signoff_run2.rst, section 4). The ECO holds each endpoint to its

@@ -61,23 +61,23 @@ The top took 8,659 s from synthesis to GDS on 12 threads: global placement
 
 .. table:: Table 2. ffe_top, this run against run 4 (runs/top_run4.rst)
 
-   ===============================  ==================  ==================
-   Figure                           This run            Run 4
-   ===============================  ==================  ==================
-   clk_core skew after the tree,    29.7, 35.7 ps       38.1, 34.8 ps
-   SS and FF
-   hold buffers at the tree         1,718               1,855
-   slew repair at global route      2,729 buffers on    2,223 buffers on
-                                    1,655 nets, 1,797 s 1,622 nets, 1,257 s
-   hold buffers at global route     1,739               435
-   clk_core skew routed, SS and FF  84.9, 62.6 ps       58.1, 36.7 ps
-   flow's final timing (own         setup +10.7 ps SS,  setup -12.0 ps SS,
-   extraction)                      hold -16.4 ps FF    hold +1.1 ps FF
-   slew misses before the ECO       81                  26
-   timing ECO                       53 new, 45 resized, 28 new, 10 resized
-                                    196 nets routed
-                                    again, 3,401 s
-   ===============================  ==================  ==================
+   ==================================  ========================  ========================
+   Figure                              This run                  Run 4
+   ==================================  ========================  ========================
+   clk_core skew after the tree, SS    29.7, 35.7 ps             38.1, 34.8 ps
+   and FF
+   hold buffers at the tree            1,718                     1,855
+   slew repair at global route         2,729 buffers on 1,655    2,223 buffers on 1,622
+                                       nets, 1,797 s             nets, 1,257 s
+   hold buffers at global route        1,739                     435
+   clk_core skew routed, SS and FF     84.9, 62.6 ps             58.1, 36.7 ps
+   flow's final timing (own            setup +10.7 ps SS, hold   setup -12.0 ps SS, hold
+   extraction)                         -16.4 ps FF               +1.1 ps FF
+   slew misses before the timing ECO   81                        26
+   timing ECO                          53 new, 45 resized, 196   28 new, 10 resized
+                                       nets routed again, 3,401
+                                       s
+   ==================================  ========================  ========================
 
 The tree came out tighter than run 4's, but the routed tree spread further,
 and global route added four times the hold buffers. This run's tile views
@@ -105,11 +105,50 @@ SS and delay them. On this run's fixed top the FF list named the three
 misses and seven more endpoints under 5 ps, and a session without routing
 put one buffer before each; the full ECO with routing has not run.
 
-5 Not reached or not run
+5 Steps after the top's sign-off
+================================
+
+- make handoff (140 s) wrote the views with the scripts of the clone. The
+  committed views (views/) were written apart from the run, from its
+  recovered databases with the scripts of 4f0bb10 (commit 87d826f).
+- make top-eco-signoff was stopped by hand after 7 s, since the trial on
+  run 4 had shown that it fails the macros check on the tile's implants,
+  which this run's abstract still holds. Its cores went to a test of the
+  timing ECO's shift hold repair (section 4).
+- make top-eco-report (134 s) gave Table 2 of runs/leakage_recovery.rst:
+  RVT 93.6% of all cells after the recovery, and the standard cells' TT
+  leakage 209.5 uW before and 51.7 uW after, in total.
+- The own checks xcheck, scan-tile, scan-top, vt-mix (frozen and recovered)
+  and their planted faults passed.
+- make flat-timing failed on hold, and its planted fault failed as it must.
+  Setup passed in both modes at both corners (+6.4 ps at SS in func).
+
+.. table:: Table 3. Flat timing of the frozen levels, worst hold (ps)
+
+   =====  ======  =====  =====================================================
+   Mode   Corner  Hold   Endpoint
+   =====  ======  =====  =====================================================
+   func   SS      -4.4   u_feeder/r1_data[98]/SI, from scan_in[19]
+   func   FF      -2.6   the same
+   shift  SS      -4.2   the same
+   shift  FF      -2.6   u_axi_port/s_axi_rdata[28]/SI, as sign-off found it
+   =====  ======  =====  =====================================================
+
+The path from scan_in[19] meets hold in the top's sign-off (+7.1 ps at SS
+in func and +7.4 ps in shift are the worst over all paths there). Its
+input budget is counted from the clock arrival at a reference register
+that the SDC's at_mean_arrival chooses near the mean arrival of all
+registers. The likely cause, not yet checked, is that in flat timing the
+tiles' flops join that mean, with the tiles' insertion delay, so that the
+reference and every port budget of clk_core move. This run is the first
+in which flat timing failed on a port path. It stays a listed miss until
+the cause is shown and the check or the top is mended.
+
+6 Not reached or not run
 ========================
 
-- The session's landing stopped the run during the steps after the top's
-  sign-off; section 6 gives what they had reached.
+- The session's landing stopped the run in its last own checks; section 5
+  gives what they had reached.
 - The frozen top does not sign off in this run (section 4), so issue 8's
   condition of a clean-checkout SIGNOFF PASS at both levels is not met.
 - The top's recovery ECO ran with the abstract that still held the tile's

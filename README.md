@@ -64,8 +64,12 @@ Closed:
 Open:
 
 - Issue 8: a clean-checkout `make signoff` that signs off both levels. The
-  run of 61cc1c9 failed the top on shift hold (above); the fix has run
-  through the ECO's repair but not yet through a whole build.
+  run of 61cc1c9 failed the top on shift hold (above); the fix has not yet
+  run through a whole build. Its flat timing also failed hold, by 4.4 ps at
+  SS on the path from scan_in[19] into u_feeder/r1_data[98], which the
+  top's sign-off meets; the port budgets' reference register probably moves
+  when the tiles are flat (not yet shown; runs/make_signoff_run2.rst,
+  section 5).
 - Issue 9: the recovered top's sign-off, the release run with `signoff run
   --release` on each configuration, and release 1.0. The committed views
   come from the clean-checkout run's databases written with the scripts of
