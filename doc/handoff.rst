@@ -648,7 +648,8 @@ signoff/pending lists no item. The open items are listed below.
   the shift mode's hold too (commit 7366364); no whole build has run it.
   The same run's flat timing missed hold by up to 4.4 ps on the path from
   scan_in[19] into u_feeder/r1_data[98], which the top's sign-off meets;
-  the cause is not yet shown (runs/make_signoff_run2.rst, section 5).
+  with the tiles flat, the port budgets' reference register moves and the
+  budget starts 11.5 ps earlier (runs/make_signoff_run2.rst, section 5).
 - No recovered top has signed off. On the trial, its sign-off failed only
   the macros check, on the implants in the tile's abstract, which commit
   a793854 leaves out, and record, which a recorded run writes.

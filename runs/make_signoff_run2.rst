@@ -134,15 +134,17 @@ put one buffer before each; the full ECO with routing has not run.
    shift  FF      -2.6   u_axi_port/s_axi_rdata[28]/SI, as sign-off found it
    =====  ======  =====  =====================================================
 
-The path from scan_in[19] meets hold in the top's sign-off (+7.1 ps at SS
-in func and +7.4 ps in shift are the worst over all paths there). Its
-input budget is counted from the clock arrival at a reference register
-that the SDC's at_mean_arrival chooses near the mean arrival of all
-registers. The likely cause, not yet checked, is that in flat timing the
-tiles' flops join that mean, with the tiles' insertion delay, so that the
-reference and every port budget of clk_core move. This run is the first
-in which flat timing failed on a port path. It stays a listed miss until
-the cause is shown and the check or the top is mended.
+The path from scan_in[19] meets hold in the top's sign-off, by +7.2 ps at
+SS in func. Its input budget is counted from the clock arrival at a
+reference register that the SDC's at_mean_arrival chooses near the mean
+arrival of all registers. In sign-off, which reads the tiles as macros,
+the budget starts at 470.4 ps (u_csr/thresholds[12]/CLK); in flat timing,
+where the tiles' flops are registers too, it starts at 458.9 ps, 11.5 ps
+earlier, while the capturing flop's clock arrives at 544.8 ps in both.
+Flat timing thus moves every clk_core port budget, and this run is the
+first in which that crossed zero. The flat check should take its port
+budgets from the top's own registers, as sign-off does; until it does,
+this stays a listed miss.
 
 6 Not reached or not run
 ========================

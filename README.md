@@ -67,9 +67,10 @@ Open:
   run of 61cc1c9 failed the top on shift hold (above); the fix has not yet
   run through a whole build. Its flat timing also failed hold, by 4.4 ps at
   SS on the path from scan_in[19] into u_feeder/r1_data[98], which the
-  top's sign-off meets; the port budgets' reference register probably moves
-  when the tiles are flat (not yet shown; runs/make_signoff_run2.rst,
-  section 5).
+  top's sign-off meets: with the tiles flat, the port budgets' reference
+  register moves and the budget starts 11.5 ps earlier
+  (runs/make_signoff_run2.rst, section 5). The flat check is to take its
+  port budgets from the top's own registers.
 - Issue 9: the recovered top's sign-off, the release run with `signoff run
   --release` on each configuration, and release 1.0. The committed views
   come from the clean-checkout run's databases written with the scripts of
