@@ -39,7 +39,9 @@ This round (issues 8 and 9):
   views (the tile now keeps its 1,530 port-path cells), and the tile's
   abstract carried the cells' threshold implants, so that the recovered
   top's sign-off failed its macros check (commit a793854 leaves them out).
-  The recovered tile signs off; no recovered top has signed off yet.
+  On the clean-checkout run the same report gave 209.5 to 51.7 uW and RVT
+  at 93.6%. The recovered tile signs off (recorded as ffe_tile_eco); no
+  recovered top has signed off yet.
 - **Views committed**: views/ holds the LEF and Liberty of both recovered
   levels, compared with each build by [[rebuilt]] in the ECO's sign-off
   configurations. The top's models now carry late and early output arcs,
