@@ -88,7 +88,9 @@ top-final: top-views
 # clk_core, so their scan links get a hold check that the functional mode
 # does not make (the clean-checkout run of 61cc1c9 missed it by 2.6 ps at
 # FF): the shift mode's endpoints under the hold margin are listed at FF
-# and SS first, and the ECO puts delay buffers before them.
+# and SS first, and the ECO puts delay buffers before them. The same is
+# done for the top's endpoints under the margin in flat timing, in both
+# modes at both corners, whose port budgets count from another reference.
 FFE_TOP_FIX      := $(FFE_TOP_WORK)/results/asap7/ffe_top/fix
 FFE_TOP_FIX_WORK := $(FFE_TOP_WORK)/fix
 
@@ -116,14 +118,38 @@ define ffe_top_shift_hold
 	grep '^hold_endpoints' $(FFE_TOP_FIX_WORK)/shift_hold_$(1).log
 endef
 
+# Hold in flat timing, with the tile's final netlist linked in, for one
+# mode and corner (flow/scripts/hold_endpoints.tcl in sta): $(1) the mode,
+# $(2) the corner, $(3) its kit Liberty
+FFE_TOP_TILE_FINAL := $(FFE_TOP_ROOT)/build/ffe_tile/results/asap7/ffe_tile/base
+
+define ffe_top_flat_hold
+	cd $(FFE_TOP_ROOT) && FLAT_CORNER=$(2) FLAT_LIBS="$(3) $(FFE_TOP_SRAM_LIB)" FLAT_PROPAGATED=1 \
+	  FLAT_TOP_NETLIST=$(FFE_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FFE_TOP_RESULTS)/6_final.spef \
+	  FLAT_TILE_NETLIST=$(FFE_TOP_TILE_FINAL)/6_final.v FLAT_TILE_SPEF=$(FFE_TOP_TILE_FINAL)/6_final.spef \
+	  FLAT_SDC=$(FFE_TOP_FLOW)/ffe_top_$(1).sdc FLAT_REPORT=$(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).rpt \
+	  HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) HOLD_OUT=$(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).tsv \
+	  timeout 1800 sta -no_init -exit flow/scripts/hold_endpoints.tcl > $(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).log; exit 1; }
+	grep '^hold_endpoints: [0-9]' $(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).log
+endef
+
+FFE_TOP_FLAT_HOLD_LISTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FFE_TOP_FIX_WORK)/flat_hold_$(mode)_$(corner).tsv))
+
 $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_final.spef \
                             $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TILE_VIEWS)/ffe_tile_fast.lib \
                             $(FFE_TOP_ROOT)/flow/scripts/timing_eco.tcl $(FFE_TOP_FLOW)/ffe_top_func.sdc \
-                            $(FFE_TOP_ROOT)/flow/scripts/hold_endpoints.tcl $(FFE_TOP_FLOW)/ffe_top_shift.sdc
+                            $(FFE_TOP_ROOT)/flow/scripts/hold_endpoints.tcl $(FFE_TOP_FLOW)/ffe_top_shift.sdc \
+                            $(FFE_TOP_ROOT)/flow/scripts/flat_load.tcl \
+                            $(FFE_TOP_TILE_FINAL)/6_final.v $(FFE_TOP_TILE_FINAL)/6_final.spef
 	rm -rf $(FFE_TOP_FIX_WORK) $(foreach folder,results logs reports objects,$(FFE_TOP_WORK)/$(folder)/asap7/ffe_top/fix)
 	mkdir -p $(FFE_TOP_FIX) $(FFE_TOP_FIX_WORK)
 	$(call ffe_top_shift_hold,fast,$(call kit_libs,FF))
 	$(call ffe_top_shift_hold,slow,$(call kit_libs,SS))
+	$(call ffe_top_flat_hold,func,slow,$(call kit_libs,SS))
+	$(call ffe_top_flat_hold,func,fast,$(call kit_libs,FF))
+	$(call ffe_top_flat_hold,shift,slow,$(call kit_libs,SS))
+	$(call ffe_top_flat_hold,shift,fast,$(call kit_libs,FF))
 	cd $(FFE_TOP_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCAN_FREE=1 \
 	  MIN_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(call ffe_top_setting,MAX_ROUTING_LAYER) \
@@ -137,7 +163,7 @@ $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_
 	  ECO_SETUP_MARGIN=$(call ffe_top_setting,SETUP_SLACK_MARGIN) \
 	  ECO_HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) \
 	  ECO_FILL="$(FFE_TOP_FILL)" ECO_DONT_USE="$(FFE_TOP_DONT_USE)" \
-	  ECO_HOLD_LISTS="$(FFE_TOP_FIX_WORK)/shift_hold_fast.tsv $(FFE_TOP_FIX_WORK)/shift_hold_slow.tsv" \
+	  ECO_HOLD_LISTS="$(FFE_TOP_FIX_WORK)/shift_hold_fast.tsv $(FFE_TOP_FIX_WORK)/shift_hold_slow.tsv $(FFE_TOP_FLAT_HOLD_LISTS)" \
 	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=8 \
 	  ECO_ODB_OUT=$(FFE_TOP_FIX)/6_1_fill.odb ECO_LIST_OUT=$(FFE_TOP_FIX_WORK)/cells.tsv \
 	  ECO_DRC_OUT=$(FFE_TOP_FIX_WORK)/route_drc.rpt ECO_LOG=$(FFE_TOP_FIX_WORK)/timing_eco.log \

@@ -108,10 +108,12 @@ puts [format "timing_eco: %d slew misses left after repair_design and %d drivers
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
 
-# Hold in the other modes (hold_endpoints.tcl, ECO_HOLD_LISTS): each listed
-# endpoint under the margin gets delay buffers before its pin, as many as
-# its shortfall needs at ECO_HOLD_BUFFER_PS each. An endpoint whose path in
-# this session has too little setup slack for the delay is left, and named.
+# Hold in the other analyses (ECO_HOLD_LISTS): the shift mode on the tile's
+# views (hold_endpoints.tcl) and both modes in flat timing
+# (hold_endpoints.tcl in sta). Each listed endpoint under the margin gets
+# delay buffers before its pin, as many as its worst shortfall needs at
+# ECO_HOLD_BUFFER_PS each. An endpoint whose path in this session has too
+# little setup slack for the delay is left, and named.
 proc eco_other_mode_hold {} {
   if {![info exists ::env(ECO_HOLD_LISTS)]} { return }
   set shortfall {}
@@ -146,7 +148,7 @@ proc eco_other_mode_hold {} {
         -buffer_name eco_mode_hold_$inserted -net_name eco_mode_hold_net_$inserted
     }
   }
-  puts [format "timing_eco: %d endpoints of the other modes under the hold margin, %d buffers inserted, %d left%s" \
+  puts [format "timing_eco: %d endpoints under the hold margin in the other analyses, %d buffers inserted, %d left%s" \
           [dict size $shortfall] $inserted [llength $left] [expr {[llength $left] ? ": [join $left {, }]" : ""}]]
 }
 eco_other_mode_hold
