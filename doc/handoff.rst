@@ -650,6 +650,8 @@ signoff/pending lists no item. The open items are listed below.
   scan_in[19] into u_feeder/r1_data[98], which the top's sign-off meets;
   with the tiles flat, the port budgets' reference register moves and the
   budget starts 11.5 ps earlier (runs/make_signoff_run2.rst, section 5).
+  The timing ECO now delays the top's hold misses of flat timing as well
+  (commit 0c814d6); no whole build has run it.
 - No recovered top has signed off. On the trial, its sign-off failed only
   the macros check, on the implants in the tile's abstract, which commit
   a793854 leaves out, and record, which a recorded run writes.

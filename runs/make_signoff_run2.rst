@@ -142,9 +142,12 @@ the budget starts at 470.4 ps (u_csr/thresholds[12]/CLK); in flat timing,
 where the tiles' flops are registers too, it starts at 458.9 ps, 11.5 ps
 earlier, while the capturing flop's clock arrives at 544.8 ps in both.
 Flat timing thus moves every clk_core port budget, and this run is the
-first in which that crossed zero. The flat check should take its port
-budgets from the top's own registers, as sign-off does; until it does,
-this stays a listed miss.
+first in which that crossed zero. It stays a listed miss. Commit 0c814d6
+makes the timing ECO list the top's endpoints under the hold margin in
+flat timing too, in both modes at both corners, and delay them, so that
+the top meets hold in both analyses. On this run's frozen base the four
+lists named 79 endpoints, each found by name in the database; no ECO with
+them has run.
 
 6 Not reached or not run
 ========================

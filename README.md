@@ -71,8 +71,9 @@ Open:
   SS on the path from scan_in[19] into u_feeder/r1_data[98], which the
   top's sign-off meets: with the tiles flat, the port budgets' reference
   register moves and the budget starts 11.5 ps earlier
-  (runs/make_signoff_run2.rst, section 5). The flat check is to take its
-  port budgets from the top's own registers.
+  (runs/make_signoff_run2.rst, section 5). The timing ECO now also lists
+  the top's hold misses in flat timing and delays them (commit 0c814d6),
+  so that the top meets both analyses; no whole build has run it yet.
 - Issue 9: the recovered top's sign-off, the release run with `signoff run
   --release` on each configuration, and release 1.0. The committed views
   come from the clean-checkout run's databases written with the scripts of
