@@ -122,6 +122,11 @@ put one buffer before each; the full ECO with routing has not run.
   and their planted faults passed.
 - make flat-timing failed on hold, and its planted fault failed as it must.
   Setup passed in both modes at both corners (+6.4 ps at SS in func).
+  Flat timing of the recovered levels' netlists passed (752 s): setup
+  +1.5 ps at SS and hold +18.2 ps at SS and +5.4 ps at FF in func, setup
+  +400.1 ps and hold +2.8 ps at FF in shift. The swaps slowed the short
+  paths that missed; setup at SS kept only 1.5 ps, against +7.2 ps in the
+  ECO's own session on the tile's views.
 
 .. table:: Table 3. Flat timing of the frozen levels, worst hold (ps)
 
