@@ -663,8 +663,10 @@ signoff/pending lists no item. The open items are listed below.
   registers at SS in run 4 (38.1 ps after the tree) and to 84.9 ps in the
   clean-checkout run (29.7 ps after the tree), where global route then
   added 1,739 hold buffers.
-- The top's insertion delay is not recorded at any corner, nor is the
-  signed-off tile's insertion delay or skew (section 3).
+- Insertion delay and skew are recorded for the clean-checkout run of
+  61cc1c9 only (runs/make_signoff_run2.rst, section 5: the top's clk_core
+  registers at 460.1 to 545.7 ps at SS, the tile's at 163.5 to 185.7 ps),
+  not for the signed-off run 4 (section 3).
 - The top delivers single-cycle tile inputs up to 617.4 ps after the tiles'
   mean clock arrival, while the tile's constraints allow 550 ps (Souris-FFE
   specification, Table 18, top of commit a9ebd75). A tile change that uses

@@ -120,6 +120,20 @@ put one buffer before each; the full ECO with routing has not run.
   leakage 209.5 uW before and 51.7 uW after, in total.
 - The own checks xcheck, scan-tile, scan-top, vt-mix (frozen and recovered)
   and their planted faults passed.
+- make clock-report (flow/scripts/clock_skew.tcl, on the frozen databases
+  with their flow extraction) and its planted fault passed. Clock arrival
+  in ps, min, mean and max:
+
+  ==========  ===================  =====  ===================  ===================
+  Level       Sinks                Count  SS                   FF
+  ==========  ===================  =====  ===================  ===================
+  ffe_tile    clk_core registers   1,273  163.5, 174.5, 185.7  96.2, 106.3, 117.6
+  ffe_top     clk_core registers   2,803  460.1, 503.9, 545.7  289.2, 313.4, 352.7
+  ffe_top     clk_core tile pins   8      483.9, 491.7, 499.5  299.4, 305.3, 311.1
+  ffe_top     clk_core SRAM pins   6      433.6, 435.2, 436.3  267.3, 268.9, 270.0
+  ffe_top     clk_cfg registers    96     490.0, 492.5, 495.5  303.9, 306.1, 309.2
+  ==========  ===================  =====  ===================  ===================
+
 - make flat-timing failed on hold, and its planted fault failed as it must.
   Setup passed in both modes at both corners (+6.4 ps at SS in func).
   Flat timing of the recovered levels' netlists passed (752 s): setup
