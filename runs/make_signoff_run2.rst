@@ -171,8 +171,13 @@ them has run.
 6 Not reached or not run
 ========================
 
-- The session's landing stopped the run in its last own checks; section 5
-  gives what they had reached.
+- The run reached its end in 5 hours 6 minutes. Its summary
+  (runs/excerpts/make_signoff_run2_summary.txt) lists three failures: the
+  top's sign-off (section 4), the recovered top's sign-off, stopped by hand
+  (section 5), and flat timing (section 5). The tile's and the top's
+  floorplan checks, the tile's planted floorplan fault and the routed
+  pictures passed; the pictures were not committed, since the README's
+  picture is of the signed-off run 4.
 - The frozen top does not sign off in this run (section 4), so issue 8's
   condition of a clean-checkout SIGNOFF PASS at both levels is not met.
 - The top's recovery ECO ran with the abstract that still held the tile's
