@@ -168,8 +168,8 @@ the top meets hold in both analyses. On this run's frozen base the four
 lists named 79 endpoints, each found by name in the database; no ECO with
 them has run.
 
-6 Not reached or not run
-========================
+6 End of the run and what stays open
+====================================
 
 - The run reached its end in 5 hours 6 minutes. Its summary
   (runs/excerpts/make_signoff_run2_summary.txt) lists three failures: the
