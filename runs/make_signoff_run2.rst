@@ -103,7 +103,11 @@ constraints, so it never saw these checks; run 4 had met shift hold at FF by
 timing ECO list the shift mode's endpoints under the hold margin at FF and
 SS and delay them. On this run's fixed top the FF list named the three
 misses and seven more endpoints under 5 ps, and a session without routing
-put one buffer before each; the full ECO with routing has not run.
+put one buffer before each. The whole ECO of 7366364 was then started on
+this run's base in a folder of its own (6 threads): its repair put 46
+buffers before 41 listed endpoints and kept setup at +10.7 ps (estimated),
+and its detailed routing had 2,752 violations after the first iteration
+(the run's own ECO: 2,673) when the landing stopped it.
 
 5 Steps after the top's sign-off
 ================================
