@@ -520,8 +520,8 @@ ECO's sign-off configurations compare them with each new build
    ffe_top.gds, .v, .spef          make top-eco                  the recovered top's database, netlist and
                                                                  extraction (flow variant eco), copied by make
                                                                  handoff-top
-   ffe_top.lef                     make handoff-top              flow/scripts/write_handoff.tcl, every used layer
-                                                                 obstructed over the block
+   ffe_top.lef                     make handoff-top              flow/scripts/write_handoff.tcl, every used routing
+                                                                 and cut layer obstructed over the block
    ffe_top_slow.lib,               make handoff-top              flow/scripts/write_handoff.tcl, write_timing_model
    _typical.lib, _fast.lib                                       on the recovered tile's views and the SRAM's
                                                                  Liberty, one corner a session
@@ -567,10 +567,13 @@ its timed outputs has a late and an early arc, as the tile's outputs have
 (flow/scripts/liberty_arcs.tcl, shared by both levels), and the SDC's
 output load is left out of the arcs.
 
-The tile's abstract keeps obstructions on routing and cut layers only. The
-cells' threshold implants are left out: the top has no use for them, and
-they would differ between the frozen and the recovered tile, while the
-top's layout keeps the abstract it was made with.
+Both abstracts keep obstructions on routing and cut layers only
+(flow/scripts/abstract_layers.tcl, shared by views.tcl and
+write_handoff.tcl). The cells' threshold implants are left out: the level
+above has no use for them, and they would differ between the frozen and the
+recovered level, while the layout above keeps the abstract it was made
+with. Until commit 3e142b7 the top's abstract still carried the six implant
+layers over the whole block.
 
 The SDC files of both levels source /opt/signoff/sdc.tcl, the sign-off kit's
 port budget procedures (at_mean_arrival), which must be installed where the

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] ../scripts/liberty_arcs.tcl]
+source [file join [file dirname [file normalize [info script]]] ../scripts/abstract_layers.tcl]
 
 # ---------------------------------------------------------------- inputs
 foreach library $::env(VIEW_LIBS) {
@@ -181,34 +182,6 @@ if {[info exists ::env(VIEW_LEF_OUT)]} {
   }
   write_abstract_lef $::env(VIEW_LEF_OUT)
 
-  # The abstract keeps obstructions on routing and cut layers only. The
-  # cells' threshold implants are of no use to the level above, and they
-  # would tie the abstract to the Vt mix, which the leakage recovery ECO
-  # changes while the top's layout keeps the abstract it was made with.
-  set channel [open $::env(VIEW_LEF_OUT)]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set kept {}
-  set in_obstruction 0
-  set skip 0
-  set dropped {}
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
-    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
-      set in_obstruction 0
-      set skip 0
-    }
-    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
-      set layer [[ord::get_db_tech] findLayer $name]
-      if {$layer eq "NULL"} { error "views.tcl: the abstract names an unknown layer $name" }
-      set skip [expr {[$layer getType] ni {ROUTING CUT}}]
-      if {$skip} { lappend dropped $name }
-    }
-    if {!$skip} { lappend kept $line }
-  }
-  if {$in_obstruction} { error "views.tcl: the abstract's OBS section has no END" }
-  set channel [open $::env(VIEW_LEF_OUT) w]
-  puts -nonewline $channel [join $kept "\n"]
-  close $channel
-  puts "views.tcl: abstract without the obstructions on [join $dropped {, }]"
+  # Obstructions on routing and cut layers only (abstract_layers.tcl).
+  abstract_keep_routing_layers $::env(VIEW_LEF_OUT) views.tcl
 }

@@ -3,11 +3,14 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- abstract
-# Every layer that the level uses is obstructed over the whole block, and
-# only the pins are left open.
+# Every routing and cut layer that the level uses is obstructed over the
+# whole block, and only the pins are left open. Other layers' obstructions
+# are left out, as in the tile's abstract (abstract_layers.tcl).
 if {[info exists ::env(HANDOFF_LEF_OUT)]} {
+  source [file join [file dirname [file normalize [info script]]] abstract_layers.tcl]
   read_db $::env(HANDOFF_ODB)
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF_OUT)
+  abstract_keep_routing_layers $::env(HANDOFF_LEF_OUT) write_handoff.tcl
   exit
 }
 
