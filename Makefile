@@ -146,6 +146,18 @@ $(TILE_VIEWS)/insertion_delay.txt: $(TILE_FINAL) flow/ffe_tile/views.tcl flow/ff
 	rm -f $(TILE_VIEWS)/insertion_delay.txt
 	$(call tile_views,$(TILE_VIEW),$(TILE_VIEWS))
 
+# The top is built on the frozen tile's views committed in
+# views/ffe_tile_frozen, so that its build need not wait for the tile's;
+# the top's sign-off checks that they equal the views just built ([[rebuilt]]
+# in signoff/ffe_top.toml). After a change to the tile, make frozen-views
+# copies the new views there, to be committed.
+FROZEN_VIEW_FILES = ffe_tile.lef ffe_tile_slow.lib ffe_tile_fast.lib ffe_tile_typical.lib insertion_delay.txt
+
+.PHONY: frozen-views
+frozen-views: tile-views
+	mkdir -p views/ffe_tile_frozen
+	for file in $(FROZEN_VIEW_FILES); do cp $(TILE_VIEWS)/$$file views/ffe_tile_frozen/ || exit 1; done
+
 # ---------------------------------------------------------------- sign-off
 # SIGNOFF_ARGS passes more options to every sign-off run of make, such as
 # --record or --release.

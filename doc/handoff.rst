@@ -606,26 +606,24 @@ flow/scripts/make_signoff.sh are given in Table 17.
    ====  ==============================================  ================================================
    Step  Targets                                         Result
    ====  ==============================================  ================================================
-   1     make tile-final, tile-views                     tile from synthesis to GDS, its views
-   2     make tile-signoff, tile-eco, tile-eco-signoff   sign-off of the frozen tile, its recovery ECO
-         (beside steps 3 and 4, on a quarter of the      with views, and the ECO's sign-off
-         cores)
-   3     make top-final                                  top from synthesis to GDS on the tile's views
-   4     make top-fix                                    timing ECO on the routed top (flow variant fix)
-   5     make top-signoff, beside make top-eco           sign-off of the frozen top (variant fix), and
-                                                         the top's recovery ECO on the recovered tile's
-                                                         views (variant eco)
-   6     make handoff                                    hand-off views of both recovered levels
-   7     make top-eco-signoff, beside make               sign-off of the recovered top; Vt mix and TT
-         top-eco-report and vt-mix (recovered)           leakage before and after, each level and in
-                                                         total
-   8     make hier-compare on the frozen and on the      the tile's views against flat timing, frozen
-         recovered levels, beside step 9                 and recovered
-   9     make xcheck, scan-tile, scan-top, vt-mix,       the project's own checks on the frozen
-         flat-timing (frozen and recovered),             databases, each but the top's floorplan check
-         clock-report, tile-check,                       also on its planted fault
-         top-floorplan-check, hier-compare-fault
-   10    make pictures-routed                            layout pictures of both routed levels
+   1     make tile-final, tile-views, then               tile from synthesis to GDS and its views;
+         tile-signoff, tile-eco, tile-eco-signoff on a   sign-off of the frozen tile, its recovery ECO
+         quarter of the cores (beside steps 2 and 3)     with views, and the ECO's sign-off
+   2     make top-route, then top-final once the tile's  top from synthesis to GDS on the frozen tile's
+         GDS is written                                  committed views (views/ffe_tile_frozen)
+   3     make top-fix                                    timing ECO on the routed top (flow variant fix)
+   4     make top-signoff (half the cores)               sign-off of the frozen top (variant fix); it
+                                                         also compares the committed tile views with
+                                                         those of step 1
+   5     make top-eco, handoff, then top-eco-signoff     the top's recovery ECO on the recovered tile's
+         beside top-eco-report, vt-mix (recovered),      views (variant eco), the hand-off views, the
+         hier-compare and flat-timing of the recovered   recovered top's sign-off, the Vt mix and TT
+         levels (the other half, beside step 4)          leakage before and after, and the recovered
+                                                         levels against flat timing
+   6     make hier-compare, xcheck, scan-tile,           the project's own checks on the frozen
+         scan-top, vt-mix, flat-timing, clock-report,    databases, each but the top's floorplan check
+         tile-check, top-floorplan-check,                also on its planted fault, beside steps 4
+         hier-compare-fault, pictures-routed             and 5; layout pictures of both routed levels
    ====  ==============================================  ================================================
 
 SIGNOFF_ARGS passes options to every sign-off run, for example

@@ -53,10 +53,24 @@ committed = "views/ffe_tile/*.lib"
 built     = "$tile_work/eco_views/*.lib"
 '''
 
-TOP_VIEWS = '''# The tile's views come from its routed database; CI, which only places the
-# tile, gives -D tile_views=build/ffe_tile/placed_views.
+TOP_VIEWS = '''# The top is built and timed on the frozen tile's committed views
+# (views/ffe_tile_frozen, make frozen-views), which must equal the views of
+# the tile just built (make tile-views). CI, which only places the tile,
+# gives -D tile_views=build/ffe_tile/placed_views.
 [vars]
-tile_views = "build/ffe_tile/views"
+tile_views = "views/ffe_tile_frozen"
+
+[[rebuilt]]
+committed = "views/ffe_tile_frozen/*.lef"
+built     = "build/ffe_tile/views/*.lef"
+
+[[rebuilt]]
+committed = "views/ffe_tile_frozen/*.lib"
+built     = "build/ffe_tile/views/*.lib"
+
+[[rebuilt]]
+committed = "views/ffe_tile_frozen/insertion_delay.txt"
+built     = "build/ffe_tile/views/insertion_delay.txt"
 '''
 
 TOP_ECO_VIEWS = '''# The ECO writes its results as the flow variant eco beside the frozen

@@ -6,10 +6,24 @@ design  = "designs/ffe_top.json"
 # rising edges aligned, and the SDC times the two together.
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The tile's views come from its routed database; CI, which only places the
-# tile, gives -D tile_views=build/ffe_tile/placed_views.
+# The top is built and timed on the frozen tile's committed views
+# (views/ffe_tile_frozen, make frozen-views), which must equal the views of
+# the tile just built (make tile-views). CI, which only places the tile,
+# gives -D tile_views=build/ffe_tile/placed_views.
 [vars]
-tile_views = "build/ffe_tile/views"
+tile_views = "views/ffe_tile_frozen"
+
+[[rebuilt]]
+committed = "views/ffe_tile_frozen/*.lef"
+built     = "build/ffe_tile/views/*.lef"
+
+[[rebuilt]]
+committed = "views/ffe_tile_frozen/*.lib"
+built     = "build/ffe_tile/views/*.lib"
+
+[[rebuilt]]
+committed = "views/ffe_tile_frozen/insertion_delay.txt"
+built     = "build/ffe_tile/views/insertion_delay.txt"
 
 # The routed top is signed off after its hold ECO (make top-fix), which
 # writes the flow variant fix beside the flow's own result.

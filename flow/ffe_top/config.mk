@@ -12,7 +12,7 @@ export DESIGN_NAME = ffe_top
 # Views of the hardened tile and the capture SRAM
 # =============================================================================
 
-FFE_TILE_VIEWS ?= $(FFE_ROOT)/build/ffe_tile/views
+FFE_TILE_VIEWS ?= $(FFE_ROOT)/views/ffe_tile_frozen
 FFE_TILE_GDS   ?= $(FFE_ROOT)/build/ffe_tile/results/asap7/ffe_tile/base/6_final.gds
 export FFE_TILE_VIEWS
 FFE_TILE_LEF   ?= $(FFE_TILE_VIEWS)/ffe_tile.lef

@@ -6,7 +6,10 @@ FFE_TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FFE_TOP_FLOW    := $(FFE_TOP_ROOT)/flow/ffe_top
 FFE_TOP_WORK    := $(FFE_TOP_ROOT)/build/ffe_top
 FFE_TOP_RESULTS := $(FFE_TOP_WORK)/results/asap7/ffe_top/base
-FFE_TILE_VIEWS  ?= $(FFE_TOP_ROOT)/build/ffe_tile/views
+# The top is built on the frozen tile's committed views, so that it need not
+# wait for the tile's build; the top's sign-off compares them with the views
+# of the tile just built ([[rebuilt]] in signoff/ffe_top.toml).
+FFE_TILE_VIEWS  ?= $(FFE_TOP_ROOT)/views/ffe_tile_frozen
 NUM_CORES       ?= 4
 FLOW_HOME       ?= /opt/orfs/flow
 

@@ -3,11 +3,13 @@
 # make_signoff.sh : both levels to GDS, sign-off and the project's own checks
 # ============================================================================
 # Called by 'make signoff'. Builds the tile to GDS and its views, signs it
-# off, builds the top to GDS on those views, signs it off, runs the leakage
-# recovery ECO on both levels, writes the hand-off views of the recovered
-# levels and signs off the ECO's results, then runs the project's own checks
-# on the frozen databases, each with its planted fault. Steps that need
-# different inputs run side by side, with the cores shared between them.
+# off and runs its leakage recovery ECO; beside it, builds the top to GDS on
+# the frozen tile's committed views (views/ffe_tile_frozen, which the top's
+# sign-off compares with the views just built) and runs its timing ECO. Then
+# three branches run side by side: the top's sign-off; the top's leakage
+# recovery ECO, the hand-off views of the recovered levels and the ECO's
+# sign-off; and the project's own checks, each with its planted fault. The
+# cores are shared between the branches.
 # SIGNOFF_ARGS (for example --record) goes to every sign-off run.
 # Stages already built are kept by make. Every step runs, whatever the one
 # before it gave, so that the summary lists every miss; a step that fails or
@@ -53,18 +55,20 @@ verdict() {
 }
 
 # ---------------------------------------------------------------- ffe_tile
-step tile_final make tile-final NUM_CORES="$cores"
-step tile_views make tile-views NUM_CORES="$cores"
-
-# The tile's sign-off, its leakage recovery ECO and the ECO's sign-off need
-# only the tile, so they run beside the top's build on a quarter of the
-# cores (the top's build has the rest).
+# The tile's build, its sign-off, its leakage recovery ECO and the ECO's
+# sign-off, beside the top's build. The tile keeps NUM_CORES for its build,
+# the count at which it repeats; its later steps take a quarter.
 quarter=$(( cores / 4 > 0 ? cores / 4 : 1 ))
 half=$(( cores / 2 > 0 ? cores / 2 : 1 ))
 tile_eco=build/ffe_tile/results/asap7/ffe_tile/eco/6_final.odb
 top_eco=build/ffe_top/results/asap7/ffe_top/eco/6_final.odb
 eco_results=(build/ffe_tile/results/asap7/ffe_tile/eco build/ffe_top/results/asap7/ffe_top/eco)
+tile_gds_done=$logs/tile_final.done
+rm -f "$tile_gds_done"
 (
+  step tile_final make tile-final NUM_CORES="$cores"
+  touch "$tile_gds_done"
+  step tile_views make tile-views NUM_CORES="$cores"
   step tile_signoff make tile-signoff NUM_CORES=$quarter
   verdict "$logs/tile_signoff.log"
   step tile_eco make tile-eco NUM_CORES=$quarter
@@ -74,36 +78,45 @@ eco_results=(build/ffe_tile/results/asap7/ffe_tile/eco build/ffe_top/results/asa
 tile_branch=$!
 
 # ---------------------------------------------------------------- ffe_top
+# The top's final stage streams the tile's GDS into its own, so it waits for
+# the tile's build (done or failed) after routing.
+step top_route make top-route NUM_CORES="$cores"
+while [ ! -e "$tile_gds_done" ] && kill -0 $tile_branch 2>/dev/null; do sleep 30; done
 step top_final make top-final NUM_CORES="$cores"
 step top_fix make top-fix NUM_CORES="$cores"
 wait $tile_branch
 
-# The frozen top's sign-off reads the tile's report, and runs beside the
-# top's leakage recovery ECO, which starts from the same frozen database.
+# ---------------------------------------------------------------- three branches
+# The frozen top's sign-off, which reads the tile's report.
 step top_signoff make top-signoff NUM_CORES=$half &
 top_signoff=$!
-step top_eco make top-eco NUM_CORES=$((cores - half))
-wait $top_signoff
-verdict "$logs/top_signoff.log"
 
-# The hand-off views of the recovered levels come before the ECO's sign-off,
-# which compares the committed views with them.
-step handoff make handoff NUM_CORES="$cores"
-step top_eco_signoff make top-eco-signoff NUM_CORES=$half &
-top_eco_signoff=$!
-step eco_report make top-eco-report NUM_CORES=$((cores - half))
-step vt_mix_eco make vt-mix VT_ARGS=--recovered CHECK_TILE_ODB=$tile_eco CHECK_TOP_ODB=$top_eco
+# The top's leakage recovery ECO on the recovered tile's views, the hand-off
+# views of the recovered levels, which the ECO's sign-off compares with the
+# committed ones, and the checks that read the recovered levels.
+(
+  step top_eco make top-eco NUM_CORES=$((cores - half))
+  step handoff make handoff NUM_CORES=$((cores - half))
+  step top_eco_signoff make top-eco-signoff NUM_CORES=$((cores - half)) &
+  eco_signoff=$!
+  step eco_report make top-eco-report NUM_CORES=2
+  step vt_mix_eco make vt-mix VT_ARGS=--recovered CHECK_WORK=build/checks/recovered \
+    CHECK_TILE_ODB=$tile_eco CHECK_TOP_ODB=$top_eco
+  step hier_compare_eco make hier-compare HIER_STAGE=final HIER_WORK=build/checks/hier_eco \
+    HIER_VIEWS=build/ffe_tile/eco_views HIER_TILE=${eco_results[0]} \
+    HIER_TOP_NETLIST=${eco_results[1]}/6_final.v HIER_TOP_SPEF=${eco_results[1]}/6_final.spef
+  step flat_timing_eco make flat-timing FLAT_STAGE=final FLAT_WORK=build/checks/flat_eco \
+    FLAT_TILE_NETLIST=${eco_results[0]}/6_final.v FLAT_TILE_SPEF=${eco_results[0]}/6_final.spef \
+    FLAT_TOP_NETLIST=${eco_results[1]}/6_final.v FLAT_TOP_SPEF=${eco_results[1]}/6_final.spef
+  wait $eco_signoff
+  verdict "$logs/top_eco_signoff.log"
+) &
+eco_branch=$!
 
 # ---------------------------------------------------------------- own checks
-# The tile's views against flat timing, on the frozen levels and on the
-# recovered ones, beside the other checks (one timing session at a time
-# each).
-step hier_compare make hier-compare HIER_STAGE=final &
-hier_frozen=$!
-step hier_compare_eco make hier-compare HIER_STAGE=final HIER_WORK=build/checks/hier_eco \
-  HIER_VIEWS=build/ffe_tile/eco_views HIER_TILE=${eco_results[0]} \
-  HIER_TOP_NETLIST=${eco_results[1]}/6_final.v HIER_TOP_SPEF=${eco_results[1]}/6_final.spef &
-hier_eco=$!
+# The project's own checks on the frozen levels, one timing session at a
+# time.
+step hier_compare make hier-compare HIER_STAGE=final
 step xcheck make xcheck
 step xcheck_fault make xcheck-fault
 step scan_tile make scan-tile "${final_dbs[@]}"
@@ -113,19 +126,16 @@ step vt_mix make vt-mix "${final_dbs[@]}"
 step vt_mix_fault make vt-mix-fault "${final_dbs[@]}"
 step flat_timing make flat-timing FLAT_STAGE=final
 step flat_timing_fault make flat-timing-fault FLAT_STAGE=final
-step flat_timing_eco make flat-timing FLAT_STAGE=final FLAT_WORK=build/checks/flat_eco \
-  FLAT_TILE_NETLIST=${eco_results[0]}/6_final.v FLAT_TILE_SPEF=${eco_results[0]}/6_final.spef \
-  FLAT_TOP_NETLIST=${eco_results[1]}/6_final.v FLAT_TOP_SPEF=${eco_results[1]}/6_final.spef
 step clock_report make clock-report
 step clock_report_fault make clock-report-fault
-step tile_floorplan make tile-check NUM_CORES=$((cores - half))
-step tile_floorplan_fault make tile-floorplan-test NUM_CORES=$((cores - half))
-step top_floorplan make top-floorplan-check NUM_CORES=$((cores - half))
+step tile_floorplan make tile-check NUM_CORES=1
+step tile_floorplan_fault make tile-floorplan-test NUM_CORES=1
+step top_floorplan make top-floorplan-check NUM_CORES=1
 step hier_compare_fault make hier-compare-fault HIER_STAGE=final
 step pictures make pictures-routed
-wait $hier_frozen $hier_eco
-wait $top_eco_signoff
-verdict "$logs/top_eco_signoff.log"
+wait $top_signoff
+verdict "$logs/top_signoff.log"
+wait $eco_branch
 
 # A step of a branch that ran beside the main line marks its failure only in
 # the summary.
