@@ -41,7 +41,9 @@ The top is signed off on run 4 after its timing ECO (runs/top_run4.rst).
 Sections 3, 5, 7 and 9 still give the top's figures of run 3, the routed top
 of commit 5b9364c before its ECO, where run 4 has not been recorded in the
 same detail; the sign-off figures of run 4 are in runs/top_run4.rst, Table 7.
-Section 12 lists every item that is still open.
+Section 12 lists every item that is still open. ``signoff run --release``
+passes on ffe_tile and on ffe_tile_eco, in the fourth clean-checkout run of
+commit 370d799 (runs/make_signoff_run3.rst, section 3).
 
 Both outlines were fixed at RTL freeze and do not grow (Souris-FFE
 specification, Table 23). The tiles stand in two rows of four with 10 um
@@ -652,14 +654,25 @@ signoff/pending lists no item. The open items are listed below.
   with the tiles flat, the port budgets' reference register moves and the
   budget starts 11.5 ps earlier (runs/make_signoff_run2.rst, section 5).
   The timing ECO now delays the top's hold misses of flat timing as well
-  (commit 0c814d6); no whole build has run it.
+  (commit 0c814d6). The third clean-checkout run made that ECO and was cut
+  off before the top's sign-off; the fourth did not reach it in its session
+  (runs/make_signoff_run3.rst).
+- A whole run takes longer than a session on a slower machine of this
+  kind: about nine hours estimated for the run at 370d799 on the fourth
+  run's machine, and about seven and a half for the restructured run of
+  b7dd75c, which builds the top on the committed frozen tile views; about
+  four and a half on the machine of the second and third runs
+  (runs/make_signoff_run3.rst, section 5).
 - No recovered top has signed off. On the trial, its sign-off failed only
   the macros check, on the implants in the tile's abstract, which commit
   a793854 leaves out, and record, which a recorded run writes.
-- The committed views (views/) were written from the clean-checkout run's
-  databases with the scripts of 4f0bb10. That the next whole build writes
-  the same files rests on the flow repeating exactly at 12 threads, shown
-  for the tile only.
+- The committed views of the recovered levels (views/ffe_tile, ffe_top)
+  were written from the second clean-checkout run's databases with the
+  scripts of 4f0bb10. The tile's were rebuilt equal to them in the fourth run;
+  the top's are stale: its abstract has lost its implant obstructions
+  since (370d799), and its timing ECO has changed (7366364, 0c814d6), so
+  the next whole run's ECO sign-off fails its rebuilt check until they are
+  written again (make handoff-views) and committed.
 - The routed clock tree spreads further than the tree: to 58.1 ps over all
   registers at SS in run 4 (38.1 ps after the tree) and to 84.9 ps in the
   clean-checkout run (29.7 ps after the tree), where global route then

@@ -60,3 +60,6 @@ describes.
    "tile, second clean checkout, recovery ECO", "c264f8e", "sign-off (PASS)", "+20.0", "0", "+10.3", "0", "0", "2,651", "make_signoff_run2.rst"
    "top, second clean checkout", "61cc1c9", "final (flow parasitics)", "+10.7", "0", "-16.4", "0", "0", "-", "make_signoff_run2.rst"
    "top, second clean checkout, timing ECO", "61cc1c9", "sign-off (FAIL: shift hold)", "+6.4", "0", "-2.6 (shift)", "0", "0", "3,980", "make_signoff_run2.rst"
+   "top, third clean checkout (cut off), timing ECO", "3e142b7", "ECO detailed route (estimate)", "+10.7", "-", "+5.0", "-", "0", "-", "make_signoff_run3.rst"
+   "tile, fourth clean checkout", "370d799", "sign-off (PASS), then --release (PASS)", "+39.7", "0", "+10.3", "0", "0", "2,651", "make_signoff_run3.rst"
+   "tile, fourth clean checkout, recovery ECO", "370d799", "sign-off (PASS), then --release (PASS)", "+20.0", "0", "+10.3", "0", "0", "2,651", "make_signoff_run3.rst"

@@ -22,30 +22,33 @@ changed it.
 
 This round (issues 8 and 9):
 
-- **A second whole build from a clean checkout** (`make signoff
-  NUM_CORES=12`, a clone of 61cc1c9, runs/make_signoff_run2.rst). The tile
-  repeated its recorded build exactly and signed off, and so did its
-  leakage recovery. The top built to GDS and through its timing ECO, but its
-  sign-off missed hold in shift at FF by 2.6 ps on three scan links into
-  u_axi_port, whose registers run on clk_core only in shift. The timing ECO
-  repaired with the functional constraints only; commit 7366364 makes it
-  list the shift mode's endpoints under the hold margin and delay them.
-- **Leakage recovery of both levels** (runs/leakage_recovery.rst). A trial
-  on the run-4 databases took the standard cells' TT leakage from 212.4 to
-  52.6 uW in total (tile 18.31 to 4.86 uW, top 65.98 to 13.69 uW) and RVT
-  to 93.6% of cells, with setup at the flow's margins (+20.0 ps in the tile,
-  +10.0 ps at the top). It found two faults, now fixed: the tile's ECO had
-  slowed its port paths, which left the top at -12.3 ps on the tile's new
-  views (the tile now keeps its 1,530 port-path cells), and the tile's
-  abstract carried the cells' threshold implants, so that the recovered
-  top's sign-off failed its macros check (commit a793854 leaves them out).
-  On the clean-checkout run the same report gave 209.5 to 51.7 uW and RVT
-  at 93.6%. The recovered tile signs off (recorded as ffe_tile_eco); no
-  recovered top has signed off yet.
-- **Views committed**: views/ holds the LEF and Liberty of both recovered
-  levels, compared with each build by [[rebuilt]] in the ECO's sign-off
-  configurations. The top's models now carry late and early output arcs,
-  as the tile's do.
+- **Third and fourth whole builds from a clean checkout**
+  (runs/make_signoff_run3.rst). The third, of 3e142b7 with 370d799 pulled,
+  was cut off by the machine's shutdown during the top's sign-off, and its
+  build and logs were lost. The fourth, of 370d799, ran on a slower machine:
+  the tile repeated its record exactly and signed off, and so did its
+  leakage recovery (SIGNOFF PASS ffe_tile and ffe_tile_eco, records
+  unchanged). The top reached GDS in 4 hours 2 minutes, with the same
+  flow figures as in the second run, and its timing ECO had begun when this
+  landing stopped the run: on this machine the whole run takes more than a
+  session allows (section 5 of the record).
+- **Release bars on the tile**: `signoff run --release` passed on
+  ffe_tile (28 passed) and on ffe_tile_eco (30 passed), in the fourth run's
+  clone of 370d799 (runs/excerpts/release_ffe_tile.txt,
+  release_ffe_tile_eco.txt).
+- **A shorter whole run** (commit b7dd75c). The top is now built on the
+  frozen tile's committed views (views/ffe_tile_frozen), beside the tile's
+  own build, and its sign-off compares them with the tile just built
+  ([[rebuilt]] in signoff/ffe_top.toml, 5 of 5 on the fourth run's tile).
+  After the top's timing ECO, its sign-off, its recovery ECO with the
+  hand-off and the ECO's sign-off, and the own checks run side by side.
+  This takes the tile's build and views (65 minutes on this machine) and one
+  sign-off run off the critical path. No whole run of it has been made.
+- **The top's abstract** keeps its obstructions on routing and cut layers
+  only, as the tile's (commit 370d799, flow/scripts/abstract_layers.tcl).
+  The committed views/ffe_top files are still those of the second run, so
+  the next whole run's ECO sign-off will fail its rebuilt check until the
+  new views are copied (make handoff-views) and committed.
 
 Closed:
 
@@ -54,9 +57,11 @@ Closed:
   inside every sign-off run.
 - ffe_tile: SIGNOFF PASS, recorded (setup +39.7 ps at SS, hold +10.3 ps at
   FF, drop 0.381%), commit 0523b05; repeated by the clean-checkout run.
-- ffe_tile after the leakage recovery ECO: SIGNOFF PASS in the
-  clean-checkout run (setup +20.0 ps, hold +10.3 ps, 11.89 mW), with the
-  tile's port paths kept.
+- ffe_tile after the leakage recovery ECO: SIGNOFF PASS in the second and
+  fourth clean-checkout runs (setup +20.0 ps, hold +10.3 ps, 11.89 mW), with
+  the tile's port paths kept; recorded.
+- `signoff run --release` passes on ffe_tile and ffe_tile_eco (fourth run,
+  370d799).
 - ffe_top, run 4 after its timing ECO: SIGNOFF PASS, recorded (setup
   +17.3 ps at SS, hold +5.5 ps at FF, drop 1.447%/1.421%, DRC and LVS
   clean), commit 40279c3. Flat timing across the hierarchy passes at SS and
@@ -66,19 +71,26 @@ Closed:
 Open:
 
 - Issue 8: a clean-checkout `make signoff` that signs off both levels. The
-  run of 61cc1c9 failed the top on shift hold (above); the fix has not yet
-  run through a whole build. Its flat timing also failed hold, by 4.4 ps at
-  SS on the path from scan_in[19] into u_feeder/r1_data[98], which the
-  top's sign-off meets: with the tiles flat, the port budgets' reference
-  register moves and the budget starts 11.5 ps earlier
-  (runs/make_signoff_run2.rst, section 5). The timing ECO now also lists
-  the top's hold misses in flat timing and delays them (commit 0c814d6),
-  so that the top meets both analyses; no whole build has run it yet.
-- Issue 9: the recovered top's sign-off, the release run with `signoff run
-  --release` on each configuration, and release 1.0. The committed views
-  come from the clean-checkout run's databases written with the scripts of
-  4f0bb10; that the next whole build writes the same views is expected from
-  the flow repeating exactly at 12 threads, not yet shown for the top.
+  run of 61cc1c9 failed the top on shift hold by 2.6 ps at FF, and its flat
+  timing on hold by 4.4 ps at SS on the path from scan_in[19] into
+  u_feeder/r1_data[98], which the top's sign-off meets: with the tiles
+  flat, the port budgets' reference register moves and the budget starts
+  11.5 ps earlier (runs/make_signoff_run2.rst, sections 4 and 5). The
+  timing ECO now lists the shift mode's and flat timing's hold endpoints
+  under the margin and delays them (commits 7366364 and 0c814d6). The third
+  run made that ECO (49 buffers before 43 listed endpoints, none left,
+  routed clean) but was cut off before its sign-off; the fourth did not
+  reach it. No sign-off of that top exists yet.
+- Issue 9: the recovered top's sign-off, `signoff run --release` on ffe_top
+  and ffe_top_eco, and release 1.0. The committed views/ffe_top files come
+  from the second run's databases and must be written again from the next
+  whole run (above).
+- A whole run takes longer than a session on the machine of the fourth
+  run, which ran the steps about twice as slowly as the second run's: the
+  top took 73 minutes in global routing and 2 hours 24 minutes in detailed
+  routing. The restructured run of b7dd75c is estimated at about four and
+  a half hours on the machine of the second and third runs and about seven
+  and a half on the fourth run's (runs/make_signoff_run3.rst, section 5).
 - The routed clock tree spreads further than the tree: 58.1 ps against
   38.1 ps at SS in run 4, and 84.9 ps against 29.7 ps in the clean-checkout
   run, where global route then added 1,739 hold buffers (run 4: 435).
@@ -141,7 +153,8 @@ project's sign-off. Python packages are listed in requirements.txt.
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: model tests, cases against their generator, testbench with coverage and mutants, the tile through global placement with its checks, top synthesis and floorplan, early sign-off of both levels |
-| `make signoff` | both levels from their sources to GDS, their timing and leakage recovery ECOs, `signoff run` on each of the four configurations, the hand-off views and the project's own checks with their planted faults; summary in build/signoff_all/summary.txt. Give NUM_CORES=12, the count at which the build repeats the recorded one |
+| `make signoff` | both levels from their sources to GDS (the top on the frozen tile's committed views in views/ffe_tile_frozen, beside the tile's build), their timing and leakage recovery ECOs, `signoff run` on each of the four configurations, the hand-off views and the project's own checks with their planted faults; summary in build/signoff_all/summary.txt. Give NUM_CORES=12, the count at which the build repeats the recorded one |
+| `make frozen-views` | copies the frozen tile's views from build/ffe_tile/views into views/ffe_tile_frozen, after a change to the tile |
 | `make tile-final`, `make top-final` | one level to GDS (build/ffe_tile, build/ffe_top); `-place`, `-cts`, `-route` stop earlier |
 | `make top-grt` | the top to global route with its repair, where a run is judged before detailed routing |
 | `make top-fix` | the timing ECO on the routed top (slew, setup and hold), into the flow variant fix, which the top's sign-off reads |
