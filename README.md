@@ -42,7 +42,7 @@ This round (issues 8 and 9):
   ([[rebuilt]] in signoff/ffe_top.toml, 5 of 5 on the fourth run's tile).
   After the top's timing ECO, its sign-off, its recovery ECO with the
   hand-off and the ECO's sign-off, and the own checks run side by side.
-  This takes the tile's build and views (65 minutes on this machine) and one
+  This takes the tile's build and views (65 minutes in the fourth run) and one
   sign-off run off the critical path. No whole run of it has been made.
 - **The top's abstract** keeps its obstructions on routing and cut layers
   only, as the tile's (commit 370d799, flow/scripts/abstract_layers.tcl).
