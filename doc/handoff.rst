@@ -32,18 +32,21 @@ The two macros are described in Table 1.
                                                                          after its leakage recovery ECO (row
                                                                          ffe_tile_eco, commit feec972)
    ffe_top   323.568 x 231.12  74,783.0    M2 to M7       M6 to M9       signed off (runs/signoff.csv, row
-                                                                         ffe_top, commit 40279c3, run 4
-                                                                         after its timing ECO)
+                                                                         ffe_top, commit 28df782, fifth
+                                                                         whole run after its timing ECO),
+                                                                         and after its leakage recovery
+                                                                         ECO (row ffe_top_eco)
    ========  ================  ==========  =============  =============  ====================================
 
-The tile is signed off, and so is the tile after its leakage recovery ECO.
-The top is signed off on run 4 after its timing ECO (runs/top_run4.rst).
-Sections 3, 5, 7 and 9 still give the top's figures of run 3, the routed top
-of commit 5b9364c before its ECO, where run 4 has not been recorded in the
-same detail; the sign-off figures of run 4 are in runs/top_run4.rst, Table 7.
+Both levels are signed off, frozen and after their leakage recovery ECO,
+in the fifth whole run at commit 28df782 (runs/make_signoff_run5.rst).
+Sections 3, 5 and 9 still give some of the top's figures of run 3 (the
+routed top of commit 5b9364c before its ECO) and of the recovery trial on
+run 4, where the fifth run has not been recorded in the same detail; the
+fifth run's sign-off figures are in Tables 8, 13 and 14 and in its record.
 Section 12 lists every item that is still open. ``signoff run --release``
 passes on ffe_tile and on ffe_tile_eco, in the fourth clean-checkout run of
-commit 370d799 (runs/make_signoff_run3.rst, section 3).
+commit 370d799 (runs/make_signoff_run3.rst, section 3), and RELEASE_LINE_TOP.
 
 Both outlines were fixed at RTL freeze and do not grow (Souris-FFE
 specification, Table 23). The tiles stand in two rows of four with 10 um
@@ -224,34 +227,38 @@ insertion delay of the database they were written from in insertion_delay.txt
 
 The top's clock tree is a trunk from the south pin to the eight tile clock
 pins and to taps among the top's registers (flow/ffe_top/clock_trunk.tcl),
-with the tiles' insertion delay counted. Table 8 gives the figures of run 3.
+with the tiles' insertion delay counted. Table 8 gives the figures of the
+fifth whole run (runs/make_signoff_run5.rst): make clock-report on the
+frozen top with its flow extraction, and sign-off's clocks check.
 
-.. table:: Table 8. Top clock figures of run 3 (ps)
+.. table:: Table 8. Top clock figures of the fifth run (ps)
 
    ============================================  ==============  ==============  ===================================
    Figure                                        SS              FF              Record
    ============================================  ==============  ==============  ===================================
-   skew over all clk_core registers with the     28.9            24.8            runs/top_closure.rst, Table 1
-   tiles' insertion, after the tree                                              (flow's clock report)
-   the same, on the final database               65.8            52.2            runs/top_closure.rst, section 3
-   port registers from the mean, func            within 24.7     not recorded    runs/top_closure.rst, Table 2
-                                                 (limit 44.5)                    (sign-off clocks check)
-   port registers from the mean, shift           within 35.9     not recorded    runs/top_closure.rst, Table 2
-                                                 (limit 500)
-   insertion delay from clk_core to the mean     not recorded    not recorded
-   register arrival
-   clk_cfg mean against clk_core mean            not recorded    not recorded
+   clk_core registers (2,803), arrival min,      460.1, 504.0,   289.2, 313.4,   make clock-report, fifth run
+   mean, max                                     545.7           352.7
+   skew over them                                85.7            63.5            as above
+   skew after the tree, before routing           29.7            35.7            second run (make_signoff_run2.rst,
+                                                                                 Table 2)
+   the eight tile clock pins with the tile's     483.9 to 499.5  299.4 to 311.1  make clock-report, fifth run
+   insertion delay, min to max
+   the six SRAM clock pins, min to max           433.6 to 436.3  267.3 to 270.0  as above
+   clk_cfg registers (96), min, mean, max        490.1, 492.6,   303.9, 306.2,   as above
+                                                 495.6           309.2
+   port registers from the mean, func            within 38.5     within 21.3     sign-off clocks check, fifth run
+                                                 (limit 44.45)   (limit 44.45)
+   port registers from the mean, shift           within 44.1     within 39.2     as above
+                                                 (limit 500)     (limit 500)
    ============================================  ==============  ==============  ===================================
 
-The worst clock pin slew of run 3 is 21.3 ps at TT, against a limit of 60 ps
-(runs/top_closure.rst, Table 2). The top's insertion delay, which the chip
-needs to balance its own tree against the block's port budgets, has not been
-measured on a routed top. The nearest recorded figures are estimates on an
-earlier top (commit c82922a, tree T9, runs/top_clock.rst): a mean register
-arrival of 480.3 ps at SS and 295.0 ps at FF with placement parasitics
-(Table 2), and 494.2 ps at SS after global routing (Table 3). make
-clock-report measures insertion delay and skew of both routed levels at SS
-and FF.
+The top's insertion delay to its mean register arrival, as make
+clock-report gives it (the mean of early and late arrival at the active
+edge, clock gates left out), is 504.0 ps at SS and 313.4 ps at FF; the chip balances its own tree against
+the block's port budgets with it. The worst clock pin slew is 56.96 ps at
+TT, against a limit of 60 ps (sign-off, fifth run). The routed tree spreads
+further than the tree did before routing (85.7 against 29.7 ps at SS), and
+the port registers keep 5.9 ps of the skew limit at SS.
 
 4 Modes
 =======
@@ -398,26 +405,29 @@ own extraction.
    =======================  ========  ==========  ==========  =========================================
    Level                    Check     func        shift       Record
    =======================  ========  ==========  ==========  =========================================
-   ffe_tile                 setup SS  +39.7       +4,703.4    runs/signoff.csv, row ffe_tile (func);
-                                                              runs/leakage_recovery.rst, Table 1
-   ffe_tile                 hold FF   +10.3       +12.7       as above
-   ffe_tile after recovery  setup SS  +20.0       +4,703.5    clean-checkout run of 61cc1c9
-                                                              (runs/make_signoff_run2.rst);
-                                                              runs/leakage_recovery.rst, Table 1
-   ffe_tile after recovery  hold FF   +10.3       +12.6       as above
-   ffe_top, run 4           setup SS  +17.3       +2,691.8    runs/signoff.csv, row ffe_top;
-                                                              runs/top_run4.rst
-   ffe_top, run 4           hold FF   +5.5        +5.5        as above
-   ffe_top, run 4           hold SS   +9.8        +9.8        as above
+   ffe_tile                 setup SS  +39.7       +4,701.3    runs/signoff.csv, row ffe_tile; fifth
+                                                              run (runs/make_signoff_run5.rst)
+   ffe_tile                 hold FF   +10.3       +10.3       as above
+   ffe_tile after recovery  setup SS  +20.0       +4,701.3    runs/signoff.csv, row ffe_tile_eco;
+                                                              fifth run
+   ffe_tile after recovery  hold FF   +10.25      +10.25      as above
+   ffe_top                  setup SS  +6.0        +2,357.8    runs/signoff.csv, row ffe_top; fifth
+                                                              run, commit 28df782
+   ffe_top                  hold FF   +5.3        +4.9        as above
+   ffe_top                  hold SS   +18.0       +18.0       as above
+   ffe_top after recovery   setup SS  +7.0        +1,698.7    runs/signoff.csv, row ffe_top_eco;
+                                                              fifth run
+   ffe_top after recovery   hold FF   +9.5        +12.0       as above
+   ffe_top after recovery   hold SS   +48.4       +48.4       as above
    =======================  ========  ==========  ==========  =========================================
 
-The top's figures are timed on the tile's views. Flat timing of run 4 after
-its ECO, with both levels flat, reads setup +17.3 ps and hold +9.8 ps at SS
-and hold +3.0 ps at FF in func, and hold +2.9 ps at FF in shift
-(runs/top_run4.rst). The clean-checkout run of 61cc1c9 built a different
-top, which missed hold in shift at FF by 2.6 ps (runs/make_signoff_run2.rst,
-section 4). Paths through the capture SRAMs rest on the SRAM's typical view
-with a 10% derate, so their figures are estimates.
+The top's figures are timed on the tile's views. Flat timing of the fifth
+run, with both levels flat, reads setup +6.0 ps and hold +18.0 ps at SS and
+hold +5.3 ps at FF in func, and hold +4.9 ps at FF in shift; on the
+recovered levels setup +2.6 ps at SS and hold +9.5 ps at FF in func, hold
++6.8 ps at FF in shift (runs/make_signoff_run5.rst, section 6). Paths
+through the capture SRAMs rest on the SRAM's typical view with a 10%
+derate, so their figures are estimates.
 
 8 Power and static drop
 =======================
@@ -436,18 +446,20 @@ gives the power and drop of each level.
                                                                             and the drop of the same sign-off run
                                                                             as the README quotes it (VSS also in
                                                                             the Souris-FFE design review record)
-   ffe_tile after          11.89 mW      not recorded  not recorded  0.6%   clean-checkout run of 61cc1c9 (ir check
-   recovery                                                                 passed), runs/make_signoff_run2.rst
-   ffe_top, run 4          146.0 mW      1.447%        1.421%        2.4%   runs/signoff.csv, row ffe_top;
-                                                                            runs/top_run4.rst
+   ffe_tile after          11.89 mW      0.353%        0.379%        0.6%   runs/signoff.csv, row ffe_tile_eco;
+   recovery                                                                 fifth run (runs/make_signoff_run5.rst)
+   ffe_top                 145.8 mW      1.345%        1.422%        2.4%   runs/signoff.csv, row ffe_top; fifth
+                                                                            run, commit 28df782
+   ffe_top after           143.2 mW      1.317%        1.393%        2.4%   runs/signoff.csv, row ffe_top_eco;
+   recovery                                                                 fifth run
    ======================  ============  ============  ============  =====  =========================================
 
 The tile's power is that of sign-off's power check, with the testbench
 workload's activity at TT (runs/eco_tile.rst, Table 1, gives the method).
 The top's power is sign-off's, with the same workload, and counts each
 tile at its own run's power and each fakeram_256x64 at 2.0 mW
-(signoff/ffe_top.limits.toml). The drops of the two levels add to 1.800% on
-VDD and 1.802% on VSS, against 3%.
+(signoff/ffe_top.limits.toml). The drops of the two levels add to 1.698% on
+VDD and 1.803% on VSS, against 3%.
 
 The top is fed on M9 at bump sites on a 40 um pitch for each rail, and the
 drop analysis takes its sources from the strap points under each 16 um pad
@@ -463,10 +475,10 @@ Synthesis and repair use RVT, LVT and SLVT cells. Each level must keep SLVT
 at or below 25% of its cells when frozen, and reach at least 35% RVT after
 the leakage recovery ECO, which swaps cells to a higher threshold in place
 (Souris-FFE specification, section 11). Table 15 gives the mix and the TT
-leakage of the standard cells from make top-eco-report on the trial of the
-ECO on the run-4 databases (runs/leakage_recovery.rst, Table 1).
+leakage of the standard cells from make vt-mix and make top-eco-report in
+the fifth whole run (runs/make_signoff_run5.rst, section 5).
 
-.. table:: Table 15. Vt mix and TT leakage, trial on run 4
+.. table:: Table 15. Vt mix and TT leakage, fifth run
 
    ========  ==============  =======  =====  =====  =====  ==========  ===================
    Level     State           Cells    RVT    LVT    SLVT   TT leakage  Setup SS, hold FF
@@ -474,10 +486,10 @@ ECO on the run-4 databases (runs/leakage_recovery.rst, Table 1).
    ========  ==============  =======  =====  =====  =====  ==========  ===================
    ffe_tile  frozen          21,383   80.6%  14.0%  5.4%   18.31 uW    +39.7, +10.3 ps
    ffe_tile  after recovery  21,383   94.0%  5.8%   0.2%   4.86 uW     +20.0, +10.2 ps
-   ffe_top   frozen          29,243   43.6%  41.2%  15.1%  65.98 uW    +17.3, +5.5 ps
-   ffe_top   after recovery  29,243   91.4%  7.1%   1.5%   13.69 uW    +10.0, +9.9 ps
-   total     frozen          200,307  75.2%  18.0%  6.8%   212.43 uW   -
-   total     after recovery  200,307  93.6%  6.0%   0.4%   52.55 uW    -
+   ffe_top   frozen          28,834   45.2%  39.5%  15.3%  62.02 uW    +6.0, +5.3 ps
+   ffe_top   after recovery  28,834   91.4%  7.2%   1.4%   12.80 uW    +7.0, +9.5 ps
+   total     frozen          199,898  75.5%  17.7%  6.8%   208.47 uW   -
+   total     after recovery  199,898  93.6%  6.0%   0.4%   51.66 uW    -
    ========  ==============  =======  =====  =====  =====  ==========  ===================
 
 The total counts the top's cells and eight copies of the tile, without
@@ -488,11 +500,12 @@ its own session with the flow's extraction.
 The tile's ECO keeps the cells of its port paths (1,530 cells, 839 of them
 candidates), so that its views keep the arcs and checks on which the top
 was closed; it swapped 2,869 cells and stopped where its 20 ps setup margin
-binds at SS. The top's ECO swapped 14,133 cells on the trial and stopped at
-its 10 ps margin. Neither moves a cell or changes a wire. The recovered
-tile signs off (its [frozen] check found ports, logic, placement, clock
-tree, pins, pin order, outline and the wires of M1 to M5 unchanged); the
-recovered top has not yet signed off (section 12).
+binds at SS. The top's ECO swapped 13,491 cells in the fifth run (3,830
+SLVT to RVT, 9,477 LVT to RVT, 184 SLVT to LVT) and kept 1,265 clock
+network cells; 910 swaps were refused and 104 taken back on setup, slew or
+capacitance. Neither moves a cell or changes a wire. Both recovered levels
+sign off: their [frozen] checks found ports, logic, placement, clock tree,
+pins, pin order, outline and the wires of every routing layer unchanged.
 
 10 Views
 ========
@@ -645,42 +658,29 @@ count, so the release is built with NUM_CORES=12.
 
 signoff/pending lists no item. The open items are listed below.
 
-- No clean-checkout build has signed off both levels. The run of 61cc1c9
-  (runs/make_signoff_run2.rst) signed off the tile and its recovery, and
-  its top missed hold in shift at FF by 2.6 ps. The timing ECO now repairs
-  the shift mode's hold too (commit 7366364); no whole build has run it.
-  The same run's flat timing missed hold by up to 4.4 ps on the path from
-  scan_in[19] into u_feeder/r1_data[98], which the top's sign-off meets;
-  with the tiles flat, the port budgets' reference register moves and the
-  budget starts 11.5 ps earlier (runs/make_signoff_run2.rst, section 5).
-  The timing ECO now delays the top's hold misses of flat timing as well
-  (commit 0c814d6). The third clean-checkout run made that ECO and was cut
-  off before the top's sign-off; the fourth did not reach it in its session
-  (runs/make_signoff_run3.rst).
+- No single uninterrupted ``make signoff`` from an empty build has signed
+  off both levels. The fifth run (runs/make_signoff_run5.rst) gave SIGNOFF
+  PASS on all four configurations at commit 28df782, with flat timing met,
+  but carried on the fourth run's build of 370d799 for the stages to GDS
+  (their inputs are unchanged), and needed the hand-off and the recovered
+  top's sign-off to be run again by hand after the carried build's file
+  times broke the hand-off's order check. The second run (61cc1c9) ran to
+  its end and failed the top on shift hold by 2.6 ps; the third was cut
+  off by the machine's shutdown, the fourth by the session's end.
 - A whole run takes longer than a session on a slower machine of this
-  kind: about nine hours estimated for the run at 370d799 on the fourth
-  run's machine, and about seven and a half for the restructured run of
-  b7dd75c, which builds the top on the committed frozen tile views; about
-  four and a half on the machine of the second and third runs
-  (runs/make_signoff_run3.rst, section 5).
-- No recovered top has signed off. On the trial, its sign-off failed only
-  the macros check, on the implants in the tile's abstract, which commit
-  a793854 leaves out, and record, which a recorded run writes.
-- The committed views of the recovered levels (views/ffe_tile, ffe_top)
-  were written from the second clean-checkout run's databases with the
-  scripts of 4f0bb10. The tile's were rebuilt equal to them in the fourth run;
-  the top's are stale: its abstract has lost its implant obstructions
-  since (370d799), and its timing ECO has changed (7366364, 0c814d6), so
-  the next whole run's ECO sign-off fails its rebuilt check until they are
-  written again (make handoff-views) and committed.
-- The routed clock tree spreads further than the tree: to 58.1 ps over all
-  registers at SS in run 4 (38.1 ps after the tree) and to 84.9 ps in the
-  clean-checkout run (29.7 ps after the tree), where global route then
-  added 1,739 hold buffers.
-- Insertion delay and skew are recorded for the clean-checkout run of
-  61cc1c9 only (runs/make_signoff_run2.rst, section 5: the top's clk_core
-  registers at 460.1 to 545.7 ps at SS, the tile's at 163.5 to 185.7 ps),
-  not for the signed-off run 4 (section 3).
+  kind: about seven and a half hours for the run of b7dd75c on the fourth
+  and fifth runs' machine, where the top's global route took 73 minutes,
+  its detailed route 2 hours 24 minutes and its timing ECO 2 hours 18
+  minutes; about four and a half hours on the machine of the second and
+  third runs (runs/make_signoff_run3.rst, section 5).
+- The top's margins at sign-off are thin (fifth run): setup 6.0 ps, hold
+  4.9 ps, data slew at SS 319.8 of 320 ps, clock slew at TT 56.96 of 60 ps,
+  clk_core port skew 38.5 of 44.45 ps. Flat timing of the recovered levels
+  keeps 2.6 ps of setup at SS.
+- The routed clock tree spreads further than the tree: 85.7 ps over the
+  top's clk_core registers at SS in the fifth run, against 29.7 ps after
+  the tree (second run, whose build the later runs repeat), where global
+  route then added 1,739 hold buffers.
 - The top delivers single-cycle tile inputs up to 617.4 ps after the tiles'
   mean clock arrival, while the tile's constraints allow 550 ps (Souris-FFE
   specification, Table 18, top of commit a9ebd75). A tile change that uses

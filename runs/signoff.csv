@@ -35,16 +35,33 @@ ffe_top,bench_cycles,3321
 ffe_top,bench_latency_cycles,8
 ffe_top,bench_symbols_per_cycle,48
 ffe_top,bench_update_interval_cycles,12
-ffe_top,cell_area_um2,4115.26
+ffe_top,cell_area_um2,3983.47
 ffe_top,core_area_um2,73589.6
 ffe_top,die_area_um2,74783
 ffe_top,excepted_endpoints,4112
 ffe_top,exceptions,10
-ffe_top,hold_slack_ns,0.005512
+ffe_top,hold_slack_ns,0.004949
 ffe_top,multicycles,3
 ffe_top,period_ns,0.889
-ffe_top,power_mw,146.041
-ffe_top,setup_slack_ns,0.017278
+ffe_top,power_mw,145.79
+ffe_top,setup_slack_ns,0.006048
 ffe_top,synth_cells,17428
 ffe_top,timed_endpoints,21951
-ffe_top,wire_length_um,784178
+ffe_top,wire_length_um,769405
+ffe_top_eco,bench_cycles,3321
+ffe_top_eco,bench_latency_cycles,8
+ffe_top_eco,bench_symbols_per_cycle,48
+ffe_top_eco,bench_update_interval_cycles,12
+ffe_top_eco,cell_area_um2,3983.47
+ffe_top_eco,core_area_um2,73589.6
+ffe_top_eco,die_area_um2,74783
+ffe_top_eco,excepted_endpoints,4112
+ffe_top_eco,exceptions,10
+ffe_top_eco,hold_slack_ns,0.009479
+ffe_top_eco,multicycles,3
+ffe_top_eco,period_ns,0.889
+ffe_top_eco,power_mw,143.206
+ffe_top_eco,setup_slack_ns,0.007006
+ffe_top_eco,synth_cells,17428
+ffe_top_eco,timed_endpoints,21951
+ffe_top_eco,wire_length_um,769405

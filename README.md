@@ -9,100 +9,102 @@ later. The block is built as one hardened equalizer tile (ffe_tile), placed
 eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 256x64 capture SRAMs and an AXI4-Lite control port.
 
-![ffe_top routed (run 4 after its timing ECO): eight tiles in two rows, the six SRAMs in the north-east; M7 to M9 are hidden, so the M6 wires that cross the tiles show](doc/images/ffe_top_routed.png)
+![ffe_top routed (fifth run, after its timing ECO): eight tiles in two rows, the six SRAMs in the north-east; M7 to M9 are hidden, so the M6 wires that cross the tiles show](doc/images/ffe_top_routed.png)
 
 ## Status
 
-**Both levels have given SIGNOFF PASS**, recorded in runs/signoff.csv:
-ffe_tile at commit 0523b05 and ffe_top at commit 40279c3 (run 4 and its
-timing ECO, runs/top_run4.rst), both built stage by stage in the working
-build folder. The block is **not released**. Figures below name the run and
-commit that made them; this README is current at the commit that last
-changed it.
+**All four sign-off configurations give SIGNOFF PASS in one `make signoff`
+run at commit 28df782** (the fifth whole run, runs/make_signoff_run5.rst),
+each recorded with --record in runs/signoff.csv: ffe_tile, ffe_tile_eco,
+ffe_top and ffe_top_eco. That run was not made from an empty build: it
+carried on the fourth clean-checkout run's build of 370d799, whose stages
+to GDS have the same inputs, byte for byte, and needed two steps by hand
+(section 5 of the record). The block is **not released**: issues 8 and 9
+ask for one uninterrupted run from a clean checkout, which has not been
+made. Figures below name the run and commit that made them; this README is
+current at the commit that last changed it.
 
 This round (issues 8 and 9):
 
-- **Third and fourth whole builds from a clean checkout**
-  (runs/make_signoff_run3.rst). The third, of 3e142b7 with 370d799 pulled,
-  was cut off by the machine's shutdown during the top's sign-off, and its
-  build and logs were lost. The fourth, of 370d799, ran on a slower machine:
-  the tile repeated its record exactly and signed off, and so did its
-  leakage recovery (SIGNOFF PASS ffe_tile and ffe_tile_eco, records
-  unchanged). The top reached GDS in 4 hours 2 minutes, with the same
-  flow figures as in the second run, and its timing ECO had begun when this
-  landing stopped the run: on this machine the whole run takes more than a
-  session allows (section 5 of the record).
-- **Release bars on the tile**: `signoff run --release` passed on
-  ffe_tile (28 passed) and on ffe_tile_eco (30 passed), in the fourth run's
-  clone of 370d799 (runs/excerpts/release_ffe_tile.txt,
-  release_ffe_tile_eco.txt).
-- **A shorter whole run** (commit b7dd75c). The top is now built on the
-  frozen tile's committed views (views/ffe_tile_frozen), beside the tile's
-  own build, and its sign-off compares them with the tile just built
-  ([[rebuilt]] in signoff/ffe_top.toml, 5 of 5 on the fourth run's tile).
-  After the top's timing ECO, its sign-off, its recovery ECO with the
-  hand-off and the ECO's sign-off, and the own checks run side by side.
-  This takes the tile's build and views (65 minutes in the fourth run) and one
-  sign-off run off the critical path. No whole run of it has been made.
-- **The top's abstract** keeps its obstructions on routing and cut layers
-  only, as the tile's (commit 370d799, flow/scripts/abstract_layers.tcl).
-  The committed views/ffe_top files are still those of the second run, so
-  the next whole run's ECO sign-off will fail its rebuilt check until the
-  new views are copied (make handoff-views) and committed.
+- **The fifth whole run** (runs/make_signoff_run5.rst). A whole run takes
+  about seven and a half hours on this machine, longer than a session's
+  six hours of work, so `make signoff NUM_CORES=12` (env -i, empty HOME,
+  SIGNOFF_ARGS=--record) ran in a fresh clone of 28df782 on a copy of the
+  fourth run's build, with every file of it given one time after the clone
+  so that make kept the built stages. Between 370d799 and 28df782 the
+  built stages' inputs do not change; the frozen tile views that the top
+  now reads equal the fourth run's tile views (cmp).
+- The top's timing ECO repeated the third run's counts (49 buffers before
+  43 listed hold endpoints, 35 functional hold buffers, detailed routing
+  to 0 violations) in 8,271 s. **SIGNOFF PASS ffe_top**, 30 passed: setup
+  +6.0 ps at SS, hold +5.3 ps at FF in func and +4.9 ps in shift, drop
+  1.345% (VDD) and 1.422% (VSS), DRC and LVS clean.
+- **Flat timing passes** on the frozen levels at SS and FF in both modes
+  (setup +6.0 ps, hold +5.3 ps at FF in func, +4.9 ps in shift), and on the
+  recovered levels (setup +2.6 ps at SS, hold +9.5 and +6.8 ps at FF).
+  Views against flat, worst 100 paths through the tile pins: within 4.0 ps
+  (frozen) and 4.9 ps (recovered).
+- **The recovered top**: 13,491 cells swapped; SIGNOFF PASS ffe_top_eco,
+  31 passed, with frozen holding ports, logic, placement, clock tree, pins,
+  outline and every layer, and rebuilt comparing the new views/ffe_top.
+  Setup +7.0 ps at SS, hold +9.5 ps at FF, 143.21 mW. RVT 93.6% and TT
+  leakage of the standard cells 208.47 to 51.66 uW in total.
+- The tile and its recovery signed off again with their records unchanged.
+- **Two steps by hand.** make handoff failed in the run, because the one
+  time given to the carried build made the recovered tile's views no newer
+  than its database, which the rule checks; the run's top-eco-signoff then
+  had no hand-off views and was stopped. The views were touched, make
+  handoff and make handoff-views were run, and top-eco-signoff was run
+  again with --record. views/ffe_top is now written from this run.
+- **Release bars on the top**: `signoff run --release` on ffe_top and
+  ffe_top_eco in the clone, after their records (section 7 of the record).
 
 Closed:
 
 - RTL of both levels, the reference model and the self-checking testbench:
   all ten runs pass against the model, with coverage and mutants, also
   inside every sign-off run.
-- ffe_tile: SIGNOFF PASS, recorded (setup +39.7 ps at SS, hold +10.3 ps at
-  FF, drop 0.381%), commit 0523b05; repeated by the clean-checkout run.
-- ffe_tile after the leakage recovery ECO: SIGNOFF PASS in the second and
-  fourth clean-checkout runs (setup +20.0 ps, hold +10.3 ps, 11.89 mW), with
-  the tile's port paths kept; recorded.
+- SIGNOFF PASS, recorded, at each of the four configurations in the fifth
+  run (28df782): ffe_tile (setup +39.7 ps, hold +10.3 ps, drop 0.381%),
+  ffe_tile_eco (setup +20.0 ps, hold +10.25 ps), ffe_top (setup +6.0 ps,
+  hold +4.9 ps, drop 1.422%) and ffe_top_eco (setup +7.0 ps, hold +9.5 ps).
+- Flat timing across the hierarchy at SS and FF in both modes, on the
+  frozen and on the recovered levels (fifth run).
 - `signoff run --release` passes on ffe_tile and ffe_tile_eco (fourth run,
-  370d799).
-- ffe_top, run 4 after its timing ECO: SIGNOFF PASS, recorded (setup
-  +17.3 ps at SS, hold +5.5 ps at FF, drop 1.447%/1.421%, DRC and LVS
-  clean), commit 40279c3. Flat timing across the hierarchy passes at SS and
-  FF in both modes on it.
+  370d799) and RELEASE_LINE_TOP.
+- Vt mix: SLVT 6.8% in total at the freeze (tile 5.4%, top 15.3%), RVT
+  93.6% after the recovery (tile 94.0%, top 91.4%).
 - signoff/pending is empty.
 
 Open:
 
-- Issue 8: a clean-checkout `make signoff` that signs off both levels. The
-  run of 61cc1c9 failed the top on shift hold by 2.6 ps at FF, and its flat
-  timing on hold by 4.4 ps at SS on the path from scan_in[19] into
-  u_feeder/r1_data[98], which the top's sign-off meets: with the tiles
-  flat, the port budgets' reference register moves and the budget starts
-  11.5 ps earlier (runs/make_signoff_run2.rst, sections 4 and 5). The
-  timing ECO now lists the shift mode's and flat timing's hold endpoints
-  under the margin and delays them (commits 7366364 and 0c814d6). The third
-  run made that ECO (49 buffers before 43 listed endpoints, none left,
-  routed clean) but was cut off before its sign-off; the fourth did not
-  reach it. No sign-off of that top exists yet.
-- Issue 9: the recovered top's sign-off, `signoff run --release` on ffe_top
-  and ffe_top_eco, and release 1.0. The committed views/ffe_top files come
-  from the second run's databases and must be written again from the next
-  whole run (above).
-- A whole run takes longer than a session on the machine of the fourth
-  run, which ran the steps about twice as slowly as the second run's: the
-  top took 73 minutes in global routing and 2 hours 24 minutes in detailed
-  routing. The restructured run of b7dd75c is estimated at about four and
-  a half hours on the machine of the second and third runs and about seven
-  and a half on the fourth run's (runs/make_signoff_run3.rst, section 5).
-- The routed clock tree spreads further than the tree: 58.1 ps against
-  38.1 ps at SS in run 4, and 84.9 ps against 29.7 ps in the clean-checkout
-  run, where global route then added 1,739 hold buffers (run 4: 435).
+- Issues 8 and 9: one `make signoff` from an empty build on a clean
+  checkout that runs to its end with a clean summary. The fifth run's
+  summary lists the hand-off and the recovered top's first sign-off as
+  failed (above), and its stages to GDS were built by the fourth run. With
+  views/ffe_top now committed from this run, the next whole run's ECO
+  sign-off should pass its rebuilt check; no run has shown it.
+- A whole run takes longer than a session on this machine: the top's
+  global route 73 minutes, detailed route 2 hours 24 minutes and timing
+  ECO 2 hours 18 minutes (its detailed routing's first two iterations
+  about 50 and 40 minutes) lie in line, about seven and a half hours in
+  all.
+- Thin margins at the top's sign-off (fifth run): setup 6.0 ps, hold
+  4.9 ps, data slew at SS 319.8 of 320 ps, clock slew at TT 56.96 of 60 ps,
+  clk_core port skew 38.5 of 44.45 ps. Flat timing of the recovered levels
+  keeps 2.6 ps of setup.
+- The routed clock tree spreads further than the tree: 85.7 ps over the
+  top's clk_core registers at SS (29.7 ps after the tree in the second
+  run), where global route then added 1,739 hold buffers.
 - The tile's rule that its table flops clear at every reset is checked only
   through the top (mutant 94, runs/mutants.rst).
 
 ## Targets and measured results
 
 The table gives each target of the requirements against the measured figure
-and the run that produced it. The tile rows come from the tile's sign-off at
-commit 0523b05, the top rows from run 4 after its ECO (sign-off at 40279c3,
-runs/top_run4.rst).
+and the run that produced it. "Fifth run" is the whole run at 28df782
+(runs/make_signoff_run5.rst), whose tile figures equal the tile's record of
+commit 0523b05.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -110,22 +112,22 @@ runs/top_run4.rst).
 | Sample-to-decision latency | at most 11 cycles | 8 | testbench workload, both sign-offs |
 | Table update interval | an update every 12 cycles or less | 12 | testbench workload (TE = 0), both sign-offs |
 | Update loop | at most 12 cycles | 8 by design (interface 5.3), matched edge by edge against the model | testbench, 0523b05 |
-| Bit-exact results | against the reference model | every output at every edge, 10 runs; on each level's netlist in its sign-off | sign-off gatesim, 0523b05 and 40279c3 |
-| clk_core, tile | 889 ps at SS, hold at FF | setup +39.7 ps (SS), hold +10.3 ps (FF), both modes | tile sign-off, 0523b05 |
-| clk_core, top | 889 ps at SS, hold at FF | setup +17.3 ps (SS), hold +5.5 ps (FF) and +9.8 ps (SS); shift setup +2,691.8 ps | top sign-off, 40279c3 |
-| Update-loop crossings | two-cycle paths met | soft return +922.4 ps, broadcast +734.3 ps, A1 select +645.1 ps at SS (run 3); run 4's worst setup paths lie elsewhere | run 3 routed; top sign-off of run 4 |
-| Across the hierarchy | flat timing | setup +17.3 ps (SS), hold +3.0 ps (FF) in func; +1,878.9 and +2.9 ps in shift; views within 5.1 ps of flat | run 4 after its ECO, make flat-timing and make hier-compare |
+| Bit-exact results | against the reference model | every output at every edge, 10 runs; on each level's netlist in its sign-off | sign-off gatesim of all four configurations, fifth run |
+| clk_core, tile | 889 ps at SS, hold at FF | setup +39.7 ps (SS), hold +10.3 ps (FF), both modes; after recovery +20.0 and +10.25 ps | tile sign-offs, fifth run (record of 0523b05) |
+| clk_core, top | 889 ps at SS, hold at FF | setup +6.0 ps (SS), hold +5.3 ps (FF) and +18.0 ps (SS) in func; shift setup +2,357.8 ps, hold +4.9 ps (FF); after recovery setup +7.0 ps, hold +9.5 ps (FF) | top sign-offs, fifth run |
+| Update-loop crossings | two-cycle paths met | soft return +922.4 ps, broadcast +734.3 ps, A1 select +645.1 ps at SS (run 3); the fifth run's worst setup path lies in u_adapt (precompute to the master's entry gates) | run 3 routed; top sign-off, fifth run |
+| Across the hierarchy | flat timing | setup +6.0 ps (SS), hold +5.3 ps (FF) in func; +1,409.1 and +4.9 ps in shift; recovered levels setup +2.6 ps, hold +9.5 ps; views within 4.0 ps of flat (4.9 ps recovered) | fifth run, make flat-timing and make hier-compare |
 | Tile cells | about 24,000 | 21,596 at synthesis, 21,383 standard cells routed | tile sign-off and make vt-mix, 0523b05 |
-| Top cells | about 14,000 (planned 25,000 after repair, specification 4.3) | 17,428 at synthesis, 15,763 logic cells placed, 29,243 standard cells with buffers | top sign-off and make vt-mix, run 4 |
-| Total cells | about 206,000 | 200,307 standard cells without taps and fill | run 4, make vt-mix |
+| Top cells | about 14,000 (planned 25,000 after repair, specification 4.3) | 17,428 at synthesis, 15,763 logic cells placed, 28,834 standard cells with buffers | top sign-off and make vt-mix, fifth run |
+| Total cells | about 206,000 | 199,898 standard cells without taps and fill | fifth run, make vt-mix |
 | Tile utilization | 54% | 53.0% (cell area 2,651.1 of 5,005.3 um2) | tile sign-off, 0523b05 |
 | Top outline | 1.4:1 | 323.568 x 231.12 um, 1.400:1 | top floorplan, 0f07a12 |
 | Channels between tiles | at most 12 um | 10.0 um | top floorplan, ef10116 |
-| Clock skew | sign-off port skew | port registers within 21.6 ps of the mean at SS (limit 44.5 ps); 58.1 ps over all registers at SS in the flow's report | top sign-off, run 4 |
-| SLVT share | at most 25% at each level | tile 5.4%, top 15.1%, total 6.8% | run 4, make vt-mix |
-| RVT share | at least 35% after recovery | tile 94.0%, top 91.4%, total 93.6% after recovery; TT leakage of the standard cells 212.4 to 52.6 uW in total | trial of make tile-eco and top-eco on run 4, scripts of 5cddb5b (runs/leakage_recovery.rst) |
-| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.353% (VDD) and 0.381% (VSS), top 1.447% (VDD) and 1.421% (VSS) | tile sign-off; top sign-off, 40279c3 |
-| DRC, LVS | no error beyond a stock block's | both levels pass (deck of 258 rules at the top, 0 shorts, 0 opens) | both sign-offs |
+| Clock skew | sign-off port skew | clk_core port registers within 38.5 ps of the mean at SS (limit 44.45 ps); 85.7 ps over all registers at SS | top sign-off and make clock-report, fifth run |
+| SLVT share | at most 25% at each level | tile 5.4%, top 15.3%, total 6.8% | fifth run, make vt-mix |
+| RVT share | at least 35% after recovery | tile 94.0%, top 91.4%, total 93.6% after recovery; TT leakage of the standard cells 208.47 to 51.66 uW in total | fifth run, make vt-mix on both states |
+| Static IR drop | 0.6% in the tile, 2.4% at the top | tile 0.353% (VDD) and 0.381% (VSS), top 1.345% (VDD) and 1.422% (VSS); recovered top 1.317% and 1.393% | tile sign-off (0523b05); top sign-offs, fifth run |
+| DRC, LVS | no error beyond a stock block's | both levels pass (deck of 258 rules at the top, 0 shorts, 0 of 29,626 nets open) | all four sign-offs, fifth run |
 
 ## Layout of the repository
 
