@@ -46,7 +46,8 @@ run 4, where the fifth run has not been recorded in the same detail; the
 fifth run's sign-off figures are in Tables 8, 13 and 14 and in its record.
 Section 12 lists every item that is still open. ``signoff run --release``
 passes on ffe_tile and on ffe_tile_eco, in the fourth clean-checkout run of
-commit 370d799 (runs/make_signoff_run3.rst, section 3), and RELEASE_LINE_TOP.
+commit 370d799 (runs/make_signoff_run3.rst, section 3), and on ffe_top and
+ffe_top_eco in the fifth run (runs/make_signoff_run5.rst, section 7).
 
 Both outlines were fixed at RTL freeze and do not grow (Souris-FFE
 specification, Table 23). The tiles stand in two rows of four with 10 um

@@ -20,9 +20,11 @@ carried on instead of starting again:
   in content. The commits between them change make_signoff.sh, the top's
   sign-off configuration (signoff/ffe_top.toml, signoff/eco_configs.py),
   the documentation, and the folder from which the top reads the tile's
-  views: views/ffe_tile_frozen, whose five files were compared byte for
-  byte (cmp) with the fourth run's build/ffe_tile/views and are equal.
-  RTL, constraints, flow settings and hook scripts are unchanged
+  views (FFE_TILE_VIEWS in flow/ffe_top/config.mk and top.mk):
+  views/ffe_tile_frozen, whose five files were compared byte for byte
+  (cmp) with the fourth run's build/ffe_tile/views and are equal. The
+  Makefile gains only the frozen-views target. RTL, constraints, other
+  flow settings and hook scripts are unchanged
   (``git diff --stat 370d799 28df782``).
 - A clone's files are newer than a build made before it, so every file of
   the copied build was given the same time after the clone (touch), and
@@ -34,8 +36,10 @@ carried on instead of starting again:
   empty HOME and SIGNOFF_ARGS=--record, from 19:14 (UTC) on 2026-12-21.
 
 make kept the tile's and the top's stages up to GDS (the tile's and the
-top's GDS were merged again, in 14 and 40 s, and differ from the fourth
-run's only in the GDS header's date). The steps from the top's timing ECO
+top's GDS were merged again, in 14 and 40 s; ``cmp -l`` against the
+fourth run's finds 876 and 1,284 differing bytes, and the first 30 of the
+top's lie in groups of six at the library's and structures' date fields;
+the rest were not inspected). The steps from the top's timing ECO
 on ran at 28df782. The run is therefore not one uninterrupted
 ``make signoff`` from an empty build: the stages to GDS come from the
 fourth run of 370d799, the rest from this run of 28df782.
@@ -201,3 +205,38 @@ against 7.0 ps in the recovered top's sign-off on the recovered tile's
 views. The 4.4 ps between them lies within the 4.9 ps that hier-compare
 measured between the recovered views and flat timing; which paths make it
 was not traced. It passes, but by little.
+
+7 Release bars on the top
+=========================
+
+Each top configuration was run with ``--release`` in the clone, after its
+record had been written, on 6 cores and into a folder of its own:
+
+- ``signoff run signoff/ffe_top.toml -j 6 --release --out
+  build/ffe_top/release_signoff`` (from 22:26 to 23:20, beside the
+  recovered top's sign-off): **SIGNOFF PASS ffe_top, 31 passed**, record
+  19 of 19 figures within the recorded ones
+  (runs/excerpts/release_ffe_top.txt).
+- ``signoff run signoff/ffe_top_eco.toml -j 6 --release --out
+  build/ffe_top/release_eco_signoff`` (from 22:55 to 23:53): **SIGNOFF PASS
+  ffe_top_eco, 32 passed**, record 19 of 19
+  (runs/excerpts/release_ffe_top_eco.txt).
+
+The tile's configurations passed --release in the fourth run
+(runs/make_signoff_run3.rst, section 3), on the tile that this run kept and
+signed off again with its records unchanged.
+
+8 What stays open
+=================
+
+- The run is not one uninterrupted ``make signoff`` from an empty build
+  (section 1), and its summary lists two failures that came from carrying
+  the build (section 5): issues 8 and 9 ask for such a run, with a clean
+  summary. views/ffe_top is now committed from this run, so the next whole
+  run's recovered top should pass its rebuilt check; no run has shown it.
+- On this machine a whole run from an empty build is estimated at about
+  seven and a half hours (the top's global route 73 minutes, detailed route
+  144 minutes, timing ECO 138 minutes, then about an hour of sign-off),
+  longer than a session's six hours of work.
+- The top's margins are thin (Table 2), and flat timing of the recovered
+  levels keeps 2.6 ps of setup at SS.

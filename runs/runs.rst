@@ -65,5 +65,5 @@ describes.
    "tile, fourth clean checkout, recovery ECO", "370d799", "sign-off (PASS), then --release (PASS)", "+20.0", "0", "+10.3", "0", "0", "2,651", "make_signoff_run3.rst"
    "tile, fifth whole run (fourth run's build)", "28df782", "sign-off (PASS)", "+39.7", "0", "+10.3", "0", "0", "2,651", "make_signoff_run5.rst"
    "tile, fifth whole run, recovery ECO", "28df782", "sign-off (PASS)", "+20.0", "0", "+10.25", "0", "0", "2,651", "make_signoff_run5.rst"
-   "top, fifth whole run, timing ECO", "28df782", "sign-off (PASS), then --release (RELEASE_TOP)", "+6.0", "0", "+4.9 (shift)", "0", "0", "3,983", "make_signoff_run5.rst"
-   "top, fifth whole run, recovery ECO", "28df782", "sign-off (PASS), then --release (RELEASE_ECO)", "+7.0", "0", "+9.5", "0", "0", "3,983", "make_signoff_run5.rst"
+   "top, fifth whole run, timing ECO", "28df782", "sign-off (PASS), then --release (PASS)", "+6.0", "0", "+4.9 (shift)", "0", "0", "3,983", "make_signoff_run5.rst"
+   "top, fifth whole run, recovery ECO", "28df782", "sign-off (PASS), then --release (PASS)", "+7.0", "0", "+9.5", "0", "0", "3,983", "make_signoff_run5.rst"

@@ -13,15 +13,16 @@ eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 
 ## Status
 
-**All four sign-off configurations give SIGNOFF PASS in one `make signoff`
-run at commit 28df782** (the fifth whole run, runs/make_signoff_run5.rst),
-each recorded with --record in runs/signoff.csv: ffe_tile, ffe_tile_eco,
-ffe_top and ffe_top_eco. That run was not made from an empty build: it
+**All four sign-off configurations give SIGNOFF PASS at commit 28df782**,
+in the fifth whole run (runs/make_signoff_run5.rst), each recorded with
+--record in runs/signoff.csv: ffe_tile, ffe_tile_eco and ffe_top inside
+its `make signoff`, ffe_top_eco in a run by hand after it. That run was not made from an empty build: it
 carried on the fourth clean-checkout run's build of 370d799, whose stages
 to GDS have the same inputs, byte for byte, and needed two steps by hand
-(section 5 of the record). The block is **not released**: issues 8 and 9
-ask for one uninterrupted run from a clean checkout, which has not been
-made. Figures below name the run and commit that made them; this README is
+(section 5 of the record). `signoff run --release` passes on all four.
+Release 1.0 is **not named**: issues 8 and 9 ask for one uninterrupted run
+from an empty build on a clean checkout, with a clean summary, which has
+not been made. Figures below name the run and commit that made them; this README is
 current at the commit that last changed it.
 
 This round (issues 8 and 9):
@@ -56,8 +57,10 @@ This round (issues 8 and 9):
   had no hand-off views and was stopped. The views were touched, make
   handoff and make handoff-views were run, and top-eco-signoff was run
   again with --record. views/ffe_top is now written from this run.
-- **Release bars on the top**: `signoff run --release` on ffe_top and
-  ffe_top_eco in the clone, after their records (section 7 of the record).
+- **Release bars on the top**: `signoff run --release` passed on ffe_top
+  (31 passed) and ffe_top_eco (32 passed) in the clone, after their
+  records (section 7 of the record). With the tile's two of the fourth run,
+  every configuration has passed its release bar.
 
 Closed:
 
@@ -71,7 +74,8 @@ Closed:
 - Flat timing across the hierarchy at SS and FF in both modes, on the
   frozen and on the recovered levels (fifth run).
 - `signoff run --release` passes on ffe_tile and ffe_tile_eco (fourth run,
-  370d799) and RELEASE_LINE_TOP.
+  370d799), and on ffe_top and ffe_top_eco (fifth run, 28df782;
+  runs/excerpts/release_ffe_top.txt, release_ffe_top_eco.txt).
 - Vt mix: SLVT 6.8% in total at the freeze (tile 5.4%, top 15.3%), RVT
   93.6% after the recovery (tile 94.0%, top 91.4%).
 - signoff/pending is empty.
