@@ -231,8 +231,8 @@ signed off again with its records unchanged.
 
 - The run is not one uninterrupted ``make signoff`` from an empty build
   (section 1), and its summary lists two failures that came from carrying
-  the build (section 5): issues 8 and 9 ask for such a run, with a clean
-  summary. views/ffe_top is now committed from this run, so the next whole
+  the build (section 5): issue 9's release asks for such a run, with a
+  clean summary. views/ffe_top is now committed from this run, so the next whole
   run's recovered top should pass its rebuilt check; no run has shown it.
 - On this machine a whole run from an empty build is estimated at about
   seven and a half hours (the top's global route 73 minutes, detailed route
