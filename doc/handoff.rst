@@ -44,10 +44,12 @@ Sections 3, 5 and 9 still give some of the top's figures of run 3 (the
 routed top of commit 5b9364c before its ECO) and of the recovery trial on
 run 4, where the fifth run has not been recorded in the same detail; the
 fifth run's sign-off figures are in Tables 8, 13 and 14 and in its record.
-Section 12 lists every item that is still open. ``signoff run --release``
-passes on ffe_tile and on ffe_tile_eco, in the fourth clean-checkout run of
-commit 370d799 (runs/make_signoff_run3.rst, section 3), and on ffe_top and
-ffe_top_eco in the fifth run (runs/make_signoff_run5.rst, section 7).
+Section 12 lists every item that is still open. Release 1.0 is commit
+d8c6274: its release run, the sixth whole run (runs/make_signoff_run6.rst),
+was one ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--release`` from an empty
+build on a clean checkout, and gave SIGNOFF PASS with ``--release`` on all
+four configurations, with a clean summary and the fifth run's recorded
+figures.
 
 Both outlines were fixed at RTL freeze and do not grow (Souris-FFE
 specification, Table 23). The tiles stand in two rows of four with 10 um
@@ -652,28 +654,20 @@ global route). In the clean-checkout run of 61cc1c9 on 12 threads
 its recorded build exactly; the top took 2 hours 24 minutes to GDS (global
 route with its repair 62.5 minutes, detailed routing 66.8 minutes), and its
 timing ECO 57 minutes. The flow repeats exactly only at a fixed thread
-count, so the release is built with NUM_CORES=12.
+count, so the release is built with NUM_CORES=12. Release 1.0 was built so
+in the sixth run (runs/make_signoff_run6.rst), from an empty build, in
+6.7 hours: the tile's databases equal the fourth run's at every stage, and
+the routed top equals the fourth and fifth runs' (as DEF).
 
 12 Known limits and open items
 ==============================
 
 signoff/pending lists no item. The open items are listed below.
 
-- No single uninterrupted ``make signoff`` from an empty build has signed
-  off both levels. The fifth run (runs/make_signoff_run5.rst) gave SIGNOFF
-  PASS on all four configurations at commit 28df782, with flat timing met,
-  but carried on the fourth run's build of 370d799 for the stages to GDS
-  (their inputs are unchanged), and needed the hand-off and the recovered
-  top's sign-off to be run again by hand after the carried build's file
-  times broke the hand-off's order check. The second run (61cc1c9) ran to
-  its end and failed the top on shift hold by 2.6 ps; the third was cut
-  off by the machine's shutdown, the fourth by the session's end.
-- A whole run takes longer than a session on a slower machine of this
-  kind: about seven and a half hours for the run of b7dd75c on the fourth
-  and fifth runs' machine, where the top's global route took 73 minutes,
-  its detailed route 2 hours 24 minutes and its timing ECO 2 hours 18
-  minutes; about four and a half hours on the machine of the second and
-  third runs (runs/make_signoff_run3.rst, section 5).
+- A whole run takes 6.7 hours on the machine of the sixth run (the top's
+  global route 66 minutes, detailed route 113 minutes and timing ECO 126
+  minutes lie in line) and about seven and a half on the slower machine
+  of the fourth and fifth runs, more than a working session there.
 - The top's margins at sign-off are thin (fifth run): setup 6.0 ps, hold
   4.9 ps, data slew at SS 319.8 of 320 ps, clock slew at TT 56.96 of 60 ps,
   clk_core port skew 38.5 of 44.45 ps. Flat timing of the recovered levels

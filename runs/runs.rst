@@ -67,3 +67,7 @@ describes.
    "tile, fifth whole run, recovery ECO", "28df782", "sign-off (PASS)", "+20.0", "0", "+10.25", "0", "0", "2,651", "make_signoff_run5.rst"
    "top, fifth whole run, timing ECO", "28df782", "sign-off (PASS), then --release (PASS)", "+6.0", "0", "+4.9 (shift)", "0", "0", "3,983", "make_signoff_run5.rst"
    "top, fifth whole run, recovery ECO", "28df782", "sign-off (PASS), then --release (PASS)", "+7.0", "0", "+9.5", "0", "0", "3,983", "make_signoff_run5.rst"
+   "tile, sixth whole run (release 1.0, empty build)", "d8c6274", "sign-off --release (PASS)", "+39.7", "0", "+10.3", "0", "0", "2,651", "make_signoff_run6.rst"
+   "tile, sixth whole run, recovery ECO", "d8c6274", "sign-off --release (PASS)", "+20.0", "0", "+10.25", "0", "0", "2,651", "make_signoff_run6.rst"
+   "top, sixth whole run, timing ECO", "d8c6274", "sign-off --release (PASS)", "+6.0", "0", "+4.9 (shift)", "0", "0", "3,983", "make_signoff_run6.rst"
+   "top, sixth whole run, recovery ECO", "d8c6274", "sign-off --release (PASS)", "+7.0", "0", "+9.5", "0", "0", "3,983", "make_signoff_run6.rst"

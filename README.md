@@ -13,98 +13,87 @@ eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 
 ## Status
 
-**All four sign-off configurations give SIGNOFF PASS at commit 28df782**,
-in the fifth whole run (runs/make_signoff_run5.rst), each recorded with
---record in runs/signoff.csv: ffe_tile, ffe_tile_eco and ffe_top inside
-its `make signoff`, ffe_top_eco in a run by hand after it. That run was not made from an empty build: it
-carried on the fourth clean-checkout run's build of 370d799, whose stages
-to GDS have the same inputs, byte for byte, and needed two steps by hand
-(section 5 of the record). `signoff run --release` passes on all four.
-This meets issue 8's closure: its stages to GDS were kept by make, as the
-project keeps a stage whose inputs have not changed in content. Release
-1.0 is **not named**: issue 9 asks for a release run, which begins with an
-empty build on a clean checkout and runs to its end with a clean summary,
-and none has been made. Figures below name the run and commit that made them; this README is
-current at the commit that last changed it.
+**Release 1.0 is commit d8c6274.** Its release run, the sixth whole run
+(runs/make_signoff_run6.rst), was one `make signoff NUM_CORES=12` in a
+fresh clone of d8c6274 with an empty build folder, `env -i`, an empty HOME
+and SIGNOFF_ARGS=--release, from 00:34 to 07:16 (UTC) on 2026-12-22. It
+built both levels to GDS, the top's timing ECO, both leakage recovery ECOs
+and the hand-off views, ran `signoff run --release` on each of the four
+configurations and every own check with its planted fault, and ended with
+a clean summary (runs/excerpts/make_signoff_run6_summary.txt): 33
+steps passed and none failed. Nothing in the run was done or touched by
+hand. **SIGNOFF PASS with --release** on ffe_tile (28 passed), ffe_tile_eco
+(30 passed), ffe_top (31 passed) and ffe_top_eco (32 passed); signoff/pending
+is empty.
 
-This round (issues 8 and 9):
+--release cannot write the record, so runs/signoff.csv keeps the rows that
+the fifth run (28df782, runs/make_signoff_run5.rst) recorded. Each release
+run's record check passed, and every figure of those rows equals the sixth
+run's to the rounding of the file (runs/make_signoff_run6.rst, section 6).
+The figures below name the fifth run, which recorded them; the sixth run
+gave the same. Commits after d8c6274 change only the run records, their
+excerpts and the documentation. This README is current at the commit that
+last changed it.
 
-- **The fifth whole run** (runs/make_signoff_run5.rst). A whole run takes
-  about seven and a half hours on this machine, longer than a session's
-  six hours of work, so `make signoff NUM_CORES=12` (env -i, empty HOME,
-  SIGNOFF_ARGS=--record) ran in a fresh clone of 28df782 on a copy of the
-  fourth run's build, with every file of it given one time after the clone
-  so that make kept the built stages. Between 370d799 and 28df782 the
-  built stages' inputs do not change; the frozen tile views that the top
-  now reads equal the fourth run's tile views (cmp).
-- The top's timing ECO repeated the third run's counts (49 buffers before
-  43 listed hold endpoints, 35 functional hold buffers, detailed routing
-  to 0 violations) in 8,271 s. **SIGNOFF PASS ffe_top**, 30 passed: setup
-  +6.0 ps at SS, hold +5.3 ps at FF in func and +4.9 ps in shift, drop
-  1.345% (VDD) and 1.422% (VSS), DRC and LVS clean.
-- **Flat timing passes** on the frozen levels at SS and FF in both modes
-  (setup +6.0 ps, hold +5.3 ps at FF in func, +4.9 ps in shift), and on the
-  recovered levels (setup +2.6 ps at SS, hold +9.5 and +6.8 ps at FF).
-  Views against flat, worst 100 paths through the tile pins: within 4.0 ps
-  (frozen) and 4.9 ps (recovered).
-- **The recovered top**: 13,491 cells swapped; SIGNOFF PASS ffe_top_eco,
-  31 passed, with frozen holding ports, logic, placement, clock tree, pins,
-  outline and every layer, and rebuilt comparing the new views/ffe_top.
-  Setup +7.0 ps at SS, hold +9.5 ps at FF, 143.21 mW. RVT 93.6% and TT
-  leakage of the standard cells 208.47 to 51.66 uW in total.
-- The tile and its recovery signed off again with their records unchanged.
-- **Two steps by hand.** make handoff failed in the run, because the one
-  time given to the carried build made the recovered tile's views no newer
-  than its database, which the rule checks; the run's top-eco-signoff then
-  had no hand-off views and was stopped. The views were touched, make
-  handoff and make handoff-views were run, and top-eco-signoff was run
-  again with --record. views/ffe_top is now written from this run.
-- **Release bars on the top**: `signoff run --release` passed on ffe_top
-  (31 passed) and ffe_top_eco (32 passed) in the clone, after their
-  records (section 7 of the record). With the tile's two of the fourth run,
-  every configuration has passed its release bar.
+This round (issue 9):
+
+- **The release run** (runs/make_signoff_run6.rst). The tile took 36
+  minutes to GDS, and every database of its build equals the fourth run's
+  (the flow's sha1 of each stage). The top took 3 hours 13 minutes to
+  detailed route (global route with its repair 66 minutes, detailed route 113
+  minutes), and its routed database, written as DEF, equals the fourth
+  run's byte for byte. The top's timing ECO took 126 minutes with the
+  same counts as the third and fifth runs, and its result, as DEF, equals
+  the fifth run's.
+- **The recovery branch ran without a hand step**: make handoff passed, and
+  the recovered top's sign-off compared the committed views/ffe_top (from
+  the fifth run) with the views just built: rebuilt 4 of 4.
+- **The own checks** all passed, each planted fault failing as it must;
+  the output of each, times and paths aside, equals the fifth run's line
+  for line, so flat timing, hier-compare, Vt mix and clock figures below
+  stand for both runs.
 
 Closed:
 
+- Issue 9, release 1.0: both levels, frozen and recovered, give SIGNOFF
+  PASS with --release in a `make signoff` from an empty build on a clean
+  checkout; the Vt and leakage report (doc/handoff.rst section 9, make
+  vt-mix and make top-eco-report), the hand-off notes and the views have
+  landed.
 - Issue 8, closure: both levels and both recoveries give SIGNOFF PASS at
-  889 ps in the fifth run, recorded, with flat timing met at SS and FF in
-  both modes and the views within 4.9 ps of flat timing.
+  889 ps, recorded in the fifth run and repeated with --release in the
+  sixth, with flat timing met at SS and FF in both modes and the views
+  within 4.9 ps of flat timing.
 - RTL of both levels, the reference model and the self-checking testbench:
   all ten runs pass against the model, with coverage and mutants, also
   inside every sign-off run.
-- SIGNOFF PASS, recorded, at each of the four configurations in the fifth
-  run (28df782): ffe_tile (setup +39.7 ps, hold +10.3 ps, drop 0.381%),
-  ffe_tile_eco (setup +20.0 ps, hold +10.25 ps), ffe_top (setup +6.0 ps,
-  hold +4.9 ps, drop 1.422%) and ffe_top_eco (setup +7.0 ps, hold +9.5 ps).
+- SIGNOFF PASS at each of the four configurations (recorded in the fifth
+  run at 28df782, repeated with --release in the sixth at d8c6274):
+  ffe_tile (setup +39.7 ps, hold +10.3 ps, drop 0.381%), ffe_tile_eco
+  (setup +20.0 ps, hold +10.25 ps), ffe_top (setup +6.0 ps, hold +4.9 ps,
+  drop 1.422%) and ffe_top_eco (setup +7.0 ps, hold +9.5 ps).
 - Flat timing across the hierarchy at SS and FF in both modes, on the
-  frozen and on the recovered levels (fifth run).
-- `signoff run --release` passes on ffe_tile and ffe_tile_eco (fourth run,
-  370d799), and on ffe_top and ffe_top_eco (fifth run, 28df782;
-  runs/excerpts/release_ffe_top.txt, release_ffe_top_eco.txt).
+  frozen and on the recovered levels (fifth and sixth runs).
 - Vt mix: SLVT 6.8% in total at the freeze (tile 5.4%, top 15.3%), RVT
   93.6% after the recovery (tile 94.0%, top 91.4%).
 - signoff/pending is empty.
 
 Open:
 
-- Issue 9, release 1.0: one `make signoff` from an empty build on a clean
-  checkout that runs to its end with a clean summary. The fifth run's
-  summary lists the hand-off and the recovered top's first sign-off as
-  failed (above), and its stages to GDS were built by the fourth run. With
-  views/ffe_top now committed from this run, the next whole run's ECO
-  sign-off should pass its rebuilt check; no run has shown it.
-- A whole run takes longer than a session on this machine: the top's
-  global route 73 minutes, detailed route 2 hours 24 minutes and timing
-  ECO 2 hours 18 minutes (its detailed routing's first two iterations
-  about 50 and 40 minutes) lie in line, about seven and a half hours in
-  all.
-- Thin margins at the top's sign-off (fifth run): setup 6.0 ps, hold
-  4.9 ps, data slew at SS 319.8 of 320 ps, clock slew at TT 56.96 of 60 ps,
-  clk_core port skew 38.5 of 44.45 ps. Flat timing of the recovered levels
-  keeps 2.6 ps of setup.
+- Thin margins at the top's sign-off (fifth run; the sixth gave the same
+  setup and hold, its slew and skew figures were not compared): setup 6.0 ps,
+  hold 4.9 ps, data slew at SS 319.8 of 320 ps, clock slew at TT 56.96 of
+  60 ps, clk_core port skew 38.5 of 44.45 ps. Flat timing of the recovered
+  levels keeps 2.6 ps of setup.
 - The routed clock tree spreads further than the tree: 85.7 ps over the
   top's clk_core registers at SS (29.7 ps after the tree in the second
   run), where global route then added 1,739 hold buffers.
+- A whole run takes 6.7 hours on this machine and about seven and a half on
+  the slower one of the fourth and fifth runs: the top's global route,
+  detailed route and timing ECO lie in line.
+- The top's database files (.odb) from global route on differ in their
+  sha1 from the fourth run's, although every log line and the routed DEF
+  are equal; what differs inside them was not traced.
 - The tile's rule that its table flops clear at every reset is checked only
   through the top (mutant 94, runs/mutants.rst).
 
