@@ -200,30 +200,48 @@ ways.
 3.2 Tile clock
 --------------
 
-The tile's clock figures that the run records hold are given in Table 7. None
-of them belongs to the signed-off tile of commit 0523b05 or to its recovered
-twin, whose insertion delay and skew are not recorded.
+Table 7 gives the clock figures of the signed-off tile, the frozen tile of
+release 1.0 (commit d8c6274). The register arrivals come from make
+clock-report on the tile rebuilt from the release 1.0 sources, whose
+databases were not compared again with the release run's. The second run
+printed the same figures (runs/make_signoff_run2.rst, section 5), and the
+fifth run the same range at SS (runs/make_signoff_run5.rst, section 6),
+which the sixth run's clock report repeated line for line
+(runs/make_signoff_run6.rst, section 5). The insertion delay is that of the
+frozen tile's committed views (views/ffe_tile_frozen/insertion_delay.txt).
 
-.. table:: Table 7. Tile clock figures of recorded builds (ps)
+.. table:: Table 7. Clock figures of the signed-off tile (ps)
 
-   ========================  ===========================  ==============  =====  =====  ===========================
-   Tile                      Figure                       SS              TT     FF     Record
-   ========================  ===========================  ==============  =====  =====  ===========================
-   commit a9ebd75            mean arrival at the flops    147.6                  97.0   Souris-FFE specification,
-                             from an ideal edge                                         section 8.2
-   commit c82922a, frozen    mean arrival at the flops    156.4                  101.0  runs/eco_tile.rst, Table 1
-   commit c82922a, after     mean arrival at the flops    156.3                  100.9  runs/eco_tile.rst, Table 1
-   its recovery ECO
-   commit 0f07a12            register arrivals with a     176.9 to 191.7                runs/make_signoff.rst,
-                             BUFx4 at the pin                                           Table 3
-   commit 2dda937            latency with a BUFx4 at the  182.7           135.3  110.0  runs/tile_route.rst,
-                             pin                                                        Table 1
-   ========================  ===========================  ==============  =====  =====  ===========================
+   =========================================  =====  =====  =====  ====================================
+   Figure                                     SS     TT     FF     Source
+   =========================================  =====  =====  =====  ====================================
+   register arrivals (1,273 flops), min       163.5         96.2   make clock-report, tile rebuilt
+                                                                   from the release 1.0 sources
+   register arrivals, mean                    174.5         106.3  as above
+   register arrivals, max                     185.7         117.6  as above
+   skew over the registers (max less min)     22.2          21.4   as above
+   insertion delay of the views               148.2  116.0  97.5   views/ffe_tile_frozen
+   =========================================  =====  =====  =====  ====================================
 
-The recovery ECO moved the mean arrival by 0.1 ps. The arrivals of the
-commit 0f07a12 build spread over 14.8 ps at SS. The tile's views carry the
-insertion delay of the database they were written from in insertion_delay.txt
-(section 10).
+A register arrival in make clock-report (flow/scripts/clock_skew.tcl) is
+the mean of the early and late clock arrival at a flop's active edge, on
+the routed database with its flow extraction and the functional constraints,
+that is with a BUFx4 driving clk_core and the 5% derates. Clock gates are
+left out. The views' insertion delay is the mean of the same arrivals as
+flow/ffe_tile/views.tcl measures them before it writes each timing model,
+with the clock propagated from an ideal edge at the pin (no driving cell,
+source latency 0, a clock slew of 25, 20 and 15 ps at SS, TT and FF) and
+without derates. The top adds it at each tile clock pin (section 3.3),
+where the top's own tree drives the pin. In an OpenSTA session on the same
+database, removing the derates moved the clock report's mean to 174.2 ps at
+SS and 106.2 ps at FF, and the views' settings gave the committed 148.2 and
+97.5 ps. Nearly all of the difference between the two figures therefore
+comes from the BUFx4 and the clock slew at the pin.
+
+The recovered tile's clock was not measured. Its ECO keeps the flavour of
+every cell that drives a clock (flow/scripts/vt_swap.tcl), and on the build
+of commit c82922a it moved the mean arrival by 0.1 ps (runs/eco_tile.rst,
+Table 1).
 
 3.3 Top clock
 -------------

@@ -10,6 +10,7 @@ HANDOFF_TILE_RESULTS = $(TILE_ECO)
 HANDOFF_TILE_VIEWS   = $(TILE_ECO_VIEWS)
 HANDOFF_SRAM_LIB    = $(NLDM)/fakeram_256x64.lib
 HANDOFF_CORNERS     = slow typical fast
+HANDOFF_SHIFT_LIBS  = ffe_top_shift_slow.lib ffe_top_shift_fast.lib
 
 .PHONY: handoff handoff-tile handoff-top
 
@@ -87,9 +88,12 @@ HANDOFF_TOP_MACROS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/f
                      $(HANDOFF_SRAM_LIB)
 
 # Each corner is modelled in a session of its own, so that the fast model
-# keeps its own clock-to-output.
+# keeps its own clock-to-output. The shift models are written at SS and FF
+# only, the corners of the setup and hold targets.
 HANDOFF_TOP_VIEW = HANDOFF_ODB=$(HANDOFF_TOP_FINAL) HANDOFF_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef \
                    HANDOFF_SDC=flow/ffe_top/ffe_top_func.sdc
+HANDOFF_TOP_SHIFT_VIEW = HANDOFF_ODB=$(HANDOFF_TOP_FINAL) HANDOFF_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef \
+                         HANDOFF_SDC=flow/ffe_top/ffe_top_shift.sdc
 
 handoff-top:
 	$(call handoff_require,$(HANDOFF_TOP_INPUTS),make top-eco writes it)
@@ -111,7 +115,14 @@ handoff-top:
 	$(HANDOFF_TOP_VIEW) HANDOFF_LIB_OUT=$(HANDOFF)/ffe_top.partial/ffe_top_fast.lib \
 	HANDOFF_LIBS="$(call kit_libs,FF) $(HANDOFF_TILE_VIEWS)/ffe_tile_fast.lib $(HANDOFF_SRAM_LIB)" \
 	  $(OPENROAD) flow/scripts/write_handoff.tcl
+	$(HANDOFF_TOP_SHIFT_VIEW) HANDOFF_LIB_OUT=$(HANDOFF)/ffe_top.partial/ffe_top_shift_slow.lib \
+	HANDOFF_LIBS="$(call kit_libs,SS) $(HANDOFF_TILE_VIEWS)/ffe_tile_slow.lib $(HANDOFF_SRAM_LIB)" \
+	  $(OPENROAD) flow/scripts/write_handoff.tcl
+	$(HANDOFF_TOP_SHIFT_VIEW) HANDOFF_LIB_OUT=$(HANDOFF)/ffe_top.partial/ffe_top_shift_fast.lib \
+	HANDOFF_LIBS="$(call kit_libs,FF) $(HANDOFF_TILE_VIEWS)/ffe_tile_fast.lib $(HANDOFF_SRAM_LIB)" \
+	  $(OPENROAD) flow/scripts/write_handoff.tcl
 	$(call handoff_require,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ffe_top.partial/ffe_top_$(corner).lib) \
+	  $(addprefix $(HANDOFF)/ffe_top.partial/,$(HANDOFF_SHIFT_LIBS)) \
 	  $(HANDOFF)/ffe_top.partial/ffe_top.lef,write_handoff.tcl writes it)
 	$(call handoff_finish,ffe_top)
 
@@ -133,6 +144,9 @@ handoff-views:
 	              $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$$level/$${level}_$(corner).lib); do \
 	    test -s $$file || { echo "handoff-views: $$file is missing (make handoff)"; exit 1; }; \
 	  done; \
+	done
+	@for file in $(addprefix $(HANDOFF)/ffe_top/,$(HANDOFF_SHIFT_LIBS)); do \
+	  test -s $$file || { echo "handoff-views: $$file is missing (make handoff)"; exit 1; }; \
 	done
 	@for level in $(HANDOFF_VIEW_LEVELS); do \
 	  mkdir -p views/$$level; \

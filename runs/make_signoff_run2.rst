@@ -6,7 +6,7 @@ Second whole build from a clean checkout
 =====
 
 ``make signoff NUM_CORES=12`` ran in a fresh clone of commit 61cc1c9 with an
-empty build folder (a link to its own folder under /var/cache), started
+empty build folder (a link to its own folder outside the checkout), started
 with ``env -i`` and an empty HOME, with SIGNOFF_ARGS=--record. Its steps
 are those of flow/scripts/make_signoff.sh at 61cc1c9: the tile to GDS and
 its views; the tile's sign-off, its leakage recovery ECO and the ECO's

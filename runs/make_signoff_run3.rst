@@ -38,10 +38,10 @@ The fourth run (sections 2 on) repeats it from commit 370d799.
 ================
 
 ``make signoff NUM_CORES=12`` in a fresh clone of commit 370d799, with an
-empty build folder (a link to its own folder under /var/cache), ``env -i``,
-an empty HOME and SIGNOFF_ARGS=--record, started at the session's first
-minutes on a new machine of the same kind. Nothing was pulled into the
-clone. This machine is slower than the one of the second run: the tile
+empty build folder (a link to its own folder outside the checkout),
+``env -i``, an empty HOME and SIGNOFF_ARGS=--record, started at the
+session's first minutes on a new machine of the same kind. Nothing was
+pulled into the clone. This machine is slower than the one of the second run: the tile
 took 3,215 s to GDS against 1,373 s there, partly because a CI dry run
 shared its cores for the first 25 minutes. The flow's results do not
 depend on that: the tile's figures equal the record (Table 1).

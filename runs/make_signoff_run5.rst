@@ -15,7 +15,7 @@ carried on instead of starting again:
 
 - The build folder was copied, and a fresh clone of commit 28df782 was
   pointed at the copy (build/ a link to it, at the same path as the fourth
-  run's clone, /work/release).
+  run's clone).
 - Between 370d799 and 28df782 the inputs of the built stages do not change
   in content. The commits between them change make_signoff.sh, the top's
   sign-off configuration (signoff/ffe_top.toml, signoff/eco_configs.py),

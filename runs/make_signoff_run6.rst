@@ -5,8 +5,8 @@ Sixth whole run: release 1.0, make signoff from an empty build at d8c6274
 1 What ran
 ==========
 
-A fresh clone of commit d8c6274 (/work/release) was given an empty build
-folder: build/ a link to a new folder under /var/cache, holding only the
+A fresh clone of commit d8c6274 was given an empty build folder: build/ a
+link to a new folder outside the checkout, holding only the
 Python environment of requirements.txt (build/venv, made with
 ``python3 -m venv`` and ``pip install -r requirements.txt``). In it,
 ``make signoff NUM_CORES=12`` ran with ``env -i``, an empty HOME

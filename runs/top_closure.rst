@@ -4,8 +4,9 @@ Routed top after the closure work (run 3)
 
 This record gives the third top built since the whole build of commit
 0f07a12, and the first routed one. It was built from synthesis to GDS in
-/work/main's build folder, on the tile rebuilt with the settings of commit
-47f81a1 (which then signed off, run record make_signoff and runs/signoff.csv).
+the working checkout's build folder, on the tile rebuilt with the settings
+of commit 47f81a1 (which then signed off, run record make_signoff and
+runs/signoff.csv).
 Its figures come from the flow's logs and from sign-off runs on the final
 database. A timing ECO on the routed database follows in section 4.
 

@@ -6,8 +6,8 @@ The whole build of commit 0f07a12 missed the top's timing on the two die
 crossings of the update loop, spread the clock over 164 ps and needed 4,217
 hold buffers. This record gives the top at global route after the changes
 that followed, before any detailed routing, as two runs of the top from
-synthesis in /work/main's build folder, each with a tile rebuilt from the
-same commit.
+synthesis in the working checkout's build folder, each with a tile rebuilt
+from the same commit.
 
 1 Changes
 =========

@@ -5,10 +5,11 @@ Routed top with its causes mended (run 4)
 This record gives the fourth top built since the whole build of commit
 0f07a12. Run 3 (runs/top_closure.rst) missed setup on R1's input paths, hold
 after routing and slew at the far ends of long nets. Run 4 mends each at its
-cause and was built from synthesis to GDS in /work/main's build folder with
-the flow of commit cdd009d, the tile of commit 0523b05 and the tile views of
-commit f9b3906, then repaired by the timing ECO of commit cbf069e. The flow
-ran on 8 threads through global route and on 14 threads in detailed routing.
+cause and was built from synthesis to GDS in the working checkout's build
+folder with the flow of commit cdd009d, the tile of commit 0523b05 and the
+tile views of commit f9b3906, then repaired by the timing ECO of commit
+cbf069e. The flow ran on 8 threads through global route and on 14 threads
+in detailed routing.
 
 1 Changes since run 3
 =====================

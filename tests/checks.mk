@@ -22,7 +22,8 @@ export FAKERAM_MODEL CELL_MODELS
 
 .PHONY: checks checks-faults xcheck xcheck-fault scan-tile scan-top scan-fault \
         vt-mix vt-mix-fault flat-timing-inputs flat-timing flat-timing-fault \
-        clock-report clock-report-fault hier-compare-inputs hier-compare hier-compare-fault
+        clock-report clock-report-fault tile-ports tile-ports-fault \
+        hier-compare-inputs hier-compare hier-compare-fault
 
 checks: xcheck scan-tile scan-top vt-mix flat-timing
 
@@ -255,6 +256,70 @@ clock-report-fault:
 	  SKEW_REPORT=$(CLOCK_FAULT)/slow.rpt $(CHECK_OPENROAD) flow/scripts/clock_skew.tcl > $(CLOCK_FAULT)/run.log 2>&1
 	grep -xF "FAIL: 1 clock pin has no clock arrival, first $$(cat $(CLOCK_FAULT)/pin.txt)" $(CLOCK_FAULT)/run.log
 	@echo "clock-report-fault: the report failed on the planted fault"
+
+# ============================================================================
+# Tile ports
+# ============================================================================
+
+# Arrivals at the tile inputs and requirements at the tile outputs, counted
+# from each tile's clock pin plus its insertion delay, against the tile's
+# port budgets: setup at SS, hold at FF. TILE_PORTS_SPEF=placement or
+# global_route estimates the wires of a top that is not routed yet, whose
+# figures are then no routed ones. The top is built on the frozen views.
+TILE_PORTS_WORK       = $(CHECK_WORK)/tile_ports
+TILE_PORTS_ODB       ?= build/ffe_top/results/asap7/ffe_top/fix/6_final.odb
+TILE_PORTS_SPEF      ?= build/ffe_top/results/asap7/ffe_top/fix/6_final.spef
+TILE_PORTS_VIEWS     ?= views/ffe_tile_frozen
+TILE_PORTS_TOLERANCE ?= $(call ffe_top_setting,FFE_BRANCH_TOLERANCE_PS)
+TILE_PORTS_SRAM       = $(KIT_NLDM)/fakeram_256x64.lib
+
+TILE_PORTS_RUN = PORTS_ODB=$(TILE_PORTS_ODB) PORTS_SPEF=$(TILE_PORTS_SPEF) PORTS_SDC=flow/ffe_top/ffe_top_func.sdc \
+                 PORTS_TILE_INSERTION=$(TILE_PORTS_VIEWS)/insertion_delay.txt PORTS_TOLERANCE_PS=$(TILE_PORTS_TOLERANCE)
+TILE_PORTS_SLOW = PORTS_CORNER=slow PORTS_LIBS="$(call kit_libs,SS) $(TILE_PORTS_VIEWS)/ffe_tile_slow.lib $(TILE_PORTS_SRAM)"
+
+# Both corners run before the verdict. A miss is reported and does not fail
+# the target, because sign-off is the release bar. TILE_PORTS_REQUIRE_MET=1
+# makes it fail.
+tile-ports:
+	@mkdir -p $(TILE_PORTS_WORK); \
+	status=0; \
+	for corner in slow fast; do \
+	  kit="$(call kit_libs,SS)"; \
+	  [ $$corner = fast ] && kit="$(call kit_libs,FF)"; \
+	  name=$(TILE_PORTS_WORK)/$$corner; \
+	  rm -f $$name.rpt; \
+	  env $(TILE_PORTS_RUN) PORTS_REQUIRE_MET=$(TILE_PORTS_REQUIRE_MET) PORTS_CORNER=$$corner \
+	    PORTS_LIBS="$$kit $(TILE_PORTS_VIEWS)/ffe_tile_$$corner.lib $(TILE_PORTS_SRAM)" PORTS_REPORT=$$name.rpt \
+	    $(CHECK_OPENROAD) flow/scripts/tile_ports.tcl > $$name.log 2>&1 || status=1; \
+	  echo "tile ports $$corner"; \
+	  if grep -q '^TILE PORTS' $$name.rpt 2>/dev/null; then sed -n '/^group  *dir /,/^$$/p' $$name.rpt; grep '^TILE PORTS' $$name.rpt; \
+	  else grep -E '^(FAIL|Error)' $$name.log || echo "FAIL: no verdict, see $$name.log"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Fault: a chain of hold buffers makes one slot_sel bit of u_tile3 late
+# (tests/cases/ffe_top_late_port.tcl). Both copies take their wires from
+# placement, because the chain is not routed, and the pin must meet on the
+# copy without the fault.
+TILE_PORTS_FAULT = $(CHECK_WORK)/tile_ports_fault
+TILE_PORTS_PIN  ?= u_tile3/slot_sel[0]
+
+tile-ports-fault:
+	rm -rf $(TILE_PORTS_FAULT)
+	mkdir -p $(TILE_PORTS_FAULT)
+	BAD_INPUT=$(TILE_PORTS_ODB) BAD_OUTPUT=$(TILE_PORTS_FAULT)/late_port.odb BAD_PIN='$(TILE_PORTS_PIN)' \
+	  $(CHECK_OPENROAD) tests/cases/ffe_top_late_port.tcl > $(TILE_PORTS_FAULT)/plant.log 2>&1
+	grep -xF 'late port: 4 HB4xp67 buffers in front of $(TILE_PORTS_PIN)' $(TILE_PORTS_FAULT)/plant.log
+	env $(TILE_PORTS_RUN) $(TILE_PORTS_SLOW) PORTS_SPEF=placement PORTS_REPORT=$(TILE_PORTS_FAULT)/good.rpt \
+	  $(CHECK_OPENROAD) flow/scripts/tile_ports.tcl > $(TILE_PORTS_FAULT)/good.log 2>&1
+	grep -q '^TILE PORTS' $(TILE_PORTS_FAULT)/good.rpt
+	! grep -F 'miss  $(TILE_PORTS_PIN) ' $(TILE_PORTS_FAULT)/good.rpt
+	! env $(TILE_PORTS_RUN) $(TILE_PORTS_SLOW) PORTS_ODB=$(TILE_PORTS_FAULT)/late_port.odb PORTS_SPEF=placement \
+	  PORTS_REQUIRE_MET=1 PORTS_REPORT=$(TILE_PORTS_FAULT)/bad.rpt \
+	  $(CHECK_OPENROAD) flow/scripts/tile_ports.tcl > $(TILE_PORTS_FAULT)/bad.log 2>&1
+	grep -F 'miss  $(TILE_PORTS_PIN) ' $(TILE_PORTS_FAULT)/bad.rpt
+	grep '^TILE PORTS MISSED' $(TILE_PORTS_FAULT)/bad.rpt
+	@echo "tile-ports-fault: the check failed on the planted fault"
 
 # ============================================================================
 # Tile views against flat timing

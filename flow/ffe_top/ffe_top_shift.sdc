@@ -45,8 +45,12 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set clock_ports [get_ports {clk_core clk_cfg}]
 set data_inputs [get_ports -filter "direction == input && name != clk_core && name != clk_cfg" *]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+# The hand-off timing models are written with timing_view set, because
+# write_timing_model would count a port driver into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+}
 set_load 4.0 [all_outputs]
 
 # =============================================================================
