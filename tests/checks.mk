@@ -22,7 +22,7 @@ export FAKERAM_MODEL CELL_MODELS
 
 .PHONY: checks checks-faults xcheck xcheck-fault scan-tile scan-top scan-fault \
         vt-mix vt-mix-fault flat-timing-inputs flat-timing flat-timing-fault \
-        clock-report clock-report-fault tile-ports tile-ports-fault \
+        clock-report clock-report-fault clock-stages clock-stages-fault tile-ports tile-ports-fault \
         hier-compare-inputs hier-compare hier-compare-fault
 
 checks: xcheck scan-tile scan-top vt-mix flat-timing
@@ -256,6 +256,78 @@ clock-report-fault:
 	  SKEW_REPORT=$(CLOCK_FAULT)/slow.rpt $(CHECK_OPENROAD) flow/scripts/clock_skew.tcl > $(CLOCK_FAULT)/run.log 2>&1
 	grep -xF "FAIL: 1 clock pin has no clock arrival, first $$(cat $(CLOCK_FAULT)/pin.txt)" $(CLOCK_FAULT)/run.log
 	@echo "clock-report-fault: the report failed on the planted fault"
+
+# ----------------------------------------------------------------------------
+# Top clock by stage
+# ----------------------------------------------------------------------------
+
+# The top's clock at each stage of one build, each with the parasitics that
+# the stage has: the tree with placement estimates (clock wires at M5), its
+# balance on global routes and the flow's global route with their routes,
+# and detailed route, the clock ECO and the timing ECO with their
+# extractions. CLOCK_STAGES picks stages, and a missing database fails its
+# stage.
+CLOCK_STAGE_WORK = $(CHECK_WORK)/clock_stages
+CLOCK_TOP_BUILD ?= build/ffe_top/results/asap7/ffe_top
+CLOCK_STAGES    ?= tree route_balance global_route detailed_route clock_eco timing_eco
+
+clock_stage_tree           = SKEW_ODB=$(CLOCK_TOP_BUILD)/base/4_1_cts.odb SKEW_SPEF=placement
+clock_stage_route_balance  = SKEW_ODB=$(CLOCK_TOP_BUILD)/base/4_2_balance.odb SKEW_SPEF=global_route
+clock_stage_global_route   = SKEW_ODB=$(CLOCK_TOP_BUILD)/base/5_1_grt.odb SKEW_SPEF=global_route
+clock_stage_detailed_route = SKEW_ODB=$(CLOCK_TOP_BUILD)/base/6_final.odb SKEW_SPEF=$(CLOCK_TOP_BUILD)/base/6_final.spef
+clock_stage_clock_eco      = SKEW_ODB=$(CLOCK_TOP_BUILD)/clock/6_final.odb SKEW_SPEF=$(CLOCK_TOP_BUILD)/clock/6_final.spef
+clock_stage_timing_eco     = SKEW_ODB=$(CLOCK_TOP_BUILD)/fix/6_final.odb SKEW_SPEF=$(CLOCK_TOP_BUILD)/fix/6_final.spef
+
+.PHONY: clock-stages
+clock-stages:
+	@mkdir -p $(CLOCK_STAGE_WORK); \
+	status=0; \
+	printf '%-15s %-6s %8s %8s %8s %8s %15s %8s\n' stage corner "reg min" "reg mean" "reg max" "skew" "tile pins" "SRAM" \
+	  > $(CLOCK_STAGE_WORK)/summary.txt; \
+	for stage in $(CLOCK_STAGES); do \
+	  case $$stage in \
+	    tree) inputs="$(clock_stage_tree)";; \
+	    route_balance) inputs="$(clock_stage_route_balance)";; \
+	    global_route) inputs="$(clock_stage_global_route)";; \
+	    detailed_route) inputs="$(clock_stage_detailed_route)";; \
+	    clock_eco) inputs="$(clock_stage_clock_eco)";; \
+	    timing_eco) inputs="$(clock_stage_timing_eco)";; \
+	    *) echo "clock stages: no stage $$stage"; exit 1;; \
+	  esac; \
+	  for corner in slow fast; do \
+	    kit="$(call kit_libs,SS)"; \
+	    [ $$corner = fast ] && kit="$(call kit_libs,FF)"; \
+	    name=$(CLOCK_STAGE_WORK)/$${stage}_$$corner; \
+	    rm -f $$name.rpt; \
+	    env $$inputs SKEW_SDC=flow/ffe_top/ffe_top_func.sdc SKEW_TILE_INSERTION=$(CLOCK_VIEWS)/insertion_delay.txt \
+	      SKEW_LIBS="$$kit $(CLOCK_VIEWS)/ffe_tile_$$corner.lib $(CLOCK_SRAM)" SKEW_CORNER=$$corner SKEW_REPORT=$$name.rpt \
+	      $(CHECK_OPENROAD) flow/scripts/clock_skew.tcl > $$name.log 2>&1 || status=1; \
+	    if grep -qx 'CLOCK REPORT DONE' $$name.rpt 2>/dev/null; then \
+	      awk -v stage=$$stage -v corner=$$corner ' \
+	        $$1 == "clk_core" && $$2 == "registers" { min = $$4; mean = $$5; max = $$6; skew = $$7 } \
+	        $$1 == "clk_core" && $$2 == "tile" { tiles = $$5 " to " $$7 } \
+	        $$1 == "clk_core" && $$2 == "SRAM" { sram = $$6 } \
+	        END { if (mean == "" || tiles == "" || sram == "") { printf "FAIL: %s %s report lacks a row\n", stage, corner; exit 1 } \
+	              printf "%-15s %-6s %8.1f %8.1f %8.1f %8.1f %15s %8.1f\n", stage, corner, min, mean, max, skew, tiles, sram }' \
+	        $$name.rpt >> $(CLOCK_STAGE_WORK)/summary.txt || status=1; \
+	    else \
+	      echo "FAIL: $$stage $$corner gave no clock report, see $$name.log" | tee -a $(CLOCK_STAGE_WORK)/summary.txt; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	cat $(CLOCK_STAGE_WORK)/summary.txt; \
+	exit $$status
+
+# Fault: a stage whose database is missing must fail, not give a row.
+clock-stages-fault:
+	rm -rf $(CHECK_WORK)/clock_stages_fault
+	mkdir -p $(CHECK_WORK)/clock_stages_fault/empty
+	! $(MAKE) --no-print-directory clock-stages CLOCK_STAGES=tree \
+	  CLOCK_TOP_BUILD=$(CHECK_WORK)/clock_stages_fault/empty CLOCK_STAGE_WORK=$(CHECK_WORK)/clock_stages_fault \
+	  > $(CHECK_WORK)/clock_stages_fault/run.log 2>&1
+	grep -q '^FAIL: tree slow gave no clock report' $(CHECK_WORK)/clock_stages_fault/summary.txt
+	@echo "clock-stages-fault: the report failed on the planted fault"
 
 # ============================================================================
 # Tile ports

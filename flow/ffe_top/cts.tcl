@@ -29,99 +29,7 @@ estimate_parasitics -placement
 # so that heads share their delay.
 source [file join [file dirname [info script]] clock_report.tcl]
 
-# The head above a register's clock pin: the input of the first trunk
-# buffer or clock gate on the way up, or "" for a register that reaches
-# neither
-proc ffe_head_of {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set cell [$driver getInst]
-    if {[regexp {^ICG} [[$cell getMaster] getName]]} { return [$cell findITerm CLK] }
-    if {[string match clock_* [$cell getName]]} { return [$cell findITerm A] }
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} { return "" }
-    set net [[$cell findITerm A] getNet]
-  }
-  return ""
-}
-
-# A head and the inputs of the trunk buffers and gates above it, nearest
-# first
-proc ffe_knobs_of {head} {
-  set knobs [list $head]
-  set net [$head getNet]
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
-    set cell [$driver getInst]
-    if {[regexp {^ICG} [[$cell getMaster] getName]]} {
-      set pin [$cell findITerm CLK]
-    } elseif {[string match clock_* [$cell getName]]} {
-      set pin [$cell findITerm A]
-    } else {
-      break
-    }
-    lappend knobs $pin
-    set net [$pin getNet]
-  }
-  return $knobs
-}
-
-# Mean arrival below each head at SS and FF (ps). A tile pin counts with the
-# tile's insertion delay and an SRAM pin with its lead, so that both are
-# balanced against the registers.
-proc ffe_head_means {} {
-  set block [ord::get_db_block]
-  set times {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    if {$clock ne "clk_core"} continue
-    dict for {pin corners} $pins {
-      set head [ffe_head_of [sta::sta_to_db_pin $pin]]
-      if {$head eq ""} continue
-      dict for {corner seconds} $corners {
-        dict lappend times [list $head $corner] [expr {1e12 * $seconds}]
-      }
-    }
-  }
-
-  foreach pin [get_pins {u_tile*/clk_core u_capture/u_ram*/u_macro/clk}] {
-    set head [ffe_head_of [sta::sta_to_db_pin $pin]]
-    if {$head eq ""} continue
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-      dict for {corner seconds} $corners {
-        if {[string match */clk_core [get_full_name $pin]]} {
-          set offset [ffe_tile_insertion $corner]
-        } else {
-          set offset $::env(FFE_SRAM_LEAD_PS)
-        }
-        dict lappend times [list $head $corner] [expr {1e12 * $seconds + $offset}]
-      }
-    }
-  }
-
-  set means {}
-  dict for {key values} $times {
-    lassign $key head corner
-    dict set means $head $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    dict set means $head count [llength $values]
-  }
-  return $means
-}
-
-# A BUFx4 in front of an input pin, beside its cell
-proc ffe_delay_buffer {iterm name} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  set feed [$iterm getNet]
-  $iterm disconnect
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-}
+source [file join [file dirname [info script]] clock_heads.tcl]
 
 # The target stays that of the first round. Taken afresh each round, it
 # rose with every head that a buffer took past it.
@@ -244,6 +152,10 @@ ffe_clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
 # With the chains stitched by location only, the scan links carried most of
 # the hold repair, and with the stock cap of 20% the repair stopped at 5,855
 # buffers (RSZ-0060). The cap stays at 40% now that they are ordered by leaf.
+# The platform's *xp* pattern bars the kit's delay cells with every other
+# weak cell. Hold repair may use them, because one delay cell does the work
+# of a string of BUFx2 on the sample inputs.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

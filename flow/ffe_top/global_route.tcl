@@ -16,12 +16,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # and 5). M6 and M7 carry no cell pins, so they keep a tenth.
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# Hold repair at global route keeps 20 ps in hand. The routed tree of run 3
-# spread to 65.8 ps at SS against 28.9 ps after the tree, and 87 endpoints
-# that global route had repaired to the flow's 5 ps margin missed hold by up
-# to 21.1 ps at FF after detailed routing (runs/top_closure.rst). The timing
-# ECO then only mends what is left. The tree step keeps the flow's margin.
-set ::env(HOLD_SLACK_MARGIN) 20
+# Hold repair at global route keeps 10 ps in hand. With 20 ps, set when the
+# routed tree of run 3 spread to 65.8 ps at SS against 28.9 ps after the
+# tree, this step added 1,739 hold buffers to release 1.0. The heads are now
+# balanced again on global routes before this step and on the extraction
+# after detailed routing (route_balance.tcl, clock_eco.tcl), and with 10 ps
+# the step added 213 (run record Top clock through routing). The tree step
+# keeps the flow's margin.
+set ::env(HOLD_SLACK_MARGIN) 10
 
 # Slew repair at global route keeps a quarter of the limits in hand. Run 3's
 # repair there cleared all 824 slew misses that it saw, but its routed nets
@@ -34,3 +36,22 @@ set ::env(HOLD_SLACK_MARGIN) 20
 # overflowed M6 over the tiles (139 gcells after 15 rounds), and
 # resistance-aware layer assignment stopped repair_design with GRT-0183.
 set ::env(SLEW_MARGIN) 25
+
+# The kit's delay cells (HB1xp67 to HB4xp67) fall under the platform's *xp*
+# pattern with every other weak cell. Hold repair may use them, because one
+# HB4xp67 does the work of four BUFx2 (1,718 hold buffers after the tree
+# without them, 729 with them), so the flow's pattern is replaced by the
+# names that it matches, less those.
+if {[info exists ::env(DONT_USE_CELLS)]} {
+  set dont_use {}
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {$pattern ne "*xp*_ASAP7*"} {
+      lappend dont_use $pattern
+      continue
+    }
+    foreach cell [get_lib_cells $pattern] {
+      if {![string match HB* [get_name $cell]]} { lappend dont_use [get_name $cell] }
+    }
+  }
+  set ::env(DONT_USE_CELLS) [lsort -unique $dont_use]
+}

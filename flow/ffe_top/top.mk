@@ -59,22 +59,112 @@ top-floorplan: top-views
 top-place: top-views
 	$(FFE_TOP_ORFS) 3_3_place_gp
 
-# Clock tree, port budgets and repair: 4_cts.odb
+# Clock tree, port budgets and repair, then the branch balance on
+# global-route parasitics: 4_cts.odb
 top-cts: top-views
 	$(FFE_TOP_ORFS) cts
+	$(MAKE) --no-print-directory $(FFE_TOP_RESULTS)/4_2_balance.odb
 
 # Global routing and its repair alone, where a run is judged before
 # detailed routing: 5_1_grt.odb
-top-grt: top-views
+top-grt: top-cts
 	$(FFE_TOP_ORFS) $(FFE_TOP_RESULTS)/5_1_grt.odb
 
 # Global and detailed routing with fill: 5_route.odb
-top-route: top-views
+top-route: top-cts
 	$(FFE_TOP_ORFS) route
 
 # Final database, parasitics, report and GDS: 6_final.odb, 6_final.gds
-top-final: top-views
+top-final: top-cts
 	$(FFE_TOP_ORFS) finish
+
+# =============================================================================
+# Branch balance on global-route parasitics
+# =============================================================================
+
+# flow/ffe_top/route_balance.tcl routes the clock tree's database once and
+# balances the trunk's heads on the routes. Its result replaces 4_cts.odb,
+# from which the flow's global route starts.
+FFE_TOP_OUTLINE := $(shell python3 $(FFE_TOP_FLOW)/outline.py $(FFE_TILE_VIEWS)/ffe_tile.lef)
+FFE_TOP_LOGS    := $(FFE_TOP_WORK)/logs/asap7/ffe_top/base
+FFE_TOP_REPORTS := $(FFE_TOP_WORK)/reports/asap7/ffe_top/base
+
+$(FFE_TOP_RESULTS)/4_2_balance.odb: $(FFE_TOP_RESULTS)/4_1_cts.odb $(FFE_TOP_FLOW)/route_balance.tcl \
+                                    $(FFE_TOP_FLOW)/clock_heads.tcl $(FFE_TOP_FLOW)/global_route.tcl
+	cd $(FFE_TOP_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  MIN_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call ffe_top_setting,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
+	  FFE_TILE_VIEWS=$(FFE_TILE_VIEWS) \
+	  FFE_SRAM_LEAD_PS=$(call ffe_top_setting,FFE_SRAM_LEAD_PS) \
+	  FFE_BRANCH_TOLERANCE_PS=$(call ffe_top_setting,FFE_BRANCH_TOLERANCE_PS) \
+	  FFE_WEST_STRIP=$(word 3,$(FFE_TOP_OUTLINE)) FFE_NORTH_STRIP=$(word 4,$(FFE_TOP_OUTLINE)) \
+	  BALANCE_ODB=$(FFE_TOP_RESULTS)/4_1_cts.odb BALANCE_SDC=$(FFE_TOP_RESULTS)/4_cts.sdc \
+	  BALANCE_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TOP_SRAM_LIB)" \
+	  BALANCE_LIBS_FAST="$(call kit_libs,FF) $(FFE_TILE_VIEWS)/ffe_tile_fast.lib $(FFE_TOP_SRAM_LIB)" \
+	  BALANCE_RC="$(FLOW_HOME)/platforms/asap7/setRC.tcl $(FFE_TOP_FLOW)/layer_rc.tcl" \
+	  BALANCE_ROUTE_SETUP="$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(FFE_TOP_FLOW)/global_route.tcl" \
+	  BALANCE_REPORTS=$(FFE_TOP_REPORTS) BALANCE_ODB_OUT=$@.partial \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(FFE_TOP_FLOW)/route_balance.tcl > $(FFE_TOP_LOGS)/4_2_balance.log 2>&1 \
+	  || { tail -n 20 $(FFE_TOP_LOGS)/4_2_balance.log; exit 1; }
+	grep '^route_balance' $(FFE_TOP_LOGS)/4_2_balance.log
+	mv $@.partial $@
+	cp $@ $(FFE_TOP_RESULTS)/4_cts.odb
+
+# =============================================================================
+# Clock balance on the routed top
+# =============================================================================
+
+# Detailed routing and extraction move the trunk's heads from where global
+# route balanced them. flow/ffe_top/clock_eco.tcl measures them on the
+# extracted parasitics and adds or takes out delay buffers of the balance,
+# and the flow variant clock extracts the result again. The timing ECO works
+# on that database.
+FFE_TOP_CLOCK        := $(FFE_TOP_WORK)/results/asap7/ffe_top/clock
+FFE_TOP_CLOCK_WORK   := $(FFE_TOP_WORK)/clock
+FFE_TOP_CLOCK_ROUNDS ?= 2
+
+FFE_TOP_CLOCK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                     DESIGN_CONFIG=$(FFE_TOP_FLOW)/config.mk \
+                     WORK_HOME=$(FFE_TOP_WORK) \
+                     FLOW_VARIANT=clock \
+                     FFE_TILE_VIEWS=$(FFE_TILE_VIEWS) \
+                     NUM_CORES=$(NUM_CORES) \
+                     DONT_USE_CELLS='$(FFE_TOP_DONT_USE)' \
+                     FILL_CELLS='$(FFE_TOP_FILL)'
+
+.PHONY: top-clock
+top-clock: $(FFE_TOP_CLOCK)/6_final.spef
+
+$(FFE_TOP_CLOCK)/6_final.spef: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_final.spef \
+                               $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TILE_VIEWS)/ffe_tile_fast.lib \
+                               $(FFE_TOP_FLOW)/clock_eco.tcl $(FFE_TOP_FLOW)/clock_heads.tcl \
+                               $(FFE_TOP_ROOT)/flow/scripts/eco_route.tcl \
+                               $(FFE_TOP_FLOW)/ffe_top_func.sdc
+	rm -rf $(FFE_TOP_CLOCK_WORK) $(foreach folder,results logs reports objects,$(FFE_TOP_WORK)/$(folder)/asap7/ffe_top/clock)
+	mkdir -p $(FFE_TOP_CLOCK) $(FFE_TOP_CLOCK_WORK)
+	cd $(FFE_TOP_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCAN_FREE=1 \
+	  MIN_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call ffe_top_setting,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
+	  FFE_TILE_VIEWS=$(FFE_TILE_VIEWS) \
+	  FFE_SRAM_LEAD_PS=$(call ffe_top_setting,FFE_SRAM_LEAD_PS) \
+	  FFE_BRANCH_TOLERANCE_PS=$(call ffe_top_setting,FFE_BRANCH_TOLERANCE_PS) \
+	  ECO_ODB=$(FFE_TOP_RESULTS)/6_final.odb ECO_SPEF=$(FFE_TOP_RESULTS)/6_final.spef \
+	  ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TOP_SRAM_LIB)" \
+	  ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TILE_VIEWS)/ffe_tile_fast.lib $(FFE_TOP_SRAM_LIB)" \
+	  ECO_SDC=$(FFE_TOP_FLOW)/ffe_top_func.sdc \
+	  ECO_RC="$(FLOW_HOME)/platforms/asap7/setRC.tcl $(FFE_TOP_FLOW)/layer_rc.tcl" \
+	  ECO_ROUTE_SETUP="$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(FFE_TOP_FLOW)/global_route.tcl" \
+	  ECO_FILL="$(FFE_TOP_FILL)" ECO_REPORT=$(FFE_TOP_CLOCK_WORK)/heads.rpt ECO_ROUNDS=$(FFE_TOP_CLOCK_ROUNDS) \
+	  ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SPEF_OUT=$(FFE_TOP_CLOCK_WORK)/round.spef \
+	  ECO_ODB_OUT=$(FFE_TOP_CLOCK)/6_1_fill.odb ECO_DRC_OUT=$(FFE_TOP_CLOCK_WORK)/route_drc.rpt \
+	  ECO_LOG=$(FFE_TOP_CLOCK_WORK)/clock_eco.log \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(FFE_TOP_FLOW)/clock_eco.tcl > $(FFE_TOP_CLOCK_WORK)/clock_eco.log 2>&1 \
+	  || { tail -n 20 $(FFE_TOP_CLOCK_WORK)/clock_eco.log; exit 1; }
+	grep '^clock_eco' $(FFE_TOP_CLOCK_WORK)/clock_eco.log
+	cp $(FFE_TOP_RESULTS)/6_final.sdc $(FFE_TOP_CLOCK)/6_1_fill.sdc
+	$(FFE_TOP_CLOCK_ORFS) do-6_report
 
 # =============================================================================
 # Timing ECO on the routed top
@@ -112,7 +202,7 @@ top-fix: $(FFE_TOP_FIX)/6_final.gds
 # Hold of the shift mode, one corner a session (flow/scripts/hold_endpoints.tcl):
 # $(1) the corner, $(2) its kit Liberty
 define ffe_top_shift_hold
-	cd $(FFE_TOP_ROOT) && HOLD_ODB=$(FFE_TOP_RESULTS)/6_final.odb HOLD_SPEF=$(FFE_TOP_RESULTS)/6_final.spef \
+	cd $(FFE_TOP_ROOT) && HOLD_ODB=$(FFE_TOP_CLOCK)/6_final.odb HOLD_SPEF=$(FFE_TOP_CLOCK)/6_final.spef \
 	  HOLD_SDC=$(FFE_TOP_FLOW)/ffe_top_shift.sdc HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) \
 	  HOLD_LIBS="$(2) $(FFE_TILE_VIEWS)/ffe_tile_$(1).lib $(FFE_TOP_SRAM_LIB)" \
 	  HOLD_OUT=$(FFE_TOP_FIX_WORK)/shift_hold_$(1).tsv \
@@ -128,7 +218,7 @@ FFE_TOP_TILE_FINAL := $(FFE_TOP_ROOT)/build/ffe_tile/results/asap7/ffe_tile/base
 
 define ffe_top_flat_hold
 	cd $(FFE_TOP_ROOT) && FLAT_CORNER=$(2) FLAT_LIBS="$(3) $(FFE_TOP_SRAM_LIB)" FLAT_PROPAGATED=1 \
-	  FLAT_TOP_NETLIST=$(FFE_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FFE_TOP_RESULTS)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(FFE_TOP_CLOCK)/6_final.v FLAT_TOP_SPEF=$(FFE_TOP_CLOCK)/6_final.spef \
 	  FLAT_TILE_NETLIST=$(FFE_TOP_TILE_FINAL)/6_final.v FLAT_TILE_SPEF=$(FFE_TOP_TILE_FINAL)/6_final.spef \
 	  FLAT_SDC=$(FFE_TOP_FLOW)/ffe_top_$(1).sdc FLAT_REPORT=$(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).rpt \
 	  HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) HOLD_OUT=$(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).tsv \
@@ -139,9 +229,10 @@ endef
 
 FFE_TOP_FLAT_HOLD_LISTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FFE_TOP_FIX_WORK)/flat_hold_$(mode)_$(corner).tsv))
 
-$(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_final.spef \
+$(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_CLOCK)/6_final.spef \
                             $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TILE_VIEWS)/ffe_tile_fast.lib \
-                            $(FFE_TOP_ROOT)/flow/scripts/timing_eco.tcl $(FFE_TOP_FLOW)/ffe_top_func.sdc \
+                            $(FFE_TOP_ROOT)/flow/scripts/timing_eco.tcl $(FFE_TOP_ROOT)/flow/scripts/eco_route.tcl \
+                            $(FFE_TOP_FLOW)/ffe_top_func.sdc \
                             $(FFE_TOP_ROOT)/flow/scripts/hold_endpoints.tcl $(FFE_TOP_FLOW)/ffe_top_shift.sdc \
                             $(FFE_TOP_ROOT)/flow/scripts/flat_load.tcl \
                             $(FFE_TOP_TILE_FINAL)/6_final.v $(FFE_TOP_TILE_FINAL)/6_final.spef
@@ -157,7 +248,7 @@ $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)/6_
 	  MIN_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(call ffe_top_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
-	  ECO_ODB=$(FFE_TOP_RESULTS)/6_final.odb ECO_SPEF=$(FFE_TOP_RESULTS)/6_final.spef \
+	  ECO_ODB=$(FFE_TOP_CLOCK)/6_final.odb ECO_SPEF=$(FFE_TOP_CLOCK)/6_final.spef \
 	  ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TOP_SRAM_LIB)" \
 	  ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TILE_VIEWS)/ffe_tile_fast.lib $(FFE_TOP_SRAM_LIB)" \
 	  ECO_SDC=$(FFE_TOP_FLOW)/ffe_top_func.sdc \

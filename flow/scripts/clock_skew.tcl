@@ -18,9 +18,11 @@ if {$corner ni {slow fast}} {
   fail "SKEW_CORNER is $corner, not slow or fast"
 }
 
-# SKEW_SPEF=placement estimates the wires from placement instead, for a
-# level that is not routed yet. Its figures are not the routed ones.
-set estimate [expr {$::env(SKEW_SPEF) eq "placement"}]
+# SKEW_SPEF=placement estimates the wires from placement instead, with the
+# clock wires at M5's RC as the top's tree step takes them, and
+# SKEW_SPEF=global_route from the routes of a global-routed database. Such
+# figures are not the extracted ones.
+set estimate [expr {$::env(SKEW_SPEF) in {placement global_route}}]
 set inputs [list $::env(SKEW_ODB) $::env(SKEW_SDC) {*}$::env(SKEW_LIBS)]
 if {!$estimate} {
   lappend inputs $::env(SKEW_SPEF)
@@ -41,9 +43,13 @@ foreach library $::env(SKEW_LIBS) {
 read_db $::env(SKEW_ODB)
 set block [ord::get_db_block]
 
-if {$estimate} {
+if {$::env(SKEW_SPEF) eq "placement"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+} elseif {$::env(SKEW_SPEF) eq "global_route"} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -global_routing
 } else {
   read_spef $::env(SKEW_SPEF)
 }
@@ -128,7 +134,11 @@ foreach inst [$block getInsts] {
 # the top's tree balances against each other. SRAM pins are clocked early on
 # purpose, so they get a row of their own.
 set report [open $::env(SKEW_REPORT) w]
-set parasitics [expr {$estimate ? "estimated from placement" : [file tail $::env(SKEW_SPEF)]}]
+switch -- $::env(SKEW_SPEF) {
+  placement    { set parasitics "estimated from placement, clock wires at M5's RC" }
+  global_route { set parasitics "estimated from the global routes" }
+  default      { set parasitics "extracted, [file tail $::env(SKEW_SPEF)]" }
+}
 puts $report "design      [$block getName]"
 puts $report "database    [file tail $::env(SKEW_ODB)]"
 puts $report "parasitics  $parasitics"

@@ -83,6 +83,7 @@ tile_branch=$!
 step top_route make top-route NUM_CORES="$cores"
 while [ ! -e "$tile_gds_done" ] && kill -0 $tile_branch 2>/dev/null; do sleep 30; done
 step top_final make top-final NUM_CORES="$cores"
+step top_clock make top-clock NUM_CORES="$cores"
 step top_fix make top-fix NUM_CORES="$cores"
 wait $tile_branch
 
@@ -128,6 +129,10 @@ step flat_timing make flat-timing FLAT_STAGE=final
 step flat_timing_fault make flat-timing-fault FLAT_STAGE=final
 step clock_report make clock-report
 step clock_report_fault make clock-report-fault
+step clock_stages make clock-stages
+step clock_stages_fault make clock-stages-fault
+step tile_ports make tile-ports
+step tile_ports_fault make tile-ports-fault
 step tile_floorplan make tile-check NUM_CORES=1
 step tile_floorplan_fault make tile-floorplan-test NUM_CORES=1
 step top_floorplan make top-floorplan-check NUM_CORES=1

@@ -197,53 +197,13 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# Detailed routing can stop with DRT-1231 at a pin that has no access point
-# next to a new cell (run 3's ECO: u_capture/later[1]/SE, in its third
-# round). The router writes nothing to the database before it ends, so the
-# wires of the nets at the pins named in the log are destroyed as well and
-# the router runs again, at most three times. The pin names come from the
-# log (ECO_LOG), since the error that reaches Tcl carries only the code.
-proc eco_access_pins {log_file} {
-  if {![file readable $log_file]} { return {} }
-  set channel [open $log_file]
-  set text [read $channel]
-  close $channel
-  set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    dict set pins [string map {\\ {}} $pin] 1
-  }
-  return [dict keys $pins]
-}
-
-set route_args [list -output_drc $::env(ECO_DRC_OUT) -verbose 1]
-set cleared {}
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 if {![llength $added] && ![llength $resized]} {
   puts "timing_eco: the repair changed no cell, so nothing is routed again"
 } else {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} break
-    if {![string match *DRT-1231* $message] || $attempt == 3 || ![info exists ::env(ECO_LOG)]} {
-      eco_fail "detailed routing stopped (attempt $attempt): $message"
-    }
-    set new_pins {}
-    foreach pin_name [eco_access_pins $::env(ECO_LOG)] {
-      if {[dict exists $cleared $pin_name]} continue
-      dict set cleared $pin_name 1
-      set iterm [$block findITerm $pin_name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        eco_fail "DRT-1231 names $pin_name, which has no net"
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      dict set touched [[$iterm getNet] getName] [$iterm getNet]
-      lappend new_pins $pin_name
-    }
-    if {![llength $new_pins]} {
-      eco_fail "detailed routing stopped with DRT-1231 and the log names no new pin"
-    }
-    puts "timing_eco: DRT-1231 at [join $new_pins {, }]; their nets' wires destroyed, routing again"
+  set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : ""}]
+  foreach net [eco_detailed_route $::env(ECO_DRC_OUT) $log_file timing_eco eco_fail] {
+    dict set touched [$net getName] $net
   }
 }
 filler_placement $::env(ECO_FILL)

@@ -1,0 +1,56 @@
+# ============================================================================
+# eco_route.tcl : detailed routing of an ECO with access retries
+# ============================================================================
+
+# Detailed routing can stop with DRT-1231 at a pin that has no access point
+# next to a new cell (run 3's ECO: u_capture/later[1]/SE, in its third
+# round). The router writes nothing to the database before it ends, so the
+# wires of the nets at the pins named in the log are destroyed as well and
+# the router runs again, at most three times. The pin names come from the
+# session's log, since the error that reaches Tcl carries only the code.
+proc eco_access_pins {log_file} {
+  if {![file readable $log_file]} { return {} }
+  set channel [open $log_file]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    dict set pins [string map {\\ {}} $pin] 1
+  }
+  return [dict keys $pins]
+}
+
+# Routes the design with the retries above. label names the ECO in the log,
+# fail is the command that ends the session, and log_file is the session's
+# log or "". Returns the nets whose wires were destroyed for a retry.
+proc eco_detailed_route {drc_out log_file label fail} {
+  set block   [ord::get_db_block]
+  set cleared {}
+  set nets    {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_out -verbose 1} message]} break
+    if {![string match *DRT-1231* $message] || $attempt == 3 || $log_file eq ""} {
+      {*}$fail "detailed routing stopped (attempt $attempt): $message"
+    }
+    set new_pins {}
+    foreach pin_name [eco_access_pins $log_file] {
+      if {[dict exists $cleared $pin_name]} continue
+      dict set cleared $pin_name 1
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        {*}$fail "DRT-1231 names $pin_name, which has no net"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend nets [$iterm getNet]
+      lappend new_pins $pin_name
+    }
+    if {![llength $new_pins]} {
+      {*}$fail "detailed routing stopped with DRT-1231 and the log names no new pin"
+    }
+    puts "$label: DRT-1231 at [join $new_pins {, }]; their nets' wires destroyed, routing again"
+  }
+  return $nets
+}
