@@ -121,7 +121,7 @@ the outcome of the covering run.
    |     | return and by 276.4 ps in flat timing on |          | after another. The loop grows to 8       | (runs/top_grt.rst)        |             |
    |     | the broadcast.                           |          | cycles (specification 3.2).              |                           |             |
    +-----+------------------------------------------+----------+------------------------------------------+---------------------------+-------------+
-   | R5  | The top delivers single-cycle inputs up  | moderate | The maximum input delay of each port     | top sign-off on the       | pass        |
+   | R5  | The top delivers single-cycle inputs up  | moderate | The maximum input delay of each port     | top sign-off on the       | open        |
    |     | to 617.4 ps after the tiles' mean clock  |          | group is to be set from Table 18.        | tile's views              |             |
    |     | (specification Table 18), while the      |          |                                          |                           |             |
    |     | tile's constraints allow 550 ps. A tile  |          |                                          |                           |             |
@@ -154,7 +154,83 @@ sign-off (setup +2,691.8 ps at SS, hold +5.5 ps at FF) and in flat timing.
 R4 passes on the routed top: OpenSTA on run 3's final netlist and
 parasitics, with the tile's views, reads +922.4 ps of setup on the soft
 return, +734.3 ps on the broadcast and +645.1 ps on A1's select copy at SS.
-R5 passes: the top's sign-off on the tile's views passes, and the views
-agree with flat timing within 5.1 ps. R6 passes: each input check is a table
+R5 was graded pass on the top's sign-off on the tile's views, which passes,
+with the views within 5.1 ps of flat timing. It is graded open again:
+measured on release 1.0's routed top by make tile-ports, six single-cycle
+groups arrive later than the tile's 550 ps at SS (thr_data into tile 7 at
+665.1 ps) and dec_data and dec_valid need the tile's outputs held 21 to 22
+ps at FF against its 0 ps (runs/top_clock_route.rst, section 5). The tile's
+constraints were never set from Table 18, and the top's closure does not
+hold the tile's budgets. R6 passes: each input check is a table
 over the input slew up to the views' 200 ps limit (runs/hier_compare.rst,
 section 6).
+
+2 Findings of the release 1.1 work
+==================================
+
+The release 1.1 work on the top's clock, hold repair and margins was
+reviewed against the requirements and the released block before it began.
+Rows C1 to C5 are the reasons for the work, found in the released top's
+reports, and rows P1 to P5 the review's own findings, each of which changed
+the work. Table 2 lists them with the run that covers each and its result at
+the commit that last changed this table.
+
+.. table:: Table 2. Findings of the release 1.1 work
+
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
+   | Row | Failing case                             | Severity | Fix                                      | Covered by                  | Result      |
+   +=====+==========================================+==========+==========================================+=============================+=============+
+   | C1  | Release 1.0's routed tree spreads its    | serious  | The heads are balanced again on global   | make clock-stages on run E4 | open        |
+   |     | clk_core registers over 85.7 ps at SS    |          | routes before the flow's global route    | and on a whole run          |             |
+   |     | after the timing ECO, against 29.7 ps    |          | (route_balance.tcl) and on the           |                             |             |
+   |     | after the tree (69.0 ps with             |          | extraction after detailed routing        |                             |             |
+   |     | global-route parasitics, 84.9 ps after   |          | (clock_eco.tcl, make top-clock).         |                             |             |
+   |     | detailed routing), and global route adds |          |                                          |                             |             |
+   |     | 1,739 hold buffers against it.           |          |                                          |                             |             |
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
+   | C2  | Hold repair adds 1,718 buffers after the | moderate | Hold repair may use the kit's delay cell | hold cell counts of run E4  | open: 729   |
+   |     | tree and 1,739 at global route. 1,209 of |          | HB4xp67, and global route keeps 10 ps of | (runs/top_clock_route.rst)  | and 213 in  |
+   |     | the first are strings of about four      |          | hold margin instead of 20 ps.            |                             | E4, no ECO  |
+   |     | BUFx2 on the sample inputs.              |          |                                          |                             | or sign-off |
+   |     |                                          |          |                                          |                             | yet         |
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
+   | C3  | The top's bars pass by a hair: setup 6.0 | moderate | Margin from C1 and C2 in the frozen      | sign-off of release 1.1     | open        |
+   |     | ps, hold 4.9 ps, SS data slew 319.8 of   |          | design.                                  |                             |             |
+   |     | 320 ps, TT clock slew 56.96 of 60 ps,    |          |                                          |                             |             |
+   |     | port skew 38.5 of 44.45 ps.              |          |                                          |                             |             |
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
+   | C4  | Single-cycle tile inputs arrive up to    | moderate | make tile-ports measures every group     | make tile-ports, make       | open        |
+   |     | 665.1 ps (thr_data into tile 7) after    |          | against the four budgets. Closure needs  | tile-ports-fault            |             |
+   |     | the tiles' mean clock on release 1.0's   |          | the top's repair to time the tile pins   |                             |             |
+   |     | routed top, against the tile's 550 ps,   |          | against the budgets rather than the      |                             |             |
+   |     | and dec_data needs the tile's output     |          | views.                                   |                             |             |
+   |     | held 21.4 ps at FF against its 0 ps.     |          |                                          |                             |             |
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
+   | C5  | The top's timing ECO took 46 and 126     | minor    | Fewer hold cells to route (C2). The      | stage times of a whole run  | open        |
+   |     | minutes in the two release runs, and a   |          | clock ECO adds a detailed route of its   |                             |             |
+   |     | whole run 3 h 40 min to 6.7 h.           |          | own.                                     |                             |             |
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
+   | P1  | A target of SRAM clock pins inside the   | moderate | Every balance counts each SRAM head with | make clock-stages, SRAM     | open        |
+   |     | register spread removes the SRAMs'       |          | its 50 ps lead at SS.                    | column                      |             |
+   |     | designed 50 ps lead, which their input   |          |                                          |                             |             |
+   |     | hold needs.                              |          |                                          |                             |             |
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
+   | P2  | The record check allows 17.8 ps, so a    | moderate | The release run's own report.json is     | release 1.1 run             | open        |
+   |     | record at +10 ps passes a release build  |          | judged against the record, and the       |                             |             |
+   |     | at +0.1 ps, and a tile row recorded      |          | tile's rows and views stay as released.  |                             |             |
+   |     | again would hide a tile change.          |          |                                          |                             |             |
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
+   | P3  | Clocking the tile pins later meets the   | moderate | make tile-ports measures all four        | make tile-ports on release  | measured,   |
+   |     | input budget by moving the shortfall     |          | budgets from the views' insertion delay  | 1.0's routed top            | contract    |
+   |     | onto the outputs or onto hold, and the   |          | and holds the tile clock pins to the     |                             | open        |
+   |     | reference delay moves the figure by 26   |          | branch tolerance.                        |                             |             |
+   |     | ps.                                      |          |                                          |                             |             |
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
+   | P4  | A shorter trunk changes the 504.0 ps     | moderate | The balances target the heads' median,   | make clock-stages, mean     | open        |
+   |     | (SS) and 313.4 ps (FF) that the chip     |          | so the mean stays, or the change is      | column                      |             |
+   |     | balances its tree against.               |          | stated as an interface change.           |                             |             |
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
+   | P5  | Flat setup of the recovered levels rises | moderate | The Vt mix and TT leakage of both states | make vt-mix and make        | open        |
+   |     | by swapping fewer cells, unseen in       |          | are reported and must not worsen.        | top-eco-report in the       |             |
+   |     | power_mw.                                |          |                                          | release run                 |             |
+   +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+

@@ -559,8 +559,10 @@ ECO's sign-off configurations compare them with each new build
    ffe_top.lef                     make handoff-top              flow/scripts/write_handoff.tcl, every used routing
                                                                  and cut layer obstructed over the block
    ffe_top_slow.lib,               make handoff-top              flow/scripts/write_handoff.tcl, write_timing_model
-   _typical.lib, _fast.lib                                       on the recovered tile's views and the SRAM's
-                                                                 Liberty, one corner a session
+   _typical.lib, _fast.lib                                       with ffe_top_func.sdc on the recovered tile's views
+                                                                 and the SRAM's Liberty, one corner a session
+   ffe_top_shift_slow.lib,         make handoff-top              flow/scripts/write_handoff.tcl as above, with
+   _shift_fast.lib                                               ffe_top_shift.sdc, at SS and FF
    ffe_top_func.sdc,               the checkout                  flow/ffe_top
    ffe_top_shift.sdc
    ==============================  ============================  ===================================================
@@ -598,10 +600,21 @@ recovered tile's views the same way into build/ffe_tile/eco_views. The
 tile's ECO keeps every cell on its port paths, so the recovered views keep
 the frozen tile's arcs and checks, on which the top was closed (section 9).
 
-The top's models are written from its functional constraints only. Each of
-its timed outputs has a late and an early arc, as the tile's outputs have
-(flow/scripts/liberty_arcs.tcl, shared by both levels), and the SDC's
-output load is left out of the arcs.
+The top's models are written in both modes: the functional models from
+ffe_top_func.sdc at SS, TT and FF, and the shift models from
+ffe_top_shift.sdc at SS and FF, the corners of the setup and hold targets,
+as the libraries ffe_top_shift_slow and ffe_top_shift_fast. Both hold the
+cell ffe_top, so each model must be read in a session or scene of its own.
+In the shift models clk_core clocks every arc and clk_cfg and test_mode have
+none, since test_mode holds the test-mode mux on clk_core. scan_in, scan_en
+and the data and AXI inputs have setup and hold checks against clk_core, and
+scan_out and the data and AXI outputs a late and an early clock-to-output
+arc. scan_en is free in the shift constraints, so its checks cover the
+shift and the capture paths of the top's own flops and clock gates. In both
+modes each timed output has a late and an early arc, as the tile's outputs
+have (flow/scripts/liberty_arcs.tcl, shared by both levels), and the SDC's
+output load is left out of the arcs. views/ffe_top holds the shift models
+only once a whole run has written them (section 12).
 
 Both abstracts keep obstructions on routing and cut layers only
 (flow/scripts/abstract_layers.tcl, shared by views.tcl and
@@ -646,8 +659,12 @@ flow/scripts/make_signoff.sh are given in Table 17.
          tile-signoff, tile-eco, tile-eco-signoff on a   sign-off of the frozen tile, its recovery ECO
          quarter of the cores (beside steps 2 and 3)     with views, and the ECO's sign-off
    2     make top-route, then top-final once the tile's  top from synthesis to GDS on the frozen tile's
-         GDS is written                                  committed views (views/ffe_tile_frozen)
-   3     make top-fix                                    timing ECO on the routed top (flow variant fix)
+         GDS is written                                  committed views (views/ffe_tile_frozen), with
+                                                         the branch balance on global routes after the
+                                                         tree
+   3     make top-clock, then top-fix                    branch balance on the extracted routed top
+                                                         (flow variant clock), then the timing ECO on
+                                                         it (flow variant fix)
    4     make top-signoff (half the cores)               sign-off of the frozen top (variant fix); it
                                                          also compares the committed tile views with
                                                          those of step 1
@@ -658,8 +675,9 @@ flow/scripts/make_signoff.sh are given in Table 17.
                                                          levels against flat timing
    6     make hier-compare, xcheck, scan-tile,           the project's own checks on the frozen
          scan-top, vt-mix, flat-timing, clock-report,    databases, each but the top's floorplan check
-         tile-check, top-floorplan-check,                also on its planted fault, beside steps 4
-         hier-compare-fault, pictures-routed             and 5; layout pictures of both routed levels
+         clock-stages, tile-ports, tile-check,           and the clock by stage also on its planted
+         top-floorplan-check, hier-compare-fault,        fault, beside steps 4 and 5; layout pictures
+         pictures-routed                                 of both routed levels
    ====  ==============================================  ================================================
 
 SIGNOFF_ARGS passes options to every sign-off run, for example
@@ -703,7 +721,14 @@ signoff/pending lists no item. The open items are listed below.
 - The ECO's shift sessions do not time the tile's table registers, because
   OpenSTA passes no clock through a clock gate whose scan enable is held at
   1 (runs/eco_tile.rst).
-- The top's timing models are written in func only.
+- The shift models of the top are written by make handoff, but views/ffe_top
+  holds only the functional ones until a whole run writes and commits the
+  shift models from the recovered top. They were written once from a top
+  after the clock tree (wires estimated from placement), not from a routed
+  one.
+- The top's shift models check scan_en only at the top's own flops and
+  clock gates, because the tile's models are written with scan_en held at 0.
+  Neither level's sign-off times scan_en into the tile's flops.
 - The capture SRAM has a typical view only, so every figure on an SRAM path
   is an estimate.
 - The multicycle checkers run on the RTL only, and the scan_in false path has

@@ -692,6 +692,29 @@ Top at global route), against 139.3 ps with the builder alone.
 Global routing takes the clock nets on M5 to M7, the layer whose RC the tree
 was estimated with (flow/ffe_top/global_route.tcl).
 
+The tree is balanced on wires estimated from placement, and routing moves
+the heads apart again. On the top of release 1.0 the skew over the clk_core
+registers rose from 29.7 ps at SS after the tree to 69.0 ps with global-route
+parasitics and 84.9 ps after detailed routing and extraction (run record Top
+clock through routing). Two later steps therefore repeat the balance on the
+wires that the heads have by then:
+
+1. flow/ffe_top/route_balance.tcl routes the tree's database globally in a
+   session of its own and measures every head with global-route
+   parasitics. Each round, a head more than 12 ps early against the heads'
+   median at SS gets a BUFx4, and a head more than 12 ps late loses the
+   highest delay buffer of the balance above it that serves only late heads.
+   The flow's global route starts afresh from the balanced database.
+2. After detailed routing, flow/ffe_top/clock_eco.tcl measures the heads on
+   the extracted parasitics and makes up to two more such rounds on the
+   routed database. It routes and extracts only what it changed, and the
+   timing ECO then works on its result.
+
+The hold repair of the top may use the kit's delay cell HB4xp67, which the
+platform's list of barred cells excludes with every other weak cell. One of
+them does the work of four BUFx2 on the sample inputs, whose hold at FF is
+set by the input delay of 0 ps at the mean clock arrival.
+
 7 Resets
 ========
 

@@ -71,3 +71,7 @@ describes.
    "tile, sixth whole run, recovery ECO", "d8c6274", "sign-off --release (PASS)", "+20.0", "0", "+10.25", "0", "0", "2,651", "make_signoff_run6.rst"
    "top, sixth whole run, timing ECO", "d8c6274", "sign-off --release (PASS)", "+6.0", "0", "+4.9 (shift)", "0", "0", "3,983", "make_signoff_run6.rst"
    "top, sixth whole run, recovery ECO", "d8c6274", "sign-off --release (PASS)", "+7.0", "0", "+9.5", "0", "0", "3,983", "make_signoff_run6.rst"
+   "top, release 1.0 rebuilt at 9d124c0", "9d124c0", "final (flow parasitics)", "+10.7", "0", "-16.4", "0", "0", "-", "top_clock_route.rst"
+   "top, E2: route balance, hold margin 10 ps", "-", "global route", "+1.8", "-", "+10.0", "0", "-", "-", "top_clock_route.rst"
+   "top, E3: delay cells in the tree's hold repair", "-", "clock tree", "-16.9", "-", "+5.0", "-", "-", "-", "top_clock_route.rst"
+   "top, E4: route balance, delay cells, hold margin 10 ps", "-", "global route", "+10.0", "-", "+10.0", "0", "-", "-", "top_clock_route.rst"

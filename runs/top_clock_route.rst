@@ -1,0 +1,168 @@
+============================
+Top clock through routing
+============================
+
+1 The released tree through routing
+===================================
+
+The top of release 1.0 was built again from its own sources (commit
+9d124c0, the flow of d8c6274) in a build folder of its own, at 12 threads:
+synthesis to global route in one make run, then detailed route and the final
+report. Global route gave the release's counts (2,729 slew buffers, 1,739
+hold buffers), and the final report the release's 84.9 ps of register skew
+at SS. Its timing ECO was stopped before the end, so the figures after the
+ECO in Table 1 are those of the fifth and sixth runs, which the release's
+clock report printed (runs/make_signoff_run6.rst, section 5).
+
+Table 1 gives make clock-stages on the stages of that build, each with the
+parasitics that the stage has: placement estimates with the clock wires at
+M5's RC after the tree, global-route estimates after global route, the
+flow's extraction after detailed route. Register figures are the top's
+clk_core registers (2,803), tile pins carry the tile's insertion delay of the
+frozen views (148.2 ps at SS, 97.5 ps at FF).
+
+.. table:: Table 1. Release 1.0 top by stage (ps)
+
+   ================  ======  ===========  ========  =====  ===============  =====
+   Stage             Corner  Registers    Mean      Skew   Tile pins        SRAM
+                             min to max                                     lead
+   ================  ======  ===========  ========  =====  ===============  =====
+   tree              SS      482.9-512.6  496.4     29.7   486.6 to 487.2   50.0
+                     FF      286.3-321.9  306.0     35.7   300.9 to 301.5   33.2
+   global route      SS      475.7-544.8  501.4     69.0   492.0 to 498.2   50.0
+                     FF      290.6-349.6  308.7     59.1   303.8 to 309.4   33.2
+   detailed route    SS      459.8-544.7  504.9     84.9   483.8 to 499.3   69.5
+                     FF      289.4-352.0  314.1     62.6   299.4 to 311.0   45.1
+   timing ECO        SS      460.1-545.7  504.0     85.7   483.9 to 499.5   68.8
+   (sixth run)       FF      289.2-352.7  313.4     63.5   299.4 to 311.1   44.5
+   ================  ======  ===========  ========  =====  ===============  =====
+
+2 Cause
+=======
+
+The trunk's 133 heads (taps, clock gates with one tree, and the buffers at
+the tile and SRAM pins) are balanced by flow/ffe_top/cts.tcl on wires
+estimated from placement with M5's RC and no coupling. Each head was
+measured again on the routed database of Table 1 (the head's mean register
+arrival at SS, the heads' median moved by 6.8 ps at global route and 5.8 ps
+after detailed route). The heads that moved most are these:
+
+- The gated branches of the west strip (the broadcast gate, the sample-sum
+  gate and the master entry gates of the adaptation unit, and the staging
+  gate's tap there) read 26 to 34 ps later after detailed routing than after
+  the tree, but only 3 to 12 ps later with global-route parasitics. The west
+  strip holds R1, R2, the adaptation unit and the broadcast register beside
+  289 sample pins, and its clock nets are routed among its densest signal
+  wires.
+- The capture staging gate's taps in the north-west read 18 to 25 ps
+  earlier after detailed routing.
+- Two staging taps, one in the west strip and one in the channel between
+  tile columns 2 and 3, read 38 and 21 ps later already at global route.
+
+None of these is a repair buffer on a clock net or a change of the timing
+ECO: the ECO left the skew within 0.8 ps of the routed database's. The
+routed skew comes from balancing on an estimate that neither global route
+nor extraction confirms, and it grows at each step that brings the wires
+closer to their final shape.
+
+3 Changes
+=========
+
+Both heads' balances of the tree step are repeated on the wires that the
+heads have by then (specification, section 6.3):
+
+- flow/ffe_top/route_balance.tcl, in a session of its own after the tree,
+  routes globally, measures the heads with global-route parasitics and makes
+  up to four rounds against the heads' median at SS: an early head gets a
+  BUFx4, a late one loses the highest delay buffer of the balance above it
+  that serves only late heads. Its database replaces 4_cts.odb. The same
+  rounds run inside the flow's global route step stopped that step's repair
+  with EST-0104 (inconsistent parasitics state), in both orders that were
+  tried.
+- flow/ffe_top/clock_eco.tcl, after the final report, makes the same rounds
+  on the extracted routed database (make top-clock, flow variant clock), and
+  routes and extracts only the nets that it changed. The timing ECO reads its
+  result.
+- Hold repair after the tree and at global route may use the kit's delay cell
+  HB4xp67 (cts.tcl, global_route.tcl). 1,209 of the tree step's 1,718 hold
+  buffers in release 1.0 were strings of about four BUFx2 on the sample
+  inputs.
+- Hold repair at global route keeps 10 ps in hand instead of 20 ps.
+
+4 Runs
+======
+
+Every run below started from the placement of the build of section 1, with
+the flow of the working tree at each stage named.
+
+.. table:: Table 2. Runs at global route
+
+   ====  =======================================  =========  ==========  ========  ======  ========
+   Run   Change                                   Hold bufs  Hold bufs   Skew SS   Setup   Overflow
+                                                  tree       global      at GR     at GR
+                                                             route       (ps)      (ps)
+   ====  =======================================  =========  ==========  ========  ======  ========
+   1.0   release 1.0                              1,718      1,739       69.0      +7.8    0
+   E2    route balance, margin 10 ps              1,718      719         63.7      +1.8    0
+   E3    delay cells after the tree               729        -           -         -       -
+   E4    route balance, delay cells, margin       729        213         53.2      +10.0   0
+         10 ps
+   ====  =======================================  =========  ==========  ========  ======  ========
+
+E1, the route balance with the release's 20 ps margin, was stopped during
+its hold repair. In its balance session the skew over registers and tile
+pins fell from 69.0 to 42.1 ps on release 1.0's tree, and in E4's from 53.7
+to 39.0 ps, each measured on that session's own global routes. The flow's
+global route then routes the whole design again with about 2,700 slew
+buffers added, and the heads move once more: at E4's global route they
+spread from 471.9 to 523.6 ps at SS. The latest are again gated branches of
+the west strip and the earliest taps of the staging gate, so the balance at
+global route alone does not hold.
+
+5 Tile ports of release 1.0
+===========================
+
+make tile-ports ran on release 1.0's routed top of section 1 (before its
+timing ECO, flow extraction, the frozen tile views). Table 3 gives each
+group's worst figure over the eight tiles, counted from the tile clock pin's
+arrival plus the views' insertion delay. Inputs give the latest arrival at
+SS against 550 ps and the earliest at FF against 20 ps; outputs give the
+latest arrival that the top allows at the pin at SS against 339 ps and the
+earliest at FF against 0 ps. The two-cycle groups are judged against two
+cycles.
+
+.. table:: Table 3. Tile pin groups on release 1.0's routed top (ps)
+
+   ==========  ======  ===============  ========  ===============  ========
+   Group       Pins    SS figure        Misses    FF figure        Misses
+   ==========  ======  ===============  ========  ===============  ========
+   smp_data    672     660.9 (tile 3)   5         19.3 (tile 6)    1
+   smp_valid   8       534.9            0         40.9             0
+   tbl_data    2,016   810.6, 2 cycles  0         38.3             0
+   tbl_load    8       627.7 (tile 3)   1         25.9             0
+   slot_sel    24      639.7 (tile 3)   5         47.4             0
+   soft_load   8       636.4 (tile 7)   2         41.3             0
+   thr_data    336     665.1 (tile 7)   77        26.5             0
+   rst_core_n  8       485.0            0         114.3            0
+   scan_in     16      false path       -         24.6             0
+   dec_data    96      578.0            0         21.4 (tile 6)    35
+   dec_valid   8       565.7            0         22.1 (tile 7)    3
+   soft_data   112     1,142.8          0         -65.1            0
+   soft_dec    16      1,143.7          0         -76.8            0
+   scan_out    16      224.4 (tile 6)   13        -49.6            0
+   ==========  ======  ===============  ========  ===============  ========
+
+Four tile clock pins (tiles 2, 3, 6 and 7) lay more than 12 ps from the
+top's register mean at SS. The far single-cycle inputs come from the west
+strip (the feeder's window, the csr's thresholds and the adaptation unit's
+select and load) and cross up to 300 um to tiles 3 and 7. The top's repair
+times them against the tile's views, whose input checks need only the
+tile's own short input paths, so it sees no miss. scan_out is timed in this
+mode against half a period at the top's scan_out ports. dec_data and
+dec_valid need the tile's outputs held 21 to 22 ps at FF because R8 is
+clocked later than the tiles' flops. Closing these needs the top's flow to
+time the tile pins against the budgets themselves, for example with views
+for the flow's repair whose input checks and output arcs are set from the
+550 ps, 20 ps and 0 ps budgets and the insertion delay, while sign-off keeps
+the tile's real views. That was not tried. Run E4 at global route still
+misses the same six groups at SS (thr_data 698.7 ps into tile 3).

@@ -13,87 +13,70 @@ eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 
 ## Status
 
-**Release 1.0 is commit d8c6274.** Its release run, the sixth whole run
-(runs/make_signoff_run6.rst), was one `make signoff NUM_CORES=12` in a
-fresh clone of d8c6274 with an empty build folder, `env -i`, an empty HOME
-and SIGNOFF_ARGS=--release, from 00:34 to 07:16 (UTC) on 2026-12-22. It
-built both levels to GDS, the top's timing ECO, both leakage recovery ECOs
-and the hand-off views, ran `signoff run --release` on each of the four
-configurations and every own check with its planted fault, and ended with
-a clean summary (runs/excerpts/make_signoff_run6_summary.txt): 33
-steps passed and none failed. Nothing in the run was done or touched by
-hand. **SIGNOFF PASS with --release** on ffe_tile (28 passed), ffe_tile_eco
-(30 passed), ffe_top (31 passed) and ffe_top_eco (32 passed); signoff/pending
-is empty.
+Table 1 lists the releases. Release 1.1 (power, hold and margin recovery on
+ffe_top, physical only) is in work and not released. Commits after d8c6274
+change the top's flow, the project's own checks and the documentation. The
+RTL, the testbench and its cases, the tile's flow and the committed views are
+those of release 1.0. This README is current at the commit that last changed
+it.
 
---release cannot write the record, so runs/signoff.csv keeps the rows that
-the fifth run (28df782, runs/make_signoff_run5.rst) recorded. Each release
-run's record check passed, and every figure of those rows equals the sixth
-run's to the rounding of the file (runs/make_signoff_run6.rst, section 6).
-The figures below name the fifth run, which recorded them; the sixth run
-gave the same. Commits after d8c6274 change only the run records, their
-excerpts and the documentation. This README is current at the commit that
-last changed it.
+| Release | Commit | Run | Result |
+|---|---|---|---|
+| 1.0 | d8c6274 | sixth whole run, `make signoff NUM_CORES=12` from an empty build with SIGNOFF_ARGS=--release (runs/make_signoff_run6.rst) | SIGNOFF PASS with --release on ffe_tile, ffe_tile_eco, ffe_top and ffe_top_eco, 33 of 33 steps |
+| 1.1 | not released | none yet | the top's flow changes below have run to the top's global route and (run E4) beyond; no sign-off |
 
-This round (issue 9):
+This round (release 1.1, in work):
 
-- **The release run** (runs/make_signoff_run6.rst). The tile took 36
-  minutes to GDS, and every database of its build equals the fourth run's
-  (the flow's sha1 of each stage). The top took 3 hours 13 minutes to
-  detailed route (global route with its repair 66 minutes, detailed route 113
-  minutes), and its routed database, written as DEF, equals the fourth
-  run's byte for byte. The top's timing ECO took 126 minutes with the
-  same counts as the third and fifth runs, and its result, as DEF, equals
-  the fifth run's.
-- **The recovery branch ran without a hand step**: make handoff passed, and
-  the recovered top's sign-off compared the committed views/ffe_top (from
-  the fifth run) with the views just built: rebuilt 4 of 4.
-- **The own checks** all passed, each planted fault failing as it must;
-  the output of each, times and paths aside, equals the fifth run's line
-  for line, so flat timing, hier-compare, Vt mix and clock figures below
-  stand for both runs.
+- **The routed clock spread, its cause.** Release 1.0's top was built again
+  from its sources and measured at each stage (make clock-stages,
+  runs/top_clock_route.rst): register skew at SS 29.7 ps after the tree,
+  69.0 ps with global-route parasitics, 84.9 ps after detailed routing. The
+  heads of the trunk were balanced on placement estimates, and the gated
+  branches of the west strip read up to 34 ps later once routed and
+  extracted, the staging taps up to 25 ps earlier.
+- **Branch balance on routed wires.** flow/ffe_top/route_balance.tcl
+  balances the heads again on global routes before the flow's global route,
+  and flow/ffe_top/clock_eco.tcl (make top-clock) on the extraction after
+  detailed routing, before the timing ECO.
+- **Hold buffers.** Hold repair may use the kit's delay cell HB4xp67, and
+  global route keeps 10 ps of hold margin instead of 20 ps. In run E4 the
+  tree step added 729 hold cells and global route 213, against 1,718 and
+  1,739 in release 1.0.
+- **Tile port contract.** make tile-ports measures every tile pin group
+  against the tile's budgets, and make tile-ports-fault shows it failing on
+  a planted late input. On release 1.0's routed top (before its timing ECO)
+  six single-cycle groups miss at SS, the worst thr_data into tile 7 at
+  665.1 ps against 550 ps, and three at FF.
+- **Hand-off and small fixes.** make handoff writes the top's shift-mode
+  Liberty at SS and FF; the hand-off notes give the signed-off tile's clock
+  figures (section 3.2); path excerpts name the end cell; run records give
+  paths from the checkout.
 
-Closed:
+Closed at release 1.0 and unchanged since: SIGNOFF PASS with --release at all
+four configurations (figures in runs/signoff.csv, recorded by the fifth run
+at 28df782), flat timing of both levels, the Vt mix and leakage report,
+the hand-off notes and views, and an empty signoff/pending.
 
-- Issue 9, release 1.0: both levels, frozen and recovered, give SIGNOFF
-  PASS with --release in a `make signoff` from an empty build on a clean
-  checkout; the Vt and leakage report (doc/handoff.rst section 9, make
-  vt-mix and make top-eco-report), the hand-off notes and the views have
-  landed.
-- Issue 8, closure: both levels and both recoveries give SIGNOFF PASS at
-  889 ps, recorded in the fifth run and repeated with --release in the
-  sixth, with flat timing met at SS and FF in both modes and the views
-  within 4.9 ps of flat timing.
-- RTL of both levels, the reference model and the self-checking testbench:
-  all ten runs pass against the model, with coverage and mutants, also
-  inside every sign-off run.
-- SIGNOFF PASS at each of the four configurations (recorded in the fifth
-  run at 28df782, repeated with --release in the sixth at d8c6274):
-  ffe_tile (setup +39.7 ps, hold +10.3 ps, drop 0.381%), ffe_tile_eco
-  (setup +20.0 ps, hold +10.25 ps), ffe_top (setup +6.0 ps, hold +4.9 ps,
-  drop 1.422%) and ffe_top_eco (setup +7.0 ps, hold +9.5 ps).
-- Flat timing across the hierarchy at SS and FF in both modes, on the
-  frozen and on the recovered levels (fifth and sixth runs).
-- Vt mix: SLVT 6.8% in total at the freeze (tile 5.4%, top 15.3%), RVT
-  93.6% after the recovery (tile 94.0%, top 91.4%).
-- signoff/pending is empty.
+Open (release 1.1):
 
-Open:
-
-- Thin margins at the top's sign-off (fifth run; the sixth gave the same
-  setup and hold, its slew and skew figures were not compared): setup 6.0 ps,
-  hold 4.9 ps, data slew at SS 319.8 of 320 ps, clock slew at TT 56.96 of
-  60 ps, clk_core port skew 38.5 of 44.45 ps. Flat timing of the recovered
-  levels keeps 2.6 ps of setup.
-- The routed clock tree spreads further than the tree: 85.7 ps over the
-  top's clk_core registers at SS (29.7 ps after the tree in the second
-  run), where global route then added 1,739 hold buffers.
-- A whole run takes 6.7 hours on this machine and about seven and a half on
-  the slower one of the fourth and fifth runs: the top's global route,
-  detailed route and timing ECO lie in line.
-- The top's database files (.odb) from global route on differ in their
-  sha1 from the fourth run's, although every log line and the routed DEF
-  are equal; what differs inside them was not traced.
+- No whole run of the new top flow has reached sign-off, so no figure of
+  release 1.1 stands beside release 1.0's in runs/signoff.csv.
+- The clock spread after routing: the balance at global route alone did not
+  hold through the flow's own global route and detailed route (E4: 53.2 ps at SS at global route, 75.6 ps after detailed routing); the
+  effect of the clock ECO on the extracted database is to be measured in a
+  whole run.
+- The tile port contract (design review R5): single-cycle groups miss the
+  tile's 550 ps at SS and its 20 ps and 0 ps at FF on release 1.0's routed
+  top (runs/top_clock_route.rst). The top's repair sees the tile's views,
+  whose checks leave room, not the tile's budgets.
+- The top's thin margins of release 1.0 (setup 6.0 ps, hold 4.9 ps, SS data
+  slew 319.8 of 320 ps, TT clock slew 56.96 of 60 ps, port skew 38.5 of
+  44.45 ps) stand until a release 1.1 run replaces them.
+- A whole run takes 3 h 40 min to 6.7 h depending on the machine. The clock
+  ECO adds a detailed route of the changed nets before the timing ECO.
+- The top's database files (.odb) from global route on differ in their sha1
+  from one run to the next although every log line and the routed DEF are
+  equal; what differs inside them was not traced.
 - The tile's rule that its table flops clear at every reset is checked only
   through the top (mutant 94, runs/mutants.rst).
 
@@ -156,11 +139,15 @@ project's sign-off. Python packages are listed in requirements.txt.
 | `make signoff` | both levels from their sources to GDS (the top on the frozen tile's committed views in views/ffe_tile_frozen, beside the tile's build), their timing and leakage recovery ECOs, `signoff run` on each of the four configurations, the hand-off views and the project's own checks with their planted faults; summary in build/signoff_all/summary.txt. Give NUM_CORES=12, the count at which the build repeats the recorded one |
 | `make frozen-views` | copies the frozen tile's views from build/ffe_tile/views into views/ffe_tile_frozen, after a change to the tile |
 | `make tile-final`, `make top-final` | one level to GDS (build/ffe_tile, build/ffe_top); `-place`, `-cts`, `-route` stop earlier |
+| `make top-cts` | the top's clock tree, then its branch balance on global routes (4_2_balance.odb, which replaces 4_cts.odb) |
 | `make top-grt` | the top to global route with its repair, where a run is judged before detailed routing |
+| `make top-clock` | the branch balance on the routed and extracted top, into the flow variant clock, which the timing ECO reads |
 | `make top-fix` | the timing ECO on the routed top (slew, setup and hold), into the flow variant fix, which the top's sign-off reads |
 | `make tile-signoff`, `make top-signoff` | `signoff run` on one level, into build/LEVEL/signoff |
 | `make checks`, `make checks-faults` | the project's own checks: four-state reset run, scan shift of every chain, Vt mix, flat timing, and each check on its planted fault |
 | `make clock-report` | insertion delay and skew of both routed levels at SS and FF |
+| `make clock-stages` | the top's clock at each stage of one build (tree, route balance, global route, detailed route, clock ECO, timing ECO), each with its own parasitics |
+| `make tile-ports`, `make tile-ports-fault` | arrivals and requirements at every tile pin group against the tile's budgets, at SS and FF, and the check on a planted late input |
 | `make excerpts` | the ten worst setup and hold endpoints of each level, mode and corner from the final netlists, into runs/excerpts |
 | `make hier-compare` | the worst 100 setup and 100 hold paths through the tile pins, timed on the tile's views and flat, each mode and corner, against a 10 ps bound |
 | `make tile-eco`, `make top-eco` | the leakage recovery ECO on a level's final database, with `-signoff` and `-report` targets |
