@@ -15,7 +15,7 @@ proc eco_access_pins {log_file} {
   close $channel
   set pins {}
   foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    dict set pins [string map {\\ {}} $pin] 1
+    dict set pins $pin 1
   }
   return [dict keys $pins]
 }
@@ -36,7 +36,12 @@ proc eco_detailed_route {drc_out log_file label fail} {
     foreach pin_name [eco_access_pins $log_file] {
       if {[dict exists $cleared $pin_name]} continue
       dict set cleared $pin_name 1
+      # The log keeps the database's escapes in names with brackets
+      # (later\[252\]), and a name without them is tried as well.
       set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+      }
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         {*}$fail "DRT-1231 names $pin_name, which has no net"
       }
@@ -50,7 +55,7 @@ proc eco_detailed_route {drc_out log_file label fail} {
     if {![llength $new_pins]} {
       {*}$fail "detailed routing stopped with DRT-1231 and the log names no new pin"
     }
-    puts "$label: DRT-1231 at [join $new_pins {, }]; their nets' wires destroyed, routing again"
+    puts "$label: DRT-1231 at [join [string map {\\ {}} $new_pins] {, }]; their nets' wires destroyed, routing again"
   }
   return $nets
 }
