@@ -75,3 +75,5 @@ describes.
    "top, E2: route balance, hold margin 10 ps", "-", "global route", "+1.8", "-", "+10.0", "0", "-", "-", "top_clock_route.rst"
    "top, E3: delay cells in the tree's hold repair", "-", "clock tree", "-16.9", "-", "+5.0", "-", "-", "-", "top_clock_route.rst"
    "top, E4: route balance, delay cells, hold margin 10 ps", "-", "global route", "+10.0", "-", "+10.0", "0", "-", "-", "top_clock_route.rst"
+   "top, E4", "426401e", "final (flow parasitics)", "+4.1", "0", "-11.8", "0", "0", "-", "top_clock_route.rst"
+   "top, E4, clock ECO", "426401e", "ECO detailed route (stopped, DRT-1231)", "-", "-", "-", "-", "643 (iteration 3)", "-", "top_clock_route.rst"

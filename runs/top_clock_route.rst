@@ -166,3 +166,67 @@ for the flow's repair whose input checks and output arcs are set from the
 550 ps, 20 ps and 0 ps budgets and the insertion delay, while sign-off keeps
 the tile's real views. That was not tried. Run E4 at global route still
 misses the same six groups at SS (thr_data 698.7 ps into tile 3).
+
+6 Run E4 after detailed routing
+===============================
+
+E4 was routed by the flow (detailed route 49.4 minutes at 12 threads, seven
+iterations from 8,776 to 0 violations) and its final report extracted. The
+flow's report read setup +4.1 ps at SS and hold -11.8 ps at SS and -7.5 ps
+at FF (TNS -148.6 ps), before any ECO. Table 4 gives make clock-stages on its
+stages. The route balance and global-route rows use that session's and the
+flow's global routes, the last row the flow's extraction.
+
+.. table:: Table 4. Run E4 by stage (ps)
+
+   ================  ======  ===========  ========  =====  ===============  =====
+   Stage             Corner  Registers    Mean      Skew   Tile pins        SRAM
+                             min to max                                     lead
+   ================  ======  ===========  ========  =====  ===============  =====
+   tree              SS      482.9-512.6  496.4     29.7   486.6 to 487.2   50.0
+                     FF      286.3-321.9  306.0     35.7   300.9 to 301.5   33.2
+   route balance     SS      485.2-524.2  504.4     39.0   490.8 to 497.3   52.9
+                     FF      289.3-332.7  311.3     43.4   302.0 to 308.5   35.7
+   global route      SS      471.1-524.3  504.0     53.2   490.4 to 498.4   52.6
+                     FF      289.0-331.6  311.0     42.7   302.2 to 309.7   35.5
+   detailed route    SS      460.3-535.9  504.7     75.6   484.1 to 504.2   66.0
+                     FF      285.2-339.5  314.0     54.4   298.7 to 314.3   42.7
+   ================  ======  ===========  ========  =====  ===============  =====
+
+Against release 1.0 (Table 1) the skew after detailed routing fell from 84.9
+to 75.6 ps at SS and from 62.6 to 54.4 ps at FF, and the mean stayed within
+0.2 ps. The same heads as in release 1.0 moved: after detailed routing the
+sample-sum gate's taps and the master entry gates of the west strip read
+529 to 535 ps at SS, and five staging taps 461 to 472 ps.
+
+The clock ECO (make top-clock) measured 27 heads more than 12 ps early and
+37 more than 12 ps late against the heads' median of 494.8 ps at SS, and
+added 27 delay buffers and took out 18. Its detailed route of the changed
+nets took about as long as a whole iteration of the flow's router over the
+design (35 minutes to its third iteration) and stopped there with DRT-1231
+at u_capture/later[252]/D, beside a new buffer. The retry could not find
+the pin, because the log gives the name with the database's escapes and the
+lookup removed them (fixed in eco_route.tcl, shared with the timing ECO). The
+clock ECO was started again at the end of the session with one round; its
+result, the timing ECO and the sign-off of E4 were not reached.
+
+7 Open
+======
+
+- A round of the balance takes out only a delay buffer that serves late
+  heads alone. Late heads whose only delay buffers are shared with heads
+  that are not late (the sum gate's taps and the master entry gates behind
+  their common trunk path) stay late. Moving such a buffer below the branch
+  point, with a buffer for each branch that is not late, was not tried.
+- The clock ECO costs a detailed route of the whole design, as the timing
+  ECO does. Folding the balance into the timing ECO's session would save one
+  of them, but the hold lists of the shift mode and of flat timing are taken
+  before the timing ECO in sessions of their own and would be taken before
+  the balance.
+- Balancing at global route did not hold through the flow's own global route
+  (39.0 ps in the balance session, 53.2 ps after the flow's route), so part of
+  its work is undone by the flow's second routing.
+- The tile port contract (section 5).
+- The route balance, the tree step's balance and clock_eco.tcl repeat some
+  of each other's lines (duplicates: the early-head climb in cts.tcl and
+  clock_heads.tcl); cts.tcl was kept as E4 ran it.

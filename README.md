@@ -23,7 +23,7 @@ it.
 | Release | Commit | Run | Result |
 |---|---|---|---|
 | 1.0 | d8c6274 | sixth whole run, `make signoff NUM_CORES=12` from an empty build with SIGNOFF_ARGS=--release (runs/make_signoff_run6.rst) | SIGNOFF PASS with --release on ffe_tile, ffe_tile_eco, ffe_top and ffe_top_eco, 33 of 33 steps |
-| 1.1 | not released | none yet | the top's flow changes below have run to the top's global route and (run E4) beyond; no sign-off |
+| 1.1 | not released | none yet | run E4 of the new top flow reached detailed route and its final report; its clock ECO stopped (DRT-1231, since fixed); no timing ECO or sign-off |
 
 This round (release 1.1, in work):
 
@@ -61,6 +61,10 @@ Open (release 1.1):
 
 - No whole run of the new top flow has reached sign-off, so no figure of
   release 1.1 stands beside release 1.0's in runs/signoff.csv.
+- The clock ECO has not completed on any run: E4's first attempt stopped
+  with DRT-1231 at a pin whose escaped name the retry could not find
+  (fixed in eco_route.tcl, not yet rerun to the end). It also costs a
+  detailed route of the whole design (runs/top_clock_route.rst, section 7).
 - The clock spread after routing: the balance at global route alone did not
   hold through the flow's own global route and detailed route (E4: 53.2 ps at SS at global route, 75.6 ps after detailed routing); the
   effect of the clock ECO on the extracted database is to be measured in a
