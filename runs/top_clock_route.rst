@@ -207,7 +207,11 @@ design (35 minutes to its third iteration) and stopped there with DRT-1231
 at u_capture/later[252]/D, beside a new buffer. The retry could not find
 the pin, because the log gives the name with the database's escapes and the
 lookup removed them (fixed in eco_route.tcl, shared with the timing ECO). The
-clock ECO was started again at the end of the session with one round; its
+clock ECO was started again with one round at commit 6e0382f. It stopped at
+the same pin after 35 minutes, and this time its retry found the pin,
+destroyed that net's wires and started the router again
+("clock_eco: DRT-1231 at u_capture/later[252]$_SDFF_PN0_/D; their nets'
+wires destroyed, routing again"). The landing stopped it there, so its
 result, the timing ECO and the sign-off of E4 were not reached.
 
 7 Open

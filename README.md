@@ -63,7 +63,8 @@ Open (release 1.1):
   release 1.1 stands beside release 1.0's in runs/signoff.csv.
 - The clock ECO has not completed on any run: E4's first attempt stopped
   with DRT-1231 at a pin whose escaped name the retry could not find
-  (fixed in eco_route.tcl, not yet rerun to the end). It also costs a
+  (fixed in eco_route.tcl; the rerun's retry found the pin and routed
+  again, and was stopped by the landing). It also costs a
   detailed route of the whole design (runs/top_clock_route.rst, section 7).
 - The clock spread after routing: the balance at global route alone did not
   hold through the flow's own global route and detailed route (E4: 53.2 ps at SS at global route, 75.6 ps after detailed routing); the
