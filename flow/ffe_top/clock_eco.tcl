@@ -10,7 +10,7 @@ proc clock_eco_fail {message} {
 
 foreach name {ECO_ODB ECO_SPEF ECO_LIBS_SLOW ECO_LIBS_FAST ECO_SDC ECO_RC ECO_ROUTE_SETUP
               ECO_FILL ECO_LOG ECO_ROUNDS ECO_RCX_RULES ECO_SPEF_OUT ECO_ODB_OUT ECO_DRC_OUT ECO_REPORT FFE_TILE_VIEWS
-              FFE_SRAM_LEAD_PS FFE_BRANCH_TOLERANCE_PS} {
+              FFE_SRAM_LEAD_PS ECO_BUFFER_PS ECO_TARGET_PS ECO_TARGET_WINDOW_PS} {
   if {![info exists ::env($name)]} { clock_eco_fail "$name is not set" }
 }
 foreach file [list $::env(ECO_ODB) $::env(ECO_SPEF) $::env(ECO_SDC) {*}$::env(ECO_RC) \
@@ -63,20 +63,157 @@ proc clock_eco_heads {report label means} {
 # =============================================================================
 
 # The heads were balanced with global-route parasitics. Detailed routing and
-# extraction move them again, so each head is measured on the extracted
-# wires and the balance takes up to ECO_ROUNDS more rounds against the
-# heads' median at SS, each routed and extracted before the next. Only delay
+# extraction move them again: on run E4 the heads spread from 460.9 to
+# 534.8 ps at SS, while the registers below any one head lay within a few ps
+# of each other (run record Top clock through routing). So each head is
+# measured on the extracted wires and given the whole number of delay
+# buffers (ECO_BUFFER_PS each at SS) that brings it nearest the target: an
+# early head gets a chain of BUFx4 at the highest knob above it whose heads
+# all want one, and a late head loses delay buffers of the balance above it
+# whose heads are all late. Whole buffers leave each head up to half a
+# buffer off, so the target is chosen within ECO_TARGET_WINDOW_PS of the
+# block's insertion delay ECO_TARGET_PS (its clock interface, hand-off
+# notes 2.2) where the heads' predicted spread is smallest. Only delay
 # buffers of the balance are added or taken out, so the routed wires of
-# every other net stay.
+# every other net stay. ECO_ROUNDS more rounds may follow, each routed and
+# extracted before the next.
+
+# Heads below each knob, on the netlist as it stands
+proc eco_below {heads} {
+  set below {}
+  foreach head $heads {
+    foreach knob [ffe_knobs_of $head] { dict lappend below $knob $head }
+  }
+  return $below
+}
+
+# The balance delay buffers above a head, nearest first
+proc eco_delay_knobs {head} {
+  set knobs {}
+  foreach knob [lrange [ffe_knobs_of $head] 1 end] {
+    if {[string match clock_branch_delay_* [[$knob getInst] getName]]} { lappend knobs $knob }
+  }
+  return $knobs
+}
+
+# Whole buffers that each head wants against a target (positive: add)
+proc eco_wanted {means target step} {
+  set wanted {}
+  dict for {head corners} $means {
+    dict set wanted $head [expr {round(($target - [dict get $corners slow]) / double($step))}]
+  }
+  return $wanted
+}
+
+# The target within the window where the heads' predicted arrivals, after
+# whole buffers (a late head no further than the delay buffers above it
+# allow), spread least; ties go to the target nearest the interface figure.
+proc eco_choose_target {means centre window step} {
+  set best ""
+  for {set offset [expr {-$window}]} {$offset <= $window} {set offset [expr {$offset + 0.5}]} {
+    set target [expr {$centre + $offset}]
+    set low  1e9
+    set high -1e9
+    dict for {head count} [eco_wanted $means $target $step] {
+      if {$count < 0} {
+        set count [expr {max($count, -[llength [eco_delay_knobs $head]])}]
+      }
+      set time [expr {[dict get $means $head slow] + $count * $step}]
+      set low  [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+    }
+    set spread [expr {$high - $low}]
+    if {$best eq "" || $spread < [lindex $best 1] - 1e-9 ||
+        (abs($spread - [lindex $best 1]) < 1e-9 && abs($offset) < abs([lindex $best 0] - $centre))} {
+      set best [list $target $spread $low $high]
+    }
+  }
+  return $best
+}
+
+# One round: delay chains on early heads, delay buffers out above late ones.
+# Returns the buffers added and taken out and the early and late heads.
+proc eco_balance_round {means target step prefix} {
+  set wanted [eco_wanted $means $target $step]
+  set heads  [dict keys $means]
+  set early 0
+  set late 0
+  dict for {head count} $wanted {
+    if {$count > 0} { incr early }
+    if {$count < 0} { incr late }
+  }
+
+  # Early heads: the highest knob whose heads all want a buffer takes as
+  # many as the least of them wants.
+  set added 0
+  foreach head $heads {
+    while {[dict get $wanted $head] > 0} {
+      set below [eco_below $heads]
+      set pick $head
+      foreach knob [ffe_knobs_of $head] {
+        set all 1
+        foreach other [dict get $below $knob] {
+          if {[dict get $wanted $other] <= 0} { set all 0 }
+        }
+        if {!$all} break
+        set pick $knob
+      }
+      set count [tcl::mathfunc::min {*}[lmap other [dict get $below $pick] { dict get $wanted $other }]]
+      for {set i 0} {$i < $count} {incr i} {
+        ffe_delay_buffer $pick ${prefix}_[incr ::ffe_balance_count]
+        incr added
+      }
+      foreach other [dict get $below $pick] {
+        dict incr wanted $other [expr {-$count}]
+      }
+    }
+  }
+
+  # Late heads: the highest delay buffer above whose heads are all late
+  # goes, until the head is at its count or none is left.
+  set removed 0
+  foreach head $heads {
+    while {[dict get $wanted $head] < 0} {
+      set below [eco_below $heads]
+      set pick ""
+      foreach knob [eco_delay_knobs $head] {
+        set all 1
+        foreach other [dict get $below $knob] {
+          if {[dict get $wanted $other] >= 0} { set all 0 }
+        }
+        if {$all} { set pick $knob }
+      }
+      if {$pick eq ""} break
+      set gone [dict get $below $pick]
+      ffe_remove_delay $pick
+      incr removed
+      foreach other $gone {
+        dict incr wanted $other
+      }
+    }
+  }
+  return [list $added $removed $early $late]
+}
+
 foreach script $::env(ECO_ROUTE_SETUP) {
   source $script
 }
 remove_fillers
 
 set ::ffe_balance_count 0
-set means  [ffe_head_means]
-set target [ffe_median_target $means]
+set means [ffe_head_means]
+lassign [eco_choose_target $means $::env(ECO_TARGET_PS) $::env(ECO_TARGET_WINDOW_PS) $::env(ECO_BUFFER_PS)] \
+  target spread low high
+puts [format "clock_eco: target %.1f ps at SS, heads predicted from %.1f to %.1f ps (%.1f ps)" \
+        $target $low $high $spread]
 clock_eco_heads $report "heads before, extracted parasitics" $means
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) eq "1"} {
+  lassign [eco_balance_round $means $target $::env(ECO_BUFFER_PS) clock_branch_delay_eco] added removed early late
+  puts [format "clock_eco: dry run, %d early and %d late heads, %d delay buffers added, %d removed" \
+          $early $late $added $removed]
+  close $report
+  exit 0
+}
 set new_cells 0
 set routed_nets 0
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
@@ -87,7 +224,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
 
   global_route -start_incremental
   set ::ffe_joined_nets {}
-  lassign [ffe_balance_round $means $target $::env(FFE_BRANCH_TOLERANCE_PS) clock_branch_delay_eco] \
+  lassign [eco_balance_round $means $target $::env(ECO_BUFFER_PS) clock_branch_delay_eco] \
     added removed early late
   puts [format "clock_eco: round %d, %d early and %d late heads against %.1f ps at SS, %d delay buffers added, %d removed" \
           $round $early $late $target $added $removed]
@@ -145,7 +282,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   incr new_cells [llength $new]
   incr routed_nets [dict size $touched]
 
-  # The next round and the report read the new wires.
+# The next round and the report read the new wires.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   write_spef $::env(ECO_SPEF_OUT)

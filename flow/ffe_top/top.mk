@@ -122,7 +122,15 @@ $(FFE_TOP_RESULTS)/4_2_balance.odb: $(FFE_TOP_RESULTS)/4_1_cts.odb $(FFE_TOP_FLO
 # on that database.
 FFE_TOP_CLOCK        := $(FFE_TOP_WORK)/results/asap7/ffe_top/clock
 FFE_TOP_CLOCK_WORK   := $(FFE_TOP_WORK)/clock
-FFE_TOP_CLOCK_ROUNDS ?= 2
+FFE_TOP_CLOCK_ROUNDS ?= 1
+
+# Each head takes whole delay buffers of about 25 ps at SS (a BUFx4, see
+# FFE_BRANCH_TOLERANCE_PS in config.mk), and the heads are balanced to a
+# target within 8 ps of the block's insertion delay of release 1.0, 504.0 ps
+# at SS (hand-off notes, section 2.2), so that the clock interface stays.
+FFE_TOP_CLOCK_BUFFER_PS ?= 25
+FFE_TOP_INSERTION_PS    ?= 504.0
+FFE_TOP_CLOCK_WINDOW_PS ?= 8
 
 FFE_TOP_CLOCK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                      DESIGN_CONFIG=$(FFE_TOP_FLOW)/config.mk \
@@ -149,7 +157,8 @@ $(FFE_TOP_CLOCK)/6_final.spef: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)
 	  MIN_CLK_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
 	  FFE_TILE_VIEWS=$(FFE_TILE_VIEWS) \
 	  FFE_SRAM_LEAD_PS=$(call ffe_top_setting,FFE_SRAM_LEAD_PS) \
-	  FFE_BRANCH_TOLERANCE_PS=$(call ffe_top_setting,FFE_BRANCH_TOLERANCE_PS) \
+	  ECO_BUFFER_PS=$(FFE_TOP_CLOCK_BUFFER_PS) ECO_TARGET_PS=$(FFE_TOP_INSERTION_PS) \
+	  ECO_TARGET_WINDOW_PS=$(FFE_TOP_CLOCK_WINDOW_PS) \
 	  ECO_ODB=$(FFE_TOP_RESULTS)/6_final.odb ECO_SPEF=$(FFE_TOP_RESULTS)/6_final.spef \
 	  ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TOP_SRAM_LIB)" \
 	  ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TILE_VIEWS)/ffe_tile_fast.lib $(FFE_TOP_SRAM_LIB)" \
@@ -187,6 +196,32 @@ $(FFE_TOP_CLOCK)/6_final.spef: $(FFE_TOP_RESULTS)/6_final.odb $(FFE_TOP_RESULTS)
 FFE_TOP_FIX      := $(FFE_TOP_WORK)/results/asap7/ffe_top/fix
 FFE_TOP_FIX_WORK := $(FFE_TOP_WORK)/fix
 
+# Margins of the ECO. Release 1.1 asks for 10 ps of setup and hold at
+# sign-off and a tenth of the data slew limit (320 ps at SS) in hand. The
+# ECO's estimate read setup 4.7 ps better than sign-off in release 1.0
+# (+10.7 against +6.0 ps) and hold alike (+5.0 against +4.9 ps), so setup
+# keeps 16 ps and hold 13 ps; hold lists of the other analyses take the same
+# margin.
+FFE_TOP_ECO_SETUP_MARGIN ?= 16
+FFE_TOP_ECO_HOLD_MARGIN  ?= 13
+FFE_TOP_ECO_MAX_SLEW_PS  ?= 288
+
+# The ECO repairs against the tile's port budgets (flow/scripts/budget_view.py):
+# views whose checks and clock-to-output times are no easier than the
+# budgets of make tile-ports, with the clock period and uncertainties of the
+# functional SDC. Sign-off reads the tile's views themselves.
+FFE_TOP_PERIOD_PS      := $(shell sed -n 's/^set core_period *\([0-9.]*\).*/\1/p' $(FFE_TOP_FLOW)/ffe_top_func.sdc)
+FFE_TOP_SETUP_UNCERTAINTY_PS := $(shell sed -n 's/^set_clock_uncertainty -setup *\([0-9.]*\).*/\1/p' $(FFE_TOP_FLOW)/ffe_top_func.sdc)
+FFE_TOP_HOLD_UNCERTAINTY_PS  := $(shell sed -n 's/^set_clock_uncertainty -hold *\([0-9.]*\).*/\1/p' $(FFE_TOP_FLOW)/ffe_top_func.sdc)
+
+# The budget view of one corner: $(1) slow or fast, $(2) its uncertainty,
+# $(3) the tile's views, $(4) the folder for the copy
+define ffe_top_budget_view
+	python3 $(FFE_TOP_ROOT)/flow/scripts/budget_view.py $(3)/ffe_tile_$(1).lib \
+	  $(4)/ffe_tile_$(1)_budget.lib $(1) "$(FFE_TOP_PERIOD_PS)" \
+	  "$$(awk '$$1 == "ffe_tile_$(1)" {print $$2}' $(3)/insertion_delay.txt)" "$(2)"
+endef
+
 FFE_TOP_FIX_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    DESIGN_CONFIG=$(FFE_TOP_FLOW)/config.mk \
                    WORK_HOME=$(FFE_TOP_WORK) \
@@ -203,7 +238,7 @@ top-fix: $(FFE_TOP_FIX)/6_final.gds
 # $(1) the corner, $(2) its kit Liberty
 define ffe_top_shift_hold
 	cd $(FFE_TOP_ROOT) && HOLD_ODB=$(FFE_TOP_CLOCK)/6_final.odb HOLD_SPEF=$(FFE_TOP_CLOCK)/6_final.spef \
-	  HOLD_SDC=$(FFE_TOP_FLOW)/ffe_top_shift.sdc HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) \
+	  HOLD_SDC=$(FFE_TOP_FLOW)/ffe_top_shift.sdc HOLD_MARGIN=$(FFE_TOP_ECO_HOLD_MARGIN) \
 	  HOLD_LIBS="$(2) $(FFE_TILE_VIEWS)/ffe_tile_$(1).lib $(FFE_TOP_SRAM_LIB)" \
 	  HOLD_OUT=$(FFE_TOP_FIX_WORK)/shift_hold_$(1).tsv \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/hold_endpoints.tcl > $(FFE_TOP_FIX_WORK)/shift_hold_$(1).log 2>&1 \
@@ -221,7 +256,7 @@ define ffe_top_flat_hold
 	  FLAT_TOP_NETLIST=$(FFE_TOP_CLOCK)/6_final.v FLAT_TOP_SPEF=$(FFE_TOP_CLOCK)/6_final.spef \
 	  FLAT_TILE_NETLIST=$(FFE_TOP_TILE_FINAL)/6_final.v FLAT_TILE_SPEF=$(FFE_TOP_TILE_FINAL)/6_final.spef \
 	  FLAT_SDC=$(FFE_TOP_FLOW)/ffe_top_$(1).sdc FLAT_REPORT=$(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).rpt \
-	  HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) HOLD_OUT=$(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).tsv \
+	  HOLD_MARGIN=$(FFE_TOP_ECO_HOLD_MARGIN) HOLD_OUT=$(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).tsv \
 	  timeout 1800 sta -no_init -exit flow/scripts/hold_endpoints.tcl > $(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).log; exit 1; }
 	grep '^hold_endpoints: [0-9]' $(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).log
@@ -232,6 +267,7 @@ FFE_TOP_FLAT_HOLD_LISTS = $(foreach mode,func shift,$(foreach corner,slow fast,$
 $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_CLOCK)/6_final.spef \
                             $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TILE_VIEWS)/ffe_tile_fast.lib \
                             $(FFE_TOP_ROOT)/flow/scripts/timing_eco.tcl $(FFE_TOP_ROOT)/flow/scripts/eco_route.tcl \
+                            $(FFE_TOP_ROOT)/flow/scripts/budget_view.py $(FFE_TILE_VIEWS)/insertion_delay.txt \
                             $(FFE_TOP_FLOW)/ffe_top_func.sdc \
                             $(FFE_TOP_ROOT)/flow/scripts/hold_endpoints.tcl $(FFE_TOP_FLOW)/ffe_top_shift.sdc \
                             $(FFE_TOP_ROOT)/flow/scripts/flat_load.tcl \
@@ -244,18 +280,20 @@ $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_CLOCK)/6_final.spef \
 	$(call ffe_top_flat_hold,func,fast,$(call kit_libs,FF))
 	$(call ffe_top_flat_hold,shift,slow,$(call kit_libs,SS))
 	$(call ffe_top_flat_hold,shift,fast,$(call kit_libs,FF))
+	$(call ffe_top_budget_view,slow,$(FFE_TOP_SETUP_UNCERTAINTY_PS),$(FFE_TILE_VIEWS),$(FFE_TOP_FIX_WORK))
+	$(call ffe_top_budget_view,fast,$(FFE_TOP_HOLD_UNCERTAINTY_PS),$(FFE_TILE_VIEWS),$(FFE_TOP_FIX_WORK))
 	cd $(FFE_TOP_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCAN_FREE=1 \
 	  MIN_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(call ffe_top_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
 	  ECO_ODB=$(FFE_TOP_CLOCK)/6_final.odb ECO_SPEF=$(FFE_TOP_CLOCK)/6_final.spef \
-	  ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TOP_SRAM_LIB)" \
-	  ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TILE_VIEWS)/ffe_tile_fast.lib $(FFE_TOP_SRAM_LIB)" \
+	  ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TOP_FIX_WORK)/ffe_tile_slow_budget.lib $(FFE_TOP_SRAM_LIB)" \
+	  ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TOP_FIX_WORK)/ffe_tile_fast_budget.lib $(FFE_TOP_SRAM_LIB)" \
 	  ECO_SDC=$(FFE_TOP_FLOW)/ffe_top_func.sdc \
 	  ECO_RC="$(FLOW_HOME)/platforms/asap7/setRC.tcl $(FFE_TOP_FLOW)/layer_rc.tcl" \
 	  ECO_ROUTE_SETUP="$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(FFE_TOP_FLOW)/global_route.tcl" \
-	  ECO_SETUP_MARGIN=$(call ffe_top_setting,SETUP_SLACK_MARGIN) \
-	  ECO_HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) \
+	  ECO_SETUP_MARGIN=$(FFE_TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FFE_TOP_ECO_HOLD_MARGIN) \
+	  ECO_MAX_SLEW_PS=$(FFE_TOP_ECO_MAX_SLEW_PS) \
 	  ECO_FILL="$(FFE_TOP_FILL)" ECO_DONT_USE="$(FFE_TOP_DONT_USE)" \
 	  ECO_HOLD_LISTS="$(FFE_TOP_FIX_WORK)/shift_hold_fast.tsv $(FFE_TOP_FIX_WORK)/shift_hold_slow.tsv $(FFE_TOP_FLAT_HOLD_LISTS)" \
 	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_BUFFER_PS=8 \
@@ -330,11 +368,22 @@ FFE_TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # The ECO keeps the flow's own slack margins.
 ffe_top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FFE_TOP_FLOW)/config.mk)
 
+# Each endpoint keeps its frozen slack or this margin, whichever is lower,
+# so that the recovered top keeps the 10 ps of release 1.1 where the frozen
+# top has them (ps).
+FFE_TOP_SWAP_MARGIN_PS ?= 12
+
 FFE_TOP_SWAP = ECO_ODB=$(FFE_TOP_FIX)/6_final.odb ECO_SPEF=$(FFE_TOP_FIX)/6_final.spef \
-               ECO_SETUP_MARGIN=$(call ffe_top_setting,SETUP_SLACK_MARGIN) \
-               ECO_HOLD_MARGIN=$(call ffe_top_setting,HOLD_SLACK_MARGIN) \
+               ECO_SETUP_MARGIN=$(FFE_TOP_SWAP_MARGIN_PS) \
+               ECO_HOLD_MARGIN=$(FFE_TOP_SWAP_MARGIN_PS) \
                ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TILE_ECO_VIEWS)/ffe_tile_slow.lib $(FFE_TOP_SRAM_LIB)" \
                ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TILE_ECO_VIEWS)/ffe_tile_fast.lib $(FFE_TOP_SRAM_LIB)"
+
+# The functional sessions read the tile's port budgets (budget_view.py), as
+# the timing ECO did, so that a swap does not give back what it gained at
+# the tile's pins; the shift sessions read the views themselves.
+FFE_TOP_SWAP_BUDGET = ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TOP_ECO_WORK)/ffe_tile_slow_budget.lib $(FFE_TOP_SRAM_LIB)" \
+                      ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TOP_ECO_WORK)/ffe_tile_fast_budget.lib $(FFE_TOP_SRAM_LIB)"
 
 # One session of the ECO: $(1) its name, $(2) its settings
 define ffe_top_swap
@@ -354,16 +403,21 @@ top-eco: $(FFE_TOP_ECO)/6_final.gds
 # each mode and corner then takes back any swap that breaks a check there.
 $(FFE_TOP_ECO)/6_final.gds: $(FFE_TOP_FIX)/6_final.odb $(FFE_TOP_FIX)/6_final.spef \
                             $(FFE_TILE_ECO_VIEWS)/insertion_delay.txt $(FFE_TILE_ECO_GDS) \
-                            $(FFE_TOP_ROOT)/flow/scripts/vt_swap.tcl \
+                            $(FFE_TOP_ROOT)/flow/scripts/vt_swap.tcl $(FFE_TOP_ROOT)/flow/scripts/budget_view.py \
                             $(FFE_TOP_FLOW)/ffe_top_func.sdc $(FFE_TOP_FLOW)/ffe_top_shift.sdc
 	rm -rf $(FFE_TOP_ECO_WORK) $(foreach folder,results logs reports objects,$(FFE_TOP_WORK)/$(folder)/asap7/ffe_top/eco)
 	mkdir -p $(FFE_TOP_ECO) $(FFE_TOP_ECO_WORK)
+	$(call ffe_top_budget_view,slow,$(FFE_TOP_SETUP_UNCERTAINTY_PS),$(FFE_TILE_ECO_VIEWS),$(FFE_TOP_ECO_WORK))
+	$(call ffe_top_budget_view,fast,$(FFE_TOP_HOLD_UNCERTAINTY_PS),$(FFE_TILE_ECO_VIEWS),$(FFE_TOP_ECO_WORK))
 	$(call ffe_top_swap,flow,FLOW_SCAN_FREE=1 ECO_SDC=flow/ffe_top/ffe_top_func.sdc ECO_CORNERS=slow \
-	  ECO_SELECT=1 ECO_LEAKAGE_LIBS="$(call kit_libs,TT)" ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_flow.tsv)
+	  ECO_SELECT=1 ECO_LEAKAGE_LIBS="$(call kit_libs,TT)" ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_flow.tsv \
+	  $(FFE_TOP_SWAP_BUDGET))
 	$(call ffe_top_swap,func_slow,ECO_SDC=flow/ffe_top/ffe_top_func.sdc ECO_CORNERS=slow ECO_SELECT=0 \
-	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_flow.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_func_slow.tsv)
+	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_flow.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_func_slow.tsv \
+	  $(FFE_TOP_SWAP_BUDGET))
 	$(call ffe_top_swap,func_fast,ECO_SDC=flow/ffe_top/ffe_top_func.sdc ECO_CORNERS=fast ECO_SELECT=0 \
-	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_func_slow.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_func_fast.tsv)
+	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_func_slow.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_func_fast.tsv \
+	  $(FFE_TOP_SWAP_BUDGET))
 	$(call ffe_top_swap,shift_slow,ECO_SDC=flow/ffe_top/ffe_top_shift.sdc ECO_CORNERS=slow ECO_SELECT=0 \
 	  ECO_SWAPS_IN=$(FFE_TOP_ECO_WORK)/swaps_func_fast.tsv ECO_SWAPS_OUT=$(FFE_TOP_ECO_WORK)/swaps_shift_slow.tsv)
 	$(call ffe_top_swap,shift_fast,ECO_SDC=flow/ffe_top/ffe_top_shift.sdc ECO_CORNERS=fast ECO_SELECT=0 \

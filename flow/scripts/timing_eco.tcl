@@ -41,6 +41,12 @@ foreach script $::env(ECO_RC) {
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+# A design-wide transition limit below the cells' own (ECO_MAX_SLEW_PS) keeps
+# part of the slew limit in hand: repair_design and the upsizing below
+# take it as the limit.
+if {[info exists ::env(ECO_MAX_SLEW_PS)]} {
+  set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
+}
 if {[info exists ::env(ECO_DONT_USE)]} {
   set_dont_use $::env(ECO_DONT_USE)
 }
@@ -106,7 +112,9 @@ puts [format "timing_eco: %d slew misses left after repair_design and %d drivers
         [llength [eco_slew_pins]] [dict size $upsized]]
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
+# Hold repair keeps the setup margin too: with -setup_margin 0 it took run
+# E4's worst setup path from +16.3 to +8.4 ps in a trial without routing.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5
 
 # Hold in the other analyses (ECO_HOLD_LISTS): the shift mode on the tile's
 # views (hold_endpoints.tcl) and both modes in flat timing
@@ -114,10 +122,31 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_bu
 # delay buffers before its pin, as many as its worst shortfall needs at
 # ECO_HOLD_BUFFER_PS each. An endpoint whose path in this session has too
 # little setup slack for the delay is left, and named.
+# Endpoints of this session that repair_timing left under the hold margin
+# (RSZ-0064: on run E4's routed top, u_feeder/r1_data[98]/SI at 3.0 ps
+# against 13 ps) are mended the same way.
+proc eco_session_hold {} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100000 \
+    -endpoint_path_count 1 -format end
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \([^)]*\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
+      lappend found [list $pin $slack]
+    }
+  }
+  return $found
+}
+
 proc eco_other_mode_hold {} {
-  if {![info exists ::env(ECO_HOLD_LISTS)]} { return }
   set shortfall {}
-  foreach file $::env(ECO_HOLD_LISTS) {
+  foreach entry [eco_session_hold] {
+    lassign $entry pin_name slack
+    dict set shortfall $pin_name [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
+  }
+  set lists [expr {[info exists ::env(ECO_HOLD_LISTS)] ? $::env(ECO_HOLD_LISTS) : {}}]
+  foreach file $lists {
     if {![file readable $file]} { eco_fail "$file is missing" }
     set channel [open $file]
     foreach line [split [string trim [read $channel]] "\n"] {
@@ -131,6 +160,12 @@ proc eco_other_mode_hold {} {
     }
     close $channel
   }
+  eco_hold_insert $shortfall "in this session and the other analyses"
+}
+
+# Delay buffers before each endpoint of a shortfall list {pin need}
+set ::eco_hold_count 0
+proc eco_hold_insert {shortfall label} {
   set inserted 0
   set left {}
   dict for {pin_name need} $shortfall {
@@ -144,15 +179,53 @@ proc eco_other_mode_hold {} {
     }
     for {set i 0} {$i < $count} {incr i} {
       incr inserted
+      set number [incr ::eco_hold_count]
       insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
-        -buffer_name eco_mode_hold_$inserted -net_name eco_mode_hold_net_$inserted
+        -buffer_name eco_mode_hold_$number -net_name eco_mode_hold_net_$number
     }
   }
-  puts [format "timing_eco: %d endpoints under the hold margin in the other analyses, %d buffers inserted, %d left%s" \
-          [dict size $shortfall] $inserted [llength $left] [expr {[llength $left] ? ": [join $left {, }]" : ""}]]
+  puts [format "timing_eco: %d endpoints under the hold margin %s, %d buffers inserted, %d left%s" \
+          [dict size $shortfall] $label $inserted [llength $left] [expr {[llength $left] ? ": [join $left {, }]" : ""}]]
+  return $inserted
 }
 eco_other_mode_hold
+
+# A buffer can give less than ECO_HOLD_BUFFER_PS where it takes a large load
+# off the path (scan_in[19] to u_feeder/r1_data[98]/SI on run E4: 3.0 to
+# 7.3 ps with two), so this session's endpoints are looked at again, up to
+# three times.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set shortfall {}
+  foreach entry [eco_session_hold] {
+    lassign $entry pin_name slack
+    dict set shortfall $pin_name [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
+  }
+  if {![dict size $shortfall]} break
+  if {[eco_hold_insert $shortfall "in this session, pass $pass"] == 0} break
+}
 eco_figures "after repair (changed nets estimated)"
+
+# ECO_DRY_RUN=1 stops here, before any cell is placed or routed, for a look
+# at the repair's figures on a database that is kept as it was.
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) eq "1"} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} { incr count }
+  }
+  puts "timing_eco: dry run, $count new cells, nothing written"
+  foreach group {smp_data smp_valid tbl_data tbl_load slot_sel soft_load thr_data rst_core_n} {
+    set worst {}
+    foreach pin [get_pins -quiet u_tile*/$group*] {
+      lappend worst [get_property $pin slack_max] [get_property $pin slack_min]
+    }
+    set worst [lsort -real [lsearch -all -inline -not $worst INF]]
+    puts [format "timing_eco: dry run, tile pins %s, worst slack %s ps" $group [lindex $worst 0]]
+  }
+  report_checks -path_delay max -group_path_count 12 -format end
+  report_checks -path_delay min -group_path_count 12 -format end
+  report_checks -path_delay min -fields {slew cap input_pins} -digits 1
+  exit 0
+}
 
 # Cells that were there stay in place: only new cells and cells that
 # changed width are legalized, into the space that the fillers leave. A
