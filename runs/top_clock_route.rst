@@ -214,7 +214,66 @@ destroyed that net's wires and started the router again
 wires destroyed, routing again"). The landing stopped it there, so its
 result, the timing ECO and the sign-off of E4 were not reached.
 
-7 Open
+7 Trials on E4 without routing
+==============================
+
+Two changes to the ECOs were tried on E4's routed database (its flow's
+6_final.odb and 6_final.spef, before any ECO), each in a session that stops
+before any cell is placed or routed (ECO_DRY_RUN=1) and writes nothing. They
+give the ECOs' own estimates, not routed figures.
+
+Clock ECO by whole buffers (commit 0212524). Measured on E4's extraction,
+the registers below any one head lie within a few ps of each other (the
+widest, clock_gated_3_tap_1_0 with 132 registers, 481.6 to 494.5 ps at SS),
+while the heads spread from 460.9 to 534.8 ps. clock_eco.tcl now gives each
+head the whole number of BUFx4 (25 ps each at SS, config.mk) that brings it
+nearest a target, as a chain at the highest knob whose heads all want one,
+and takes out as many balance buffers above a late head as it needs where
+all heads below them are late. The target is chosen within 8 ps of release
+1.0's insertion delay (504.0 ps at SS) where the heads' predicted arrivals
+spread least. On E4 it chose 500.5 ps and predicted the heads from 488.2 to
+512.2 ps (24.0 ps), with 38 early and 21 late heads, 38 buffers added and 7
+taken out. The prediction counts every balance buffer above a late head as
+removable, whether or not it is shared with heads that are not late.
+
+Timing ECO against the tile's budgets (commit 0212524). budget_view.py
+writes the tile's slow and fast views for the top's repair with every
+input's setup or hold and every output's clock-to-output time no easier
+than the tile's port budgets (550 and 20 ps in, 339 and 0 ps out, counted
+from the tile's insertion delay of its views, with the SDC's 27 and 8 ps of
+uncertainty given back); the scan pins keep the view's figures. With them,
+and with margins of 16 ps (setup) and 13 ps (hold) and a design-wide max
+transition of 288 ps, the ECO's repair on E4 read:
+
+.. table:: Table 5. Timing ECO on E4's routed top, trial without routing
+
+   ===============================================  ==============  ==============
+   Figure                                           Before repair   After repair
+   ===============================================  ==============  ==============
+   setup WNS on the budget views                    -197.5 ps       +16.5 ps
+   hold WNS on the budget views                     -29.6 ps        +13.0 ps
+   slew misses against 288 ps                       30              3
+   worst tile pin group on the budgets              thr_data        tbl_data
+                                                    -112.6 ps [#]_  +13.0 ps
+   cells resized (246 larger, 335 other Vt)         \-              581
+   new cells (slew and hold buffers)                \-              330
+   ===============================================  ==============  ==============
+
+.. [#] after a first trial whose budgets also held scan_out, where the
+   repair spent its passes on the scan_out ports (-145.3 ps) and left
+   thr_data at -112.6 ps; before any repair E4's worst budget path was
+   -197.5 ps.
+
+Three faults of the ECO showed in these trials and were mended before any
+routed run: hold repair with -setup_margin 0 took the worst setup path from
++16.3 to +8.4 ps (it now keeps the setup margin); repair_timing left
+u_feeder/r1_data[98]/SI at +3.0 ps against 13 (RSZ-0064), and two delay
+buffers before it gave only 4.3 ps, since the first took a 16 fF load off
+the path (the session's endpoints under the margin now get delay buffers in
+up to three passes); and the buffer names of a second insertion pass would
+have repeated the first's.
+
+9 Open
 ======
 
 - A round of the balance takes out only a delay buffer that serves late

@@ -439,3 +439,23 @@ top-eco-report: $(FFE_TOP_ECO)/6_final.odb
 	  --top-frozen $(FFE_TOP_FIX) --top-eco $(FFE_TOP_ECO) --top-lists $(FFE_TOP_ECO_WORK) \
 	  --tile-views $(FFE_TILE_VIEWS) --tile-eco-views $(FFE_TILE_ECO_VIEWS) \
 	  --jobs $(NUM_CORES) --work $(FFE_TOP_WORK)/eco_report
+
+# Power of the frozen and the recovered top at TT by OpenSTA's groups
+# (flow/scripts/power_groups.tcl): the clock network apart from the other
+# standard cells and the macros, at one default activity for every database,
+# so that releases compare. Sign-off's power_mw stays the figure of record.
+# FFE_TOP_POWER_ODBS names the variants (fix, eco; base gives the routed top
+# before its ECOs); $(FFE_TOP_WORK)/power_<variant>.txt.
+FFE_TOP_POWER_ODBS ?= fix eco
+
+.PHONY: top-power
+top-power:
+	$(foreach variant,$(FFE_TOP_POWER_ODBS), \
+	  cd $(FFE_TOP_ROOT) && POWER_ODB=$(FFE_TOP_WORK)/results/asap7/ffe_top/$(variant)/6_final.odb \
+	  POWER_SPEF=$(FFE_TOP_WORK)/results/asap7/ffe_top/$(variant)/6_final.spef \
+	  POWER_SDC=$(FFE_TOP_FLOW)/ffe_top_func.sdc \
+	  POWER_LIBS="$(call kit_libs,TT) $(if $(filter eco,$(variant)),$(FFE_TILE_ECO_VIEWS),$(FFE_TILE_VIEWS))/ffe_tile_typical.lib $(FFE_TOP_SRAM_LIB)" \
+	  POWER_OUT=$(FFE_TOP_WORK)/power_$(variant).txt \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/power_groups.tcl > $(FFE_TOP_WORK)/power_$(variant).log 2>&1 \
+	  || { tail -n 20 $(FFE_TOP_WORK)/power_$(variant).log; exit 1; } ; \
+	  cat $(FFE_TOP_WORK)/power_$(variant).txt ;)
