@@ -273,23 +273,73 @@ the path (the session's endpoints under the margin now get delay buffers in
 up to three passes); and the buffer names of a second insertion pass would
 have repeated the first's.
 
+8 Seventh whole run, to the timing ECO
+======================================
+
+The seventh whole run was started as the record build of release 1.1: a
+fresh clone of 7b61a90 with an empty build folder (build_r1 outside the
+checkout, holding only build/venv), ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` with ``env -i`` and an empty HOME, from 20:23 (UTC)
+on 2026-12-22. Commit 0212524 (section 7) was merged into the clone at
+20:38, while the top's global route ran; it changes only the clock ECO's and
+the timing ECO's scripts and their make rules, which no step before
+top_clock reads.
+
+- The tile's branch: tile_final 1,195 s, tile_views 366 s, tile_signoff
+  758 s (SIGNOFF PASS ffe_tile, 26 passed), tile_eco 797 s,
+  tile_eco_signoff 775 s (SIGNOFF PASS ffe_tile_eco, 28 passed). Their
+  --record left runs/signoff.csv unchanged: every tile figure equals release
+  1.0's.
+- top_route 5,140 s (release 1.0 on this kind of machine: 5,078 s), with
+  729 hold buffers after the tree and 213 at global route, no overflow;
+  top_final 115 s. The routed top gave E4's final report to the digit
+  (setup +4.1 ps, hold -11.8 ps at SS and -7.5 ps at FF, TNS -148.6 ps),
+  and the clock ECO made E4's trial decisions exactly (target 500.5 ps, 38
+  buffers added, 7 taken out), so this run's routed top is E4's.
+- top_clock failed after 4,760 s. Its detailed route hit DRT-1231 at
+  u_capture/later[252]/D in its third iteration (about 35 minutes in), as
+  both of E4's attempts had; the retry destroyed that net's wires and routed
+  again from the start (iterations of 16, 16 and 5 minutes, 1,387, 1,292
+  and 1,288 violations) and ended with 644 violations, which clock_eco.tcl
+  refuses (CLOCK ECO FAIL). The step top_fix then started the clock ECO
+  again, since its database was missing, and the run was stopped there
+  (23:16). The failed attempt's DRC report was removed by that restart,
+  so the violations' kinds and places are not known.
+
+The timing ECO was then run by hand in the same build on the routed top
+without the clock ECO (make top-fix NUM_CORES=12 with FFE_TOP_CLOCK set to
+the base variant's results), so that the ECO's changes of section 7 are
+seen on a routed database. This is not a build of any commit's flow, since
+the commit's flow reads the clock ECO's database: its figures are measured
+results, not a record.
+
+@@FIX@@
+
 9 Open
 ======
 
-- A round of the balance takes out only a delay buffer that serves late
-  heads alone. Late heads whose only delay buffers are shared with heads
-  that are not late (the sum gate's taps and the master entry gates behind
-  their common trunk path) stay late. Moving such a buffer below the branch
-  point, with a buffer for each branch that is not late, was not tried.
-- The clock ECO costs a detailed route of the whole design, as the timing
-  ECO does. Folding the balance into the timing ECO's session would save one
-  of them, but the hold lists of the shift mode and of flat timing are taken
-  before the timing ECO in sessions of their own and would be taken before
-  the balance.
+- The clock ECO has not completed on any run. Its detailed route takes 16
+  minutes an iteration over the whole design for its first two iterations,
+  stops with DRT-1231 at u_capture/later[252]/D in the third on this
+  database (three times out of three), and after the retry ended with 644
+  violations. Not tried yet: padding around the new buffers before they are
+  legalized (the pin that loses its access lies beside one), routing the new
+  short clock nets below M5 rather than stacking vias from M1 to the clock
+  layers M5 to M7, and keeping the failed attempt's DRC report.
+- A balance that needs no routing after detailed routing: the heads'
+  shift from global route to detailed route repeats from run to run (E4
+  and this run gave the same routed top), so the route balance could aim
+  each head at the target less its measured shift, from a table that a
+  script writes from a routed run. Not tried.
+- A round of the balance takes out only delay buffers whose heads are all
+  late, so a late head whose only delay buffers are shared with heads that
+  are not late stays late; the clock ECO's prediction (section 7) counts
+  every balance buffer above a late head and is optimistic there.
+- Every ECO costs a detailed route whose first iterations cover the whole
+  design, however few cells changed.
 - Balancing at global route did not hold through the flow's own global route
-  (39.0 ps in the balance session, 53.2 ps after the flow's route), so part of
-  its work is undone by the flow's second routing.
-- The tile port contract (section 5).
+  (39.0 ps in the balance session, 53.2 ps after the flow's route).
+- The tile port contract (sections 5 and 8).
 - The route balance, the tree step's balance and clock_eco.tcl repeat some
   of each other's lines (duplicates: the early-head climb in cts.tcl and
   clock_heads.tcl); cts.tcl was kept as E4 ran it.

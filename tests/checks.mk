@@ -269,7 +269,8 @@ clock-report-fault:
 # stage.
 CLOCK_STAGE_WORK = $(CHECK_WORK)/clock_stages
 CLOCK_TOP_BUILD ?= build/ffe_top/results/asap7/ffe_top
-CLOCK_STAGES    ?= tree route_balance global_route detailed_route clock_eco timing_eco
+CLOCK_STAGES    ?= tree route_balance global_route detailed_route \
+                   $(if $(filter 1,$(FFE_TOP_CLOCK_ECO)),clock_eco) timing_eco
 
 clock_stage_tree           = SKEW_ODB=$(CLOCK_TOP_BUILD)/base/4_1_cts.odb SKEW_SPEF=placement
 clock_stage_route_balance  = SKEW_ODB=$(CLOCK_TOP_BUILD)/base/4_2_balance.odb SKEW_SPEF=global_route

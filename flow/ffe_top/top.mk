@@ -119,10 +119,18 @@ $(FFE_TOP_RESULTS)/4_2_balance.odb: $(FFE_TOP_RESULTS)/4_1_cts.odb $(FFE_TOP_FLO
 # route balanced them. flow/ffe_top/clock_eco.tcl measures them on the
 # extracted parasitics and adds or takes out delay buffers of the balance,
 # and the flow variant clock extracts the result again. The timing ECO works
-# on that database.
+# on that database where FFE_TOP_CLOCK_ECO = 1 (below).
 FFE_TOP_CLOCK        := $(FFE_TOP_WORK)/results/asap7/ffe_top/clock
 FFE_TOP_CLOCK_WORK   := $(FFE_TOP_WORK)/clock
 FFE_TOP_CLOCK_ROUNDS ?= 1
+
+# The clock ECO's detailed route has not completed on any run: on the
+# seventh whole run it stopped with DRT-1231 in its third iteration and its
+# retry ended with 644 violations (run record Top clock through routing,
+# section 8). Until it does, the timing ECO reads the routed top itself, and
+# FFE_TOP_CLOCK_ECO = 1 puts the clock ECO back in front of it.
+FFE_TOP_CLOCK_ECO ?= 0
+FFE_TOP_ECO_IN = $(if $(filter 1,$(FFE_TOP_CLOCK_ECO)),$(FFE_TOP_CLOCK),$(FFE_TOP_RESULTS))
 
 # Each head takes whole delay buffers of about 25 ps at SS (a BUFx4, see
 # FFE_BRANCH_TOLERANCE_PS in config.mk), and the heads are balanced to a
@@ -237,7 +245,7 @@ top-fix: $(FFE_TOP_FIX)/6_final.gds
 # Hold of the shift mode, one corner a session (flow/scripts/hold_endpoints.tcl):
 # $(1) the corner, $(2) its kit Liberty
 define ffe_top_shift_hold
-	cd $(FFE_TOP_ROOT) && HOLD_ODB=$(FFE_TOP_CLOCK)/6_final.odb HOLD_SPEF=$(FFE_TOP_CLOCK)/6_final.spef \
+	cd $(FFE_TOP_ROOT) && HOLD_ODB=$(FFE_TOP_ECO_IN)/6_final.odb HOLD_SPEF=$(FFE_TOP_ECO_IN)/6_final.spef \
 	  HOLD_SDC=$(FFE_TOP_FLOW)/ffe_top_shift.sdc HOLD_MARGIN=$(FFE_TOP_ECO_HOLD_MARGIN) \
 	  HOLD_LIBS="$(2) $(FFE_TILE_VIEWS)/ffe_tile_$(1).lib $(FFE_TOP_SRAM_LIB)" \
 	  HOLD_OUT=$(FFE_TOP_FIX_WORK)/shift_hold_$(1).tsv \
@@ -253,7 +261,7 @@ FFE_TOP_TILE_FINAL := $(FFE_TOP_ROOT)/build/ffe_tile/results/asap7/ffe_tile/base
 
 define ffe_top_flat_hold
 	cd $(FFE_TOP_ROOT) && FLAT_CORNER=$(2) FLAT_LIBS="$(3) $(FFE_TOP_SRAM_LIB)" FLAT_PROPAGATED=1 \
-	  FLAT_TOP_NETLIST=$(FFE_TOP_CLOCK)/6_final.v FLAT_TOP_SPEF=$(FFE_TOP_CLOCK)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(FFE_TOP_ECO_IN)/6_final.v FLAT_TOP_SPEF=$(FFE_TOP_ECO_IN)/6_final.spef \
 	  FLAT_TILE_NETLIST=$(FFE_TOP_TILE_FINAL)/6_final.v FLAT_TILE_SPEF=$(FFE_TOP_TILE_FINAL)/6_final.spef \
 	  FLAT_SDC=$(FFE_TOP_FLOW)/ffe_top_$(1).sdc FLAT_REPORT=$(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).rpt \
 	  HOLD_MARGIN=$(FFE_TOP_ECO_HOLD_MARGIN) HOLD_OUT=$(FFE_TOP_FIX_WORK)/flat_hold_$(1)_$(2).tsv \
@@ -264,7 +272,7 @@ endef
 
 FFE_TOP_FLAT_HOLD_LISTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FFE_TOP_FIX_WORK)/flat_hold_$(mode)_$(corner).tsv))
 
-$(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_CLOCK)/6_final.spef \
+$(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_ECO_IN)/6_final.spef \
                             $(FFE_TILE_VIEWS)/ffe_tile_slow.lib $(FFE_TILE_VIEWS)/ffe_tile_fast.lib \
                             $(FFE_TOP_ROOT)/flow/scripts/timing_eco.tcl $(FFE_TOP_ROOT)/flow/scripts/eco_route.tcl \
                             $(FFE_TOP_ROOT)/flow/scripts/budget_view.py $(FFE_TILE_VIEWS)/insertion_delay.txt \
@@ -286,7 +294,7 @@ $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_CLOCK)/6_final.spef \
 	  MIN_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(call ffe_top_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
-	  ECO_ODB=$(FFE_TOP_CLOCK)/6_final.odb ECO_SPEF=$(FFE_TOP_CLOCK)/6_final.spef \
+	  ECO_ODB=$(FFE_TOP_ECO_IN)/6_final.odb ECO_SPEF=$(FFE_TOP_ECO_IN)/6_final.spef \
 	  ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TOP_FIX_WORK)/ffe_tile_slow_budget.lib $(FFE_TOP_SRAM_LIB)" \
 	  ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TOP_FIX_WORK)/ffe_tile_fast_budget.lib $(FFE_TOP_SRAM_LIB)" \
 	  ECO_SDC=$(FFE_TOP_FLOW)/ffe_top_func.sdc \
