@@ -706,9 +706,14 @@ wires that the heads have by then:
    highest delay buffer of the balance above it that serves only late heads.
    The flow's global route starts afresh from the balanced database.
 2. After detailed routing, flow/ffe_top/clock_eco.tcl measures the heads on
-   the extracted parasitics and makes up to two more such rounds on the
-   routed database. It routes and extracts only what it changed, and the
-   timing ECO then works on its result.
+   the extracted parasitics and gives each the whole number of delay
+   buffers (25 ps each at SS) that brings it nearest a target within 8 ps
+   of the block's insertion delay of 504.0 ps at SS, adding chains on early
+   heads and taking balance buffers out above late ones. Its detailed route
+   has not completed on any run (DRT-1231, then routing violations; run
+   record Top clock through routing, sections 8 and 9), so the flow leaves
+   it out unless FFE_TOP_CLOCK_ECO is 1, and the timing ECO works on the
+   routed top itself.
 
 The hold repair of the top may use the kit's delay cell HB4xp67, which the
 platform's list of barred cells excludes with every other weak cell. One of

@@ -77,3 +77,8 @@ describes.
    "top, E4: route balance, delay cells, hold margin 10 ps", "-", "global route", "+10.0", "-", "+10.0", "0", "-", "-", "top_clock_route.rst"
    "top, E4", "426401e", "final (flow parasitics)", "+4.1", "0", "-11.8", "0", "0", "-", "top_clock_route.rst"
    "top, E4, clock ECO", "426401e", "ECO detailed route (stopped, DRT-1231)", "-", "-", "-", "-", "643 (iteration 3)", "-", "top_clock_route.rst"
+   "tile, seventh whole run (release 1.1 work, --record)", "7b61a90", "sign-off (PASS), record unchanged", "+39.7", "0", "+10.3", "0", "0", "2,651", "top_clock_route.rst"
+   "tile, seventh whole run, recovery ECO", "7b61a90", "sign-off (PASS), record unchanged", "+20.0", "0", "+10.25", "0", "0", "2,651", "top_clock_route.rst"
+   "top, seventh whole run", "7b61a90", "final (flow parasitics)", "+4.1", "0", "-11.8", "0", "0", "-", "top_clock_route.rst"
+   "top, seventh whole run, clock ECO", "0212524", "ECO detailed route (FAIL)", "-", "-", "-", "-", "644", "-", "top_clock_route.rst"
+   "top, seventh whole run, timing ECO on the routed top", "f3d8e5b", "ECO detailed route (FAIL)", "-13.7 (est., budget views)", "-", "+13.0 (est.)", "-", "842", "-", "top_clock_route.rst"

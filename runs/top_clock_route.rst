@@ -313,19 +313,106 @@ seen on a routed database. This is not a build of any commit's flow, since
 the commit's flow reads the clock ECO's database: its figures are measured
 results, not a record.
 
-@@FIX@@
+Table 6 gives make tile-ports on this run's routed top before any ECO
+(base/6_final with its extraction), the same database as E4's.
+
+.. table:: Table 6. Tile ports of the seventh run before its timing ECO (ps)
+
+   ==========  ======  ==========  ======  ==========  ======  ==========================
+   Group       SS      SS budget   FF      FF budget   Misses  Worst pin (SS; FF)
+               figure              figure
+   ==========  ======  ==========  ======  ==========  ======  ==========================
+   smp_data    609.2   550         14.6    20          10; 6   u_tile3/smp_data[5];
+                                                               u_tile6/smp_data[16]
+   tbl_load    634.9   550         24.4    20          2; 0    u_tile3/tbl_load
+   slot_sel    741.2   550         44.4    20          7; 0    u_tile3/slot_sel[0]
+   soft_load   635.1   550         37.9    20          2; 0    u_tile7/soft_load
+   thr_data    684.9   550         34.2    20          88; 0   u_tile7/thr_data[16]
+   scan_in     \-      550         18.4    20          -; 1    u_tile0/scan_in[1]
+   dec_data    541.3   339         20.6    0           0; 29   u_tile3/dec_data[0]
+   dec_valid   528.4   339         12.4    0           0; 2    u_tile3/dec_valid
+   scan_out    218.1   339         -50.5   0           13; 0   u_tile6/scan_out[1]
+   ==========  ======  ==========  ======  ==========  ======  ==========================
+
+An input's figure is its latest (SS) or earliest (FF) arrival after the
+tile's reference, an output's its required time; the groups that meet at
+both corners (smp_valid, tbl_data, rst_core_n, soft_data, soft_dec) are
+left out. Four tile clock pins (tiles 2, 3, 6 and 7) lie more than 12 ps
+from the registers' mean. Against release 1.0's routed top (section 5)
+slot_sel is 101.5 ps later and thr_data 19.8 ps later, smp_data 51.7 ps
+earlier.
+
+The timing ECO on that top (runs/excerpts/run7_timing_eco.txt) ran its
+hold lists with the 13 ps margin (213 endpoints of the top under it in
+flat timing and the shift mode), wrote the budget views, and repaired:
+setup WNS on the budget views from -197.5 to -13.7 ps estimated (RSZ-0062,
+not all repaired; at 3 threads on E4 the same repair had ended at +16.5
+ps), hold WNS from -29.6 to +13.0 ps, 30 slew misses against 288 ps to 3;
+839 cells resized (417 larger, 422 to another Vt), 415 hold buffers from
+repair_timing, 313 from the lists and 1 in a second pass. Its detailed
+route went from 6,988 to 902 violations in two iterations and then
+stopped with DRT-1231 at u_capture/later[252]/D, the pin of the clock ECO's
+failures, in its third. The retry destroyed that net's wires and routed
+again: 7,830, 1,744, 1,655, 863, then 843 and 842 violations for the rest
+of its 64 iterations, which ended at 01:00 with 842 (TIMING ECO FAIL). The
+violations are 662 metal spacing, 77 cut spacing, 54 shorts and 49
+end-of-line, 723 of them on M1 and M2, 562 naming VDD or VSS, and 504
+lie in the west strip (x below 60 um). So no routed top of release 1.1's flow
+exists after its ECOs, and no sign-off of it was run.
+
+Stage times of this run (12 threads, beside the tile's branch, the CI
+check and the trials above): synthesis to placement 4 minutes, tree 3 min,
+route balance 4 min, global route 26.3 min, detailed route 48.2 min,
+top_route 5,140 s in all (release 1.0 on this kind of machine: 5,078 s);
+the clock ECO 79 min until it failed; the timing ECO 103 min until it
+failed (hold lists 9 min, then its session with the repair and two detailed
+routes, about 40 and 47 min). Release 1.0's timing ECO, whose detailed route went from 2,741
+violations to 0, took 2,760 s in all.
+
+Table 7 gives the hold cells by stage.
+
+.. table:: Table 7. Hold cells of the top by repair stage
+
+   ===================  ===========  ==================================
+   Stage                Release 1.0  Seventh run (flow of f3d8e5b)
+   ===================  ===========  ==================================
+   after the tree       1,718        729 (HB4xp67 allowed)
+   global route         1,739        213 (10 ps margin)
+   timing ECO           49           729 (13 ps margin; not routed)
+   total                3,506        1,671
+   ===================  ===========  ==================================
+
+The TT power of the routed top before any ECO (make top-power, OpenSTA's
+default activity, both databases before their timing ECO): clock network
+8.720 mW against release 1.0's 8.742 mW, combinational cells 43.693 against
+47.130 mW, registers 9.048 against 8.982 mW, total with the SRAMs 80.485
+against 83.877 mW. Sign-off's power_mw of release 1.1 does not exist.
 
 9 Open
 ======
 
-- The clock ECO has not completed on any run. Its detailed route takes 16
-  minutes an iteration over the whole design for its first two iterations,
-  stops with DRT-1231 at u_capture/later[252]/D in the third on this
-  database (three times out of three), and after the retry ended with 644
-  violations. Not tried yet: padding around the new buffers before they are
-  legalized (the pin that loses its access lies beside one), routing the new
-  short clock nets below M5 rather than stacking vias from M1 to the clock
-  layers M5 to M7, and keeping the failed attempt's DRC report.
+- Neither ECO of release 1.1's flow has routed on this top. Every ECO
+  detailed route on it (the clock ECO three times, the timing ECO once)
+  stopped with DRT-1231 at u_capture/later[252]/D in its third iteration,
+  while its violations were falling (743 to 648, 6,988 to 902). Each retry,
+  which destroys that net's wires and routes the whole design again, ended
+  with violations (644 and 842, the timing ECO's mostly M1 and M2 spacing
+  to VDD and VSS in the west strip); the timing ECO's count stood at 842
+  or 843 for its last 60 iterations (the clock ECO's log was not kept). So
+  the flow of f3d8e5b stops at top_fix, and release 1.0 (d8c6274) is the
+  last flow that completes. Not tried yet: finding why that pin loses its
+  access (the same pin with different edits suggests the ECO's own pin
+  access, not a new neighbour), its net's wires destroyed before the first
+  attempt rather than after it, padding around new cells, a smaller ECO
+  (release 1.0's, with 102 new and 45 resized cells, routed from 2,741 to 0
+  violations; this one changed about 1,580 cells), and keeping each failed
+  attempt's DRC report. The flop u_capture/later[252] stands at (12.8,
+  219.0) um in the west strip, its right edge 0.02 um from an M7 VSS strap
+  whose via stack to M8 (14.2 to 14.5 um by 218.1 to 220.1 um) lies beside
+  it, under the M9 straps (a database query of the routed top, not a cause
+  shown).
+- The clock ECO's own cost: its detailed route takes 16 minutes an
+  iteration over the whole design for its first two iterations.
 - A balance that needs no routing after detailed routing: the heads'
   shift from global route to detailed route repeats from run to run (E4
   and this run gave the same routed top), so the route balance could aim

@@ -23,7 +23,7 @@ it.
 | Release | Commit | Run | Result |
 |---|---|---|---|
 | 1.0 | d8c6274 | sixth whole run, `make signoff NUM_CORES=12` from an empty build with SIGNOFF_ARGS=--release (runs/make_signoff_run6.rst) | SIGNOFF PASS with --release on ffe_tile, ffe_tile_eco, ffe_top and ffe_top_eco, 33 of 33 steps |
-| 1.1 | not released | none yet | run E4 of the new top flow reached detailed route and its final report; its clock ECO stopped (DRT-1231, since fixed); no timing ECO or sign-off |
+| 1.1 | not released | seventh whole run (runs/top_clock_route.rst, section 8), to the top's timing ECO | not made: the clock ECO and then the timing ECO ended with routing violations (644 and 842) after DRT-1231 at one pin; no sign-off of the top |
 
 This round (release 1.1, in work):
 
@@ -33,20 +33,44 @@ This round (release 1.1, in work):
   69.0 ps with global-route parasitics, 84.9 ps after detailed routing. The
   heads of the trunk were balanced on placement estimates, and the gated
   branches of the west strip read up to 34 ps later once routed and
-  extracted, the staging taps up to 25 ps earlier.
+  extracted, the staging taps up to 25 ps earlier. The registers below any
+  one head lie within a few ps of each other; the spread is between heads.
 - **Branch balance on routed wires.** flow/ffe_top/route_balance.tcl
-  balances the heads again on global routes before the flow's global route,
-  and flow/ffe_top/clock_eco.tcl (make top-clock) on the extraction after
-  detailed routing, before the timing ECO.
+  balances the heads again on global routes before the flow's global route
+  (skew at SS after detailed routing 75.6 ps against 84.9 ps), and
+  flow/ffe_top/clock_eco.tcl (make top-clock) gives each head the whole
+  number of delay buffers that brings it nearest a target within 8 ps of
+  release 1.0's insertion delay, on the extraction after detailed routing.
+  On the routed top its trial predicted the heads within 24.0 ps at SS, but
+  its detailed route has not completed on any run (DRT-1231, then 644
+  violations on the seventh whole run), so the flow leaves it out
+  (FFE_TOP_CLOCK_ECO=1 puts it back).
 - **Hold buffers.** Hold repair may use the kit's delay cell HB4xp67, and
-  global route keeps 10 ps of hold margin instead of 20 ps. In run E4 the
-  tree step added 729 hold cells and global route 213, against 1,718 and
-  1,739 in release 1.0.
+  global route keeps 10 ps of hold margin instead of 20 ps: the tree step
+  adds 729 hold cells and global route 213 (release 1.0: 1,718 and 1,739);
+  the timing ECO of the seventh whole run added 729 more (13 ps margin),
+  1,671 in all against release 1.0's 3,506, but did not route
+  (runs/top_clock_route.rst, Table 7).
+- **Timing ECO against the tile's budgets.** flow/scripts/budget_view.py
+  writes the tile's views for the top's repair with every input check and
+  clock-to-output time held to the tile's port budgets; the timing ECO and
+  the functional sessions of the top's Vt recovery read them, sign-off reads
+  the views. The ECO keeps 16 ps of setup and 13 ps of hold in hand and a
+  design-wide 288 ps transition limit. On the seventh whole run's routed top its estimate
+  read hold +13.0 ps and setup -13.7 ps on the budget views, with 839 cells
+  resized and 729 hold buffers; its detailed route did not complete.
 - **Tile port contract.** make tile-ports measures every tile pin group
   against the tile's budgets, and make tile-ports-fault shows it failing on
-  a planted late input. On release 1.0's routed top (before its timing ECO)
-  six single-cycle groups miss at SS, the worst thr_data into tile 7 at
-  665.1 ps against 550 ps, and three at FF.
+  a planted late input. On the seventh whole run's routed top before its
+  timing ECO, five single-cycle input groups and scan_out miss at SS
+  (slot_sel into tile 3 at 741.2 ps against 550 ps) and four groups at FF
+  (runs/top_clock_route.rst, Table 6).
+- **Power.** make top-power gives the top's TT power by OpenSTA's groups,
+  the clock network apart, at one activity for every database. On the
+  routed top before its timing ECO, the clock network draws 8.720 mW against release 1.0's 8.742 mW and the whole top
+  80.485 against 83.877 mW (seventh whole run against release 1.0 rebuilt,
+  both before their ECOs); sign-off's power_mw of a release 1.1 top does
+  not exist.
 - **Hand-off and small fixes.** make handoff writes the top's shift-mode
   Liberty at SS and FF; the hand-off notes give the signed-off tile's clock
   figures (section 3.2); path excerpts name the end cell; run records give
@@ -59,26 +83,38 @@ the hand-off notes and views, and an empty signoff/pending.
 
 Open (release 1.1):
 
-- No whole run of the new top flow has reached sign-off, so no figure of
-  release 1.1 stands beside release 1.0's in runs/signoff.csv.
-- The clock ECO has not completed on any run: E4's first attempt stopped
-  with DRT-1231 at a pin whose escaped name the retry could not find
-  (fixed in eco_route.tcl; the rerun's retry found the pin and routed
-  again, and was stopped by the landing). It also costs a
-  detailed route of the whole design (runs/top_clock_route.rst, section 7).
-- The clock spread after routing: the balance at global route alone did not
-  hold through the flow's own global route and detailed route (E4: 53.2 ps at SS at global route, 75.6 ps after detailed routing); the
-  effect of the clock ECO on the extracted database is to be measured in a
-  whole run.
-- The tile port contract (design review R5): single-cycle groups miss the
-  tile's 550 ps at SS and its 20 ps and 0 ps at FF on release 1.0's routed
-  top (runs/top_clock_route.rst). The top's repair sees the tile's views,
-  whose checks leave room, not the tile's budgets.
+- Release 1.1 is not made: no run of the top's flow has reached sign-off of
+  ffe_top and ffe_top_eco, so runs/signoff.csv holds release 1.0's figures
+  and no --record or --release run of release 1.1 exists. The flow of the
+  current commit stops at top_fix: the timing ECO's detailed route ends
+  with 842 violations (below). Release 1.0 builds from d8c6274.
+- The clock spread after routing (target 40 ps at SS): 75.6 ps at SS after
+  detailed routing in E4 and the seventh whole run. The clock ECO has not
+  completed on any run and is left out of the flow (runs/top_clock_route.rst,
+  sections 8 and 9, with the attempts not yet made). The SRAMs lead the
+  register mean by 66.0 ps at SS after detailed routing (designed 50 ps).
+- Detailed routing of every ECO on this top stops with DRT-1231 at
+  u_capture/later[252]/D in its third iteration (four times out of four,
+  clock and timing ECO alike); the retry destroys that net's wires and
+  routes the whole design again, and the two retries that ran to their end
+  were left with 644 and 842 violations, the timing ECO's mostly M1 and M2
+  spacing to the supply rails in the west strip (runs/top_clock_route.rst, section 9).
+- The tile port contract (design review R5): on the seventh whole run's
+  routed top before its ECO, slot_sel, thr_data, tbl_load, soft_load and smp_data miss 550 ps at SS
+  (slot_sel at 741.2 ps) and scan_out its 339 ps; smp_data, scan_in,
+  dec_data and dec_valid miss at FF; four tile clock pins lie more than
+  12 ps from the register mean. The ECO's repair against the budgets is
+  not routed. Table 18 of the specification keeps its early figures until a
+  release run replaces them.
 - The top's thin margins of release 1.0 (setup 6.0 ps, hold 4.9 ps, SS data
   slew 319.8 of 320 ps, TT clock slew 56.96 of 60 ps, port skew 38.5 of
   44.45 ps) stand until a release 1.1 run replaces them.
-- A whole run takes 3 h 40 min to 6.7 h depending on the machine. The clock
-  ECO adds a detailed route of the changed nets before the timing ECO.
+- A whole run now takes longer than release 1.0's 3 h 40 min on this kind
+  of machine: on the seventh whole run the timing ECO took two detailed
+  routes of about 40 and 47 minutes and failed, and the clock ECO 79
+  minutes and failed.
+- views/ffe_top holds release 1.0's top views, without shift models; the
+  views of a release 1.1 top replace them with its record.
 - The top's database files (.odb) from global route on differ in their sha1
   from one run to the next although every log line and the routed DEF are
   equal; what differs inside them was not traced.
@@ -146,12 +182,13 @@ project's sign-off. Python packages are listed in requirements.txt.
 | `make tile-final`, `make top-final` | one level to GDS (build/ffe_tile, build/ffe_top); `-place`, `-cts`, `-route` stop earlier |
 | `make top-cts` | the top's clock tree, then its branch balance on global routes (4_2_balance.odb, which replaces 4_cts.odb) |
 | `make top-grt` | the top to global route with its repair, where a run is judged before detailed routing |
-| `make top-clock` | the branch balance on the routed and extracted top, into the flow variant clock, which the timing ECO reads |
+| `make top-clock` | the branch balance on the routed and extracted top, into the flow variant clock, which the timing ECO reads where FFE_TOP_CLOCK_ECO=1 (off: its routing has not completed) |
 | `make top-fix` | the timing ECO on the routed top (slew, setup and hold), into the flow variant fix, which the top's sign-off reads |
 | `make tile-signoff`, `make top-signoff` | `signoff run` on one level, into build/LEVEL/signoff |
 | `make checks`, `make checks-faults` | the project's own checks: four-state reset run, scan shift of every chain, Vt mix, flat timing, and each check on its planted fault |
 | `make clock-report` | insertion delay and skew of both routed levels at SS and FF |
-| `make clock-stages` | the top's clock at each stage of one build (tree, route balance, global route, detailed route, clock ECO, timing ECO), each with its own parasitics |
+| `make clock-stages` | the top's clock at each stage of one build (tree, route balance, global route, detailed route, the clock ECO where FFE_TOP_CLOCK_ECO=1, timing ECO), each with its own parasitics |
+| `make top-power` | the top's TT power by OpenSTA's groups (clock network, registers, other cells, SRAMs) at one default activity, for the variants in FFE_TOP_POWER_ODBS |
 | `make tile-ports`, `make tile-ports-fault` | arrivals and requirements at every tile pin group against the tile's budgets, at SS and FF, and the check on a planted late input |
 | `make excerpts` | the ten worst setup and hold endpoints of each level, mode and corner from the final netlists, into runs/excerpts |
 | `make hier-compare` | the worst 100 setup and 100 hold paths through the tile pins, timed on the tile's views and flat, each mode and corner, against a 10 ps bound |
