@@ -411,6 +411,13 @@ against 83.877 mW. Sign-off's power_mw of release 1.1 does not exist.
   whose via stack to M8 (14.2 to 14.5 um by 218.1 to 220.1 um) lies beside
   it, under the M9 straps (a database query of the routed top, not a cause
   shown).
+- A detailed route of the seventh run's routed top with no edit at all
+  (remove_fillers, an empty incremental global route, then detailed_route
+  as the ECOs call it, 12 threads, three iterations) read 637 violations
+  after each of its first two iterations and stopped with the same DRT-1231
+  at u_capture/later[252]/D in its third. So the error and the first
+  violations come from routing this database again, not from any ECO's
+  edits.
 - The clock ECO's own cost: its detailed route takes 16 minutes an
   iteration over the whole design for its first two iterations.
 - A balance that needs no routing after detailed routing: the heads'

@@ -95,7 +95,8 @@ Open (release 1.1):
   register mean by 66.0 ps at SS after detailed routing (designed 50 ps).
 - Detailed routing of every ECO on this top stops with DRT-1231 at
   u_capture/later[252]/D in its third iteration (four times out of four,
-  clock and timing ECO alike); the retry destroys that net's wires and
+  clock and timing ECO alike, and a detailed route with no edit at all
+  stops there too, after 637 violations); the retry destroys that net's wires and
   routes the whole design again, and the two retries that ran to their end
   were left with 644 and 842 violations, the timing ECO's mostly M1 and M2
   spacing to the supply rails in the west strip (runs/top_clock_route.rst, section 9).
