@@ -20,6 +20,34 @@ proc eco_access_pins {log_file} {
   return [dict keys $pins]
 }
 
+# A detailed route that starts from the routed wires does not settle on this
+# top: with no edit at all it read 637 metal-spacing violations on M1 and M2
+# after each of its first two iterations and stopped with DRT-1231 in the
+# third (runs/top_clock_route.rst, section 8). So, unless ECO_ROUTE_FROM is
+# "wires", every signal net's wires are destroyed and the router starts from
+# the guides, as the flow's own detailed route does from global routing: the
+# guides of the routed database are kept, and global_route -end_incremental
+# has given the changed nets new ones. Special and supply nets keep theirs.
+# Returns the number of nets whose wires were destroyed.
+proc eco_clear_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+proc eco_route_from_guides {} {
+  if {![info exists ::env(ECO_ROUTE_FROM)] || $::env(ECO_ROUTE_FROM) eq "guides"} { return 1 }
+  if {$::env(ECO_ROUTE_FROM) eq "wires"} { return 0 }
+  error "ECO_ROUTE_FROM is '$::env(ECO_ROUTE_FROM)', not guides or wires"
+}
+
 # Routes the design with the retries above. label names the ECO in the log,
 # fail is the command that ends the session, and log_file is the session's
 # log or "". Returns the nets whose wires were destroyed for a retry.
@@ -27,6 +55,9 @@ proc eco_detailed_route {drc_out log_file label fail} {
   set block   [ord::get_db_block]
   set cleared {}
   set nets    {}
+  if {[eco_route_from_guides]} {
+    puts "$label: wires of [eco_clear_wires] signal nets destroyed, detailed routing starts from the guides"
+  }
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $drc_out -verbose 1} message]} break
     if {![string match *DRT-1231* $message] || $attempt == 3 || $log_file eq ""} {
