@@ -124,12 +124,11 @@ FFE_TOP_CLOCK        := $(FFE_TOP_WORK)/results/asap7/ffe_top/clock
 FFE_TOP_CLOCK_WORK   := $(FFE_TOP_WORK)/clock
 FFE_TOP_CLOCK_ROUNDS ?= 1
 
-# The clock ECO's detailed route has not completed on any run: on the
-# seventh whole run it stopped with DRT-1231 in its third iteration and its
-# retry ended with 644 violations (run record Top clock through routing,
-# section 8). Until it does, the timing ECO reads the routed top itself, and
-# FFE_TOP_CLOCK_ECO = 1 puts the clock ECO back in front of it.
-FFE_TOP_CLOCK_ECO ?= 0
+# The timing ECO reads the clock ECO's database. FFE_TOP_CLOCK_ECO = 0
+# leaves the clock ECO out and the timing ECO reads the routed top itself, as
+# the flow of f3d8e5b to 3658b3b did while the clock ECO's detailed route did
+# not complete (run record Top clock through routing, sections 8 and 10).
+FFE_TOP_CLOCK_ECO ?= 1
 FFE_TOP_ECO_IN = $(if $(filter 1,$(FFE_TOP_CLOCK_ECO)),$(FFE_TOP_CLOCK),$(FFE_TOP_RESULTS))
 
 # Each head takes whole delay buffers of about 25 ps at SS (a BUFx4, see

@@ -83,8 +83,8 @@ tile_branch=$!
 step top_route make top-route NUM_CORES="$cores"
 while [ ! -e "$tile_gds_done" ] && kill -0 $tile_branch 2>/dev/null; do sleep 30; done
 step top_final make top-final NUM_CORES="$cores"
-# The clock ECO runs only where FFE_TOP_CLOCK_ECO=1 (flow/ffe_top/top.mk).
-if [ "${FFE_TOP_CLOCK_ECO:-0}" = 1 ]; then
+# FFE_TOP_CLOCK_ECO=0 leaves the clock ECO out (flow/ffe_top/top.mk).
+if [ "${FFE_TOP_CLOCK_ECO:-1}" = 1 ]; then
   step top_clock make top-clock NUM_CORES="$cores"
 fi
 step top_fix make top-fix NUM_CORES="$cores"
