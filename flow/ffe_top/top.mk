@@ -142,8 +142,6 @@ FFE_TOP_CLOCK_WINDOW_PS ?= 8
 # Where the ECOs' detailed route starts (flow/scripts/eco_route.tcl): guides
 # (every signal wire destroyed first) or wires (the routed wires kept)
 FFE_TOP_ECO_ROUTE_FROM ?= guides
-# The timing ECO keeps the clock nets' wires (1) or routes them again (0)
-FFE_TOP_ECO_KEEP_CLOCK ?= 1
 
 FFE_TOP_CLOCK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                      DESIGN_CONFIG=$(FFE_TOP_FLOW)/config.mk \
@@ -301,7 +299,7 @@ $(FFE_TOP_FIX)/6_final.gds: $(FFE_TOP_ECO_IN)/6_final.spef \
 	  MAX_ROUTING_LAYER=$(call ffe_top_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call ffe_top_setting,MIN_ROUTING_LAYER) \
 	  ECO_ODB=$(FFE_TOP_ECO_IN)/6_final.odb ECO_SPEF=$(FFE_TOP_ECO_IN)/6_final.spef \
-	  ECO_ROUTE_FROM=$(FFE_TOP_ECO_ROUTE_FROM) ECO_ROUTE_KEEP_CLOCK=$(FFE_TOP_ECO_KEEP_CLOCK) \
+	  ECO_ROUTE_FROM=$(FFE_TOP_ECO_ROUTE_FROM) \
 	  ECO_LIBS_SLOW="$(call kit_libs,SS) $(FFE_TOP_FIX_WORK)/ffe_tile_slow_budget.lib $(FFE_TOP_SRAM_LIB)" \
 	  ECO_LIBS_FAST="$(call kit_libs,FF) $(FFE_TOP_FIX_WORK)/ffe_tile_fast_budget.lib $(FFE_TOP_SRAM_LIB)" \
 	  ECO_SDC=$(FFE_TOP_FLOW)/ffe_top_func.sdc \

@@ -28,18 +28,11 @@ proc eco_access_pins {log_file} {
 # the guides, as the flow's own detailed route does from global routing: the
 # guides of the routed database are kept, and global_route -end_incremental
 # has given the changed nets new ones. Special and supply nets keep theirs.
-# With ECO_ROUTE_KEEP_CLOCK=1 the clock nets (signal type CLOCK) keep their
-# wires too, unless the ECO changed their pins: routed again from the guides,
-# the clock nets of the seventh whole run's top moved a capture clock by
-# 5.8 ps at FF and took 8 ps of hold from a path that the timing ECO had left
-# at 13.2 ps (run record Top clock through routing, section 10).
 # Returns the number of nets whose wires were destroyed.
 proc eco_clear_wires {} {
-  set keep_clock [expr {[info exists ::env(ECO_ROUTE_KEEP_CLOCK)] && $::env(ECO_ROUTE_KEEP_CLOCK) eq "1"}]
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {$keep_clock && [$net getSigType] eq "CLOCK"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -63,7 +56,7 @@ proc eco_detailed_route {drc_out log_file label fail} {
   set cleared {}
   set nets    {}
   if {[eco_route_from_guides]} {
-    puts "$label: wires of [eco_clear_wires] signal nets destroyed[expr {[info exists ::env(ECO_ROUTE_KEEP_CLOCK)] && $::env(ECO_ROUTE_KEEP_CLOCK) eq "1" ? " (clock nets kept)" : ""}], detailed routing starts from the guides"
+    puts "$label: wires of [eco_clear_wires] signal nets destroyed, detailed routing starts from the guides"
   }
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $drc_out -verbose 1} message]} break
