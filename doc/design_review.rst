@@ -180,37 +180,48 @@ the commit that last changed this table.
    +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
    | Row | Failing case                             | Severity | Fix                                      | Covered by                  | Result      |
    +=====+==========================================+==========+==========================================+=============================+=============+
-   | C1  | Release 1.0's routed tree spreads its    | serious  | The heads are balanced again on global   | make clock-stages on E4 and | open: 75.6  |
-   |     | clk_core registers over 85.7 ps at SS    |          | routes before the flow's global route    | the seventh whole run       | ps after    |
-   |     | after the timing ECO, against 29.7 ps    |          | (route_balance.tcl), and by whole delay  | (runs/top_clock_route.rst,  | detailed    |
-   |     | after the tree (69.0 ps with             |          | buffers on the extraction after detailed | sections 6 to 8)            | routing;    |
-   |     | global-route parasitics, 84.9 ps after   |          | routing (clock_eco.tcl, make top-clock), |                             | the clock   |
-   |     | detailed routing), and global route adds |          | which the flow leaves out until it       |                             | ECO failed  |
-   |     | 1,739 hold buffers against it.           |          | routes.                                  |                             | in routing  |
+   | C1  | Release 1.0's routed tree spreads its    | serious  | The heads are balanced again on global   | make clock-stages on E4 and | open: 40.7  |
+   |     | clk_core registers over 85.7 ps at SS    |          | routes before the flow's global route    | the seventh whole run       | ps at SS    |
+   |     | after the timing ECO, against 29.7 ps    |          | (route_balance.tcl), and by whole delay  | (runs/top_clock_route.rst,  | after the   |
+   |     | after the tree (69.0 ps with             |          | buffers on the extraction after detailed | sections 6 to 8)            | clock ECO,  |
+   |     | global-route parasitics, 84.9 ps after   |          | routing (clock_eco.tcl, make top-clock); |                             | 47.1 ps     |
+   |     | detailed routing), and global route adds |          | both ECOs route from the guides.         |                             | after the   |
+   |     | 1,739 hold buffers against it.           |          |                                          |                             | timing ECO  |
+   |     |                                          |          |                                          |                             | (section    |
+   |     |                                          |          |                                          |                             | 10)         |
    +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
    | C2  | Hold repair adds 1,718 buffers after the | moderate | Hold repair may use the kit's delay cell | hold cell counts of the     | open: 729,  |
-   |     | tree and 1,739 at global route. 1,209 of |          | HB4xp67, and global route keeps 10 ps of | seventh whole run by stage  | 213 and 729 |
-   |     | the first are strings of about four      |          | hold margin instead of 20 ps.            | (runs/top_clock_route.rst,  | (1,671 of   |
-   |     | BUFx2 on the sample inputs.              |          |                                          | Table 7)                    | 3,506), ECO |
-   |     |                                          |          |                                          |                             | not routed  |
+   |     | tree and 1,739 at global route. 1,209 of |          | HB4xp67, and global route keeps 10 ps of | seventh whole run by stage  | 213 and 942 |
+   |     | the first are strings of about four      |          | hold margin instead of 20 ps.            | (runs/top_clock_route.rst,  | (1,884 of   |
+   |     | BUFx2 on the sample inputs.              |          |                                          | Table 7)                    | 3,506)      |
+   |     |                                          |          |                                          |                             |             |
    +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
-   | C3  | The top's bars pass by a hair: setup 6.0 | moderate | Margin from C1 and C2 in the frozen      | sign-off of release 1.1     | open        |
-   |     | ps, hold 4.9 ps, SS data slew 319.8 of   |          | design.                                  |                             |             |
-   |     | 320 ps, TT clock slew 56.96 of 60 ps,    |          |                                          |                             |             |
-   |     | port skew 38.5 of 44.45 ps.              |          |                                          |                             |             |
+   | C3  | The top's bars pass by a hair: setup 6.0 | moderate | Margin from C1 and C2 in the frozen      | sign-off of release 1.1     | open: setup |
+   |     | ps, hold 4.9 ps, SS data slew 319.8 of   |          | design.                                  |                             | +16.3 ps,   |
+   |     | 320 ps, TT clock slew 56.96 of 60 ps,    |          |                                          |                             | hold +5.2   |
+   |     | port skew 38.5 of 44.45 ps.              |          |                                          |                             | ps in a     |
+   |     |                                          |          |                                          |                             | plain       |
+   |     |                                          |          |                                          |                             | sign-off    |
+   |     |                                          |          |                                          |                             | (section    |
+   |     |                                          |          |                                          |                             | 10)         |
    +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
-   | C4  | Single-cycle tile inputs arrive up to    | moderate | make tile-ports measures every group     | make tile-ports, make       | open:       |
-   |     | 665.1 ps (thr_data into tile 7) after    |          | against the four budgets. The timing ECO | tile-ports-fault, on the    | slot_sel    |
-   |     | the tiles' mean clock on release 1.0's   |          | and the Vt recovery repair against views | seventh whole run before    | 741.2 ps    |
-   |     | routed top, against the tile's 550 ps,   |          | held to the budgets (budget_view.py).    | its timing ECO (Table 6)    | before the  |
-   |     | and dec_data needs the tile's output     |          |                                          |                             | ECO; ECO    |
-   |     | held 21.4 ps at FF against its 0 ps.     |          |                                          |                             | not routed  |
+   | C4  | Single-cycle tile inputs arrive up to    | moderate | make tile-ports measures every group     | make tile-ports, make       | open: every |
+   |     | 665.1 ps (thr_data into tile 7) after    |          | against the four budgets. The timing ECO | tile-ports-fault, on the    | single-cycl |
+   |     | the tiles' mean clock on release 1.0's   |          | and the Vt recovery repair against views | seventh whole run before    | e input met |
+   |     | routed top, against the tile's 550 ps,   |          | held to the budgets (budget_view.py).    | its timing ECO (Table 6)    | after both  |
+   |     | and dec_data needs the tile's output     |          |                                          |                             | ECOs        |
+   |     | held 21.4 ps at FF against its 0 ps.     |          |                                          |                             | (section    |
+   |     |                                          |          |                                          |                             | 10);        |
+   |     |                                          |          |                                          |                             | scan_out    |
+   |     |                                          |          |                                          |                             | 193.7 ps at |
+   |     |                                          |          |                                          |                             | SS          |
    +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
-   | C5  | The top's timing ECO took 46 and 126     | minor    | Fewer hold cells to route (C2). The      | stage times of the seventh  | open: the   |
-   |     | minutes in the two release runs, and a   |          | clock ECO, which adds a detailed route   | whole run                   | timing ECO  |
-   |     | whole run 3 h 40 min to 6.7 h.           |          | of its own, is left out until it routes. | (runs/top_clock_route.rst,  | took 103    |
-   |     |                                          |          |                                          | section 8)                  | min and     |
-   |     |                                          |          |                                          |                             | failed      |
+   | C5  | The top's timing ECO took 46 and 126     | minor    | Fewer hold cells to route (C2). Both     | stage times of the seventh  | open: clock |
+   |     | minutes in the two release runs, and a   |          | ECOs destroy every signal wire and route | whole run                   | ECO 56 min, |
+   |     | whole run 3 h 40 min to 6.7 h.           |          | from the guides, since a route from the  | (runs/top_clock_route.rst,  | timing ECO  |
+   |     |                                          |          | wires did not settle.                    | section 8)                  | 64 min      |
+   |     |                                          |          |                                          |                             | (section    |
+   |     |                                          |          |                                          |                             | 10)         |
    +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
    | P1  | A target of SRAM clock pins inside the   | moderate | Every balance counts each SRAM head with | make clock-stages, SRAM     | open        |
    |     | register spread removes the SRAMs'       |          | its 50 ps lead at SS.                    | column                      |             |
@@ -228,14 +239,15 @@ the commit that last changed this table.
    |     | reference delay moves the figure by 26   |          | branch tolerance.                        |                             |             |
    |     | ps.                                      |          |                                          |                             |             |
    +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
-   | P4  | A shorter trunk changes the 504.0 ps     | moderate | The route balance targets the heads'     | make clock-stages, mean     | open: 504.7 |
-   |     | (SS) and 313.4 ps (FF) that the chip     |          | median, and the clock ECO a target       | column                      | ps at SS    |
-   |     | balances its tree against.               |          | within 8 ps of 504.0 ps, so the mean     |                             | after       |
-   |     |                                          |          | stays, or the change is stated as an     |                             | detailed    |
-   |     |                                          |          | interface change.                        |                             | routing (E4 |
-   |     |                                          |          |                                          |                             | and the     |
-   |     |                                          |          |                                          |                             | seventh     |
-   |     |                                          |          |                                          |                             | run)        |
+   | P4  | A shorter trunk changes the 504.0 ps     | moderate | The route balance targets the heads'     | make clock-stages, mean     | 502.7 ps at |
+   |     | (SS) and 313.4 ps (FF) that the chip     |          | median, and the clock ECO a target       | column                      | SS, 313.1   |
+   |     | balances its tree against.               |          | within 8 ps of 504.0 ps, so the mean     |                             | ps at FF    |
+   |     |                                          |          | stays, or the change is stated as an     |                             | after both  |
+   |     |                                          |          | interface change.                        |                             | ECOs        |
+   |     |                                          |          |                                          |                             | (section    |
+   |     |                                          |          |                                          |                             | 10); no     |
+   |     |                                          |          |                                          |                             | release run |
+   |     |                                          |          |                                          |                             | yet         |
    +-----+------------------------------------------+----------+------------------------------------------+-----------------------------+-------------+
    | P5  | Flat setup of the recovered levels rises | moderate | The Vt mix and TT leakage of both states | make vt-mix and make        | open        |
    |     | by swapping fewer cells, unseen in       |          | are reported and must not worsen.        | top-eco-report in the       |             |

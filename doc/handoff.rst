@@ -662,10 +662,9 @@ flow/scripts/make_signoff.sh are given in Table 17.
          GDS is written                                  committed views (views/ffe_tile_frozen), with
                                                          the branch balance on global routes after the
                                                          tree
-   3     make top-fix (make top-clock first where        the timing ECO on the routed top (flow variant
-         FFE_TOP_CLOCK_ECO=1)                            fix); with FFE_TOP_CLOCK_ECO=1, on the branch
-                                                         balance of the extracted routed top (flow
-                                                         variant clock)
+   3     make top-clock, then top-fix                    the branch balance of the extracted routed top
+         (FFE_TOP_CLOCK_ECO=0 leaves top-clock out)      (flow variant clock), then the timing ECO on it
+                                                         (flow variant fix); both route from the guides
    4     make top-signoff (half the cores)               sign-off of the frozen top (variant fix); it
                                                          also compares the committed tile views with
                                                          those of step 1

@@ -709,11 +709,12 @@ wires that the heads have by then:
    the extracted parasitics and gives each the whole number of delay
    buffers (25 ps each at SS) that brings it nearest a target within 8 ps
    of the block's insertion delay of 504.0 ps at SS, adding chains on early
-   heads and taking balance buffers out above late ones. Its detailed route
-   has not completed on any run (DRT-1231, then routing violations; run
-   record Top clock through routing, sections 8 and 9), so the flow leaves
-   it out unless FFE_TOP_CLOCK_ECO is 1, and the timing ECO works on the
-   routed top itself.
+   heads and taking balance buffers out above late ones. Its detailed
+   route, like the timing ECO's, destroys every signal wire first and
+   starts from the guides, since a route from the routed wires stopped
+   with DRT-1231 on every attempt (run record Top clock through routing,
+   sections 8 to 10). The timing ECO works on its database;
+   FFE_TOP_CLOCK_ECO=0 leaves it out.
 
 The hold repair of the top may use the kit's delay cell HB4xp67, which the
 platform's list of barred cells excludes with every other weak cell. One of

@@ -82,3 +82,6 @@ describes.
    "top, seventh whole run", "7b61a90", "final (flow parasitics)", "+4.1", "0", "-11.8", "0", "0", "-", "top_clock_route.rst"
    "top, seventh whole run, clock ECO", "0212524", "ECO detailed route (FAIL)", "-", "-", "-", "-", "644", "-", "top_clock_route.rst"
    "top, seventh whole run, timing ECO on the routed top", "f3d8e5b", "ECO detailed route (FAIL)", "-13.7 (est., budget views)", "-", "+13.0 (est.)", "-", "842", "-", "top_clock_route.rst"
+   "top, seventh run's top, clock ECO routed from the guides", "3658b3b", "ECO detailed route", "-", "-", "-", "-", "0", "-", "top_clock_route.rst"
+   "top, seventh run's top, both ECOs routed from the guides", "3658b3b", "sign-off (FAIL: electrical, record)", "+16.3", "0", "+5.2", "0", "0", "3,675.8", "top_clock_route.rst"
+   "top, timing ECO keeping the clock nets' wires", "3ad532a", "ECO detailed route (FAIL, DRT-0206)", "+10.0 (est., budget views)", "-", "+13.0 (est.)", "-", "56,322 (iteration 0)", "-", "top_clock_route.rst"

@@ -388,8 +388,8 @@ default activity, both databases before their timing ECO): clock network
 47.130 mW, registers 9.048 against 8.982 mW, total with the SRAMs 80.485
 against 83.877 mW. Sign-off's power_mw of release 1.1 does not exist.
 
-9 Open
-======
+9 Open after the seventh run's first ECOs
+=========================================
 
 - Neither ECO of release 1.1's flow has routed on this top. Every ECO
   detailed route on it (the clock ECO three times, the timing ECO once)
@@ -437,3 +437,133 @@ against 83.877 mW. Sign-off's power_mw of release 1.1 does not exist.
 - The route balance, the tree step's balance and clock_eco.tcl repeat some
   of each other's lines (duplicates: the early-head climb in cts.tcl and
   clock_heads.tcl); cts.tcl was kept as E4 ran it.
+
+10 ECOs routed from the guides
+==============================
+
+Sign-off's notes on ECOs ('signoff help closing', ASAP7 at 20,000 cells and
+more) give the way out of section 9's DRT-1231: destroy the wires of the
+nets that the error names and route again, or destroy every wire and keep
+the guides. The first had failed twice here (644 and 842 violations), so
+commit 3658b3b takes the second: before the ECO's detailed route,
+flow/scripts/eco_route.tcl destroys the wires of every signal net and the
+router starts from the guides that the routed database keeps (303,163) and
+that global_route -end_incremental gives the changed nets. The same
+detailed_route call as before then routes the whole design, as the flow's
+own detailed route does after global route. ECO_ROUTE_FROM=wires keeps the
+old behaviour.
+
+Both ECOs were run in the seventh run's build (its clone taken to 3658b3b,
+``make top-fix NUM_CORES=12 FFE_TOP_CLOCK_ECO=1``, ``env -i``, empty HOME),
+from its routed top of section 8:
+
+- top_clock, 02:48 to 03:44 (UTC, 2026-12-23), 56 min: the clock ECO made
+  section 8's decisions (target 500.5 ps, 38 delay buffers added, 7 taken
+  out), destroyed the wires of 26,953 nets, and routed clean: 9,047, 1,025,
+  726, 12, 1, 1 and 0 violations, 53.0 minutes at 12 threads (peak 26.8
+  GB). Heads after the round, on its extraction: 487.1 to 523.2 ps at SS
+  (36.1 ps) against the predicted 488.2 to 512.2 ps. The latest head,
+  clock_gated_0_tap_2_1 (523.8 ps before, 523.2 after), has only the
+  balance buffers clock_branch_delay_47 and clock_branch_delay_2 on its
+  path (a sign-off path report), ahead of the clock gate u_broadcast_gate
+  that feeds the other gated heads too, and the round left it late.
+- top_fix, 03:44 to 04:49, 64 min: hold lists 10 min (180 endpoints under
+  13 ps in the shift mode at FF, 163 and 183 in flat timing), then the
+  timing ECO: setup on the budget views from -168.2 to +12.9 ps estimated,
+  hold from -23.5 to +13.0 ps, 30 slew misses to 3; 499 cells resized (219
+  larger, 280 to another Vt), 12 slew buffers, 942 hold buffers (33 from
+  repair_timing, the rest before the listed endpoints); the wires of 25,961
+  nets destroyed, then 8,953, 999, 696, 13, 1, 1 and 0 violations in 50.2
+  minutes (peak 27.5 GB). The ECO's own count: 954 new and 101 resized
+  cells.
+
+So both ECOs of release 1.1's flow route on this top, at about the time of
+the flow's own detailed route each. Commit 5b3de94 puts the clock ECO back
+in the flow (FFE_TOP_CLOCK_ECO ?= 1).
+
+Table 8 gives make clock-stages on that build, each stage with its own
+parasitics (the tree with placement estimates and the clock wires at M5's
+RC, the two global-route stages with global routes, the rest with the
+flow's extraction), one tool for every row (OpenSTA in openroad, SS and FF
+views).
+
+.. table:: Table 8. clk_core through the stages of one build, seventh run's top with both ECOs (ps)
+
+   ==============  ======  ========  =========  ========  =====  ============  =====
+   Stage           Corner  Reg. min  Reg. mean  Reg. max  Skew   Tile pins     SRAM
+   ==============  ======  ========  =========  ========  =====  ============  =====
+   tree            SS      482.9     496.4      512.6     29.7   486.6-487.2   446.4
+   route balance   SS      485.2     504.4      524.2     39.0   490.8-497.3   451.5
+   global route    SS      471.1     504.0      524.3     53.2   490.4-498.4   451.4
+   detailed route  SS      460.3     504.7      535.9     75.6   484.1-504.2   438.7
+   clock ECO       SS      484.2     502.4      524.9     40.7   502.4-511.6   446.7
+   timing ECO      SS      484.6     502.7      531.7     47.1   504.0-512.0   448.2
+   tree            FF      286.3     306.0      321.9     35.7   300.9-301.5   272.8
+   route balance   FF      289.3     311.3      332.7     43.4   302.0-308.5   275.6
+   global route    FF      289.0     311.0      331.6     42.7   302.2-309.7   275.5
+   detailed route  FF      285.2     314.0      339.5     54.4   298.7-314.3   271.3
+   clock ECO       FF      285.3     312.7      330.3     45.0   312.7-315.2   275.9
+   timing ECO      FF      285.2     313.1      333.9     48.7   312.9-315.4   277.0
+   ==============  ======  ========  =========  ========  =====  ============  =====
+
+The clock ECO took the routed skew at SS from 75.6 to 40.7 ps. The timing
+ECO, which routes the clock nets again from their guides, moved it to 47.1
+ps: its latest register (531.7 ps) hangs below clock_gated_0_tap_2_1. The
+insertion delay to the register mean stays within 2 ps of release 1.0's
+504.0 ps at SS and 313.4 ps at FF, so the clock interface is unchanged. The
+SRAM clock pins lead the register mean by 54.5 ps at SS and 36.1 ps at FF
+after the timing ECO (designed: 50 ps at SS).
+
+Sign-off of that top (``make top-signoff NUM_CORES=10 FFE_TOP_CLOCK_ECO=1``,
+a plain run without --record, runs/excerpts/run7_eco_guides.txt): SIGNOFF
+FAIL ffe_top, 28 passed, failed electrical and record.
+
+- electrical: u_tile5/smp_data[32] 212.2 ps of slew at SS in both modes,
+  against the tile pin's 200 ps (169.3 ps at TT). The timing ECO had
+  repaired against the pin's own 200 ps on estimated wires.
+- record: cell area 3,675.8 um2 against release 1.0's recorded 3,983.5
+  um2 (allowed 79.7); the record of a new top, which a --record run would
+  write, and the only record item that moved out of its allowance.
+- slack (passed): setup +16.3 ps (output setup, u_tile7/scan_out[0] to
+  the port scan_out[14]; register setup +19.8 ps), hold +5.2 ps at FF in
+  both modes, u_adapt/u_master/group_gen[1].entry_gen[2].value[8] to
+  u_adapt/tbl_data[112]/D. That path read +13.2 ps on the clock ECO's top
+  before the timing ECO (hold_endpoints.tcl at a 40 ps margin): routed again,
+  its capture clock below clock_gated_0_tap_2_1 arrives 5.8 ps later at FF.
+- clocks (passed): TT clock slew 30.2 ps (release 1.0: 56.96 ps), port
+  register skew at SS 15.0 ps of 44.45 ps (release 1.0: 38.5 ps).
+- power 145.1 mW (release 1.0: 145.79 mW), wire length 770,220 um
+  (769,405 um).
+
+make tile-ports on that top: every single-cycle input group within its
+budget at both corners (the smallest slacks at SS: thr_data +0.4 ps,
+slot_sel +4.4 ps, smp_data +22.8 ps, tbl_load +23.7 ps; at FF: scan_in
++7.5 ps, smp_data +15.5 ps), every output within its hold budget, all
+eight tile clock pins within 12 ps of the register mean. The one miss is
+scan_out at SS, a required time of 193.7 ps against its 339 ps (13 pins,
+tile 6 the worst), as before the ECO (218.1 ps); the budget views leave the
+scan pins as they are (section 7).
+
+make top-power at TT with OpenSTA's default activity: clock network 8.720
+mW on the routed top, 8.774 mW after the clock ECO and 8.775 mW after the
+timing ECO (release 1.0 before its ECO: 8.742 mW); combinational cells
+44.316 mW (47.130), registers 8.970 mW (8.982), total with the SRAMs
+81.085 mW (83.877). The clock ECO's 38 delay buffers add 0.054 mW.
+
+Hold cells by stage (Table 7's stages): 729 after the tree, 213 at global
+route, 942 in the timing ECO, 1,884 in all against release 1.0's 3,506
+(53.7%; the target is half).
+
+Two changes followed from that sign-off (commit 3ad532a):
+
+- budget_view.py lowers each pin's max_transition by a tenth in the budget
+  views (180 ps for the tile's 200 ps), as the ECO's design-wide 288 ps
+  does for the cells' 320 ps.
+- The timing ECO's route kept the clock nets' wires (signal type CLOCK,
+  1,125 nets), so that the clock ECO's extracted tree, on which the ECO
+  judged hold, would stand. It did not route: after its first iteration
+  the router read 56,322 violations and stopped with DRT-0206
+  (checkConnectivity) on clock nets whose pins it had not reached
+  (clock_branch_delay_286_net and others), so commit 8f49e06 takes that
+  part out again. The timing ECO routes the clock nets from their guides.
+

@@ -183,12 +183,12 @@ project's sign-off. Python packages are listed in requirements.txt.
 | `make tile-final`, `make top-final` | one level to GDS (build/ffe_tile, build/ffe_top); `-place`, `-cts`, `-route` stop earlier |
 | `make top-cts` | the top's clock tree, then its branch balance on global routes (4_2_balance.odb, which replaces 4_cts.odb) |
 | `make top-grt` | the top to global route with its repair, where a run is judged before detailed routing |
-| `make top-clock` | the branch balance on the routed and extracted top, into the flow variant clock, which the timing ECO reads where FFE_TOP_CLOCK_ECO=1 (off: its routing has not completed) |
+| `make top-clock` | the branch balance on the routed and extracted top, into the flow variant clock, which the timing ECO reads (FFE_TOP_CLOCK_ECO=0 leaves it out) |
 | `make top-fix` | the timing ECO on the routed top (slew, setup and hold), into the flow variant fix, which the top's sign-off reads |
 | `make tile-signoff`, `make top-signoff` | `signoff run` on one level, into build/LEVEL/signoff |
 | `make checks`, `make checks-faults` | the project's own checks: four-state reset run, scan shift of every chain, Vt mix, flat timing, and each check on its planted fault |
 | `make clock-report` | insertion delay and skew of both routed levels at SS and FF |
-| `make clock-stages` | the top's clock at each stage of one build (tree, route balance, global route, detailed route, the clock ECO where FFE_TOP_CLOCK_ECO=1, timing ECO), each with its own parasitics |
+| `make clock-stages` | the top's clock at each stage of one build (tree, route balance, global route, detailed route, clock ECO, timing ECO), each with its own parasitics |
 | `make top-power` | the top's TT power by OpenSTA's groups (clock network, registers, other cells, SRAMs) at one default activity, for the variants in FFE_TOP_POWER_ODBS |
 | `make tile-ports`, `make tile-ports-fault` | arrivals and requirements at every tile pin group against the tile's budgets, at SS and FF, and the check on a planted late input |
 | `make excerpts` | the ten worst setup and hold endpoints of each level, mode and corner from the final netlists, into runs/excerpts |
