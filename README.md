@@ -23,7 +23,7 @@ it.
 | Release | Commit | Run | Result |
 |---|---|---|---|
 | 1.0 | d8c6274 | sixth whole run, `make signoff NUM_CORES=12` from an empty build with SIGNOFF_ARGS=--release (runs/make_signoff_run6.rst) | SIGNOFF PASS with --release on ffe_tile, ffe_tile_eco, ffe_top and ffe_top_eco, 33 of 33 steps |
-| 1.1 | not released | seventh whole run (runs/top_clock_route.rst, section 8), to the top's timing ECO | not made: the clock ECO and then the timing ECO ended with routing violations (644 and 842) after DRT-1231 at one pin; no sign-off of the top |
+| 1.1 | not released | both ECOs of the seventh run's routed top, routed from the guides (runs/top_clock_route.rst, section 10) | not made: the top's plain sign-off of that build failed on one tile pin's slew (212.2 of 200 ps) and on the record (a new top's cell area) |
 
 This round (release 1.1, in work):
 
@@ -40,37 +40,40 @@ This round (release 1.1, in work):
   (skew at SS after detailed routing 75.6 ps against 84.9 ps), and
   flow/ffe_top/clock_eco.tcl (make top-clock) gives each head the whole
   number of delay buffers that brings it nearest a target within 8 ps of
-  release 1.0's insertion delay, on the extraction after detailed routing.
-  On the routed top its trial predicted the heads within 24.0 ps at SS, but
-  its detailed route has not completed on any run (DRT-1231, then 644
-  violations on the seventh whole run), so the flow leaves it out
-  (FFE_TOP_CLOCK_ECO=1 puts it back).
+  release 1.0's insertion delay, on the extraction after detailed routing:
+  40.7 ps at SS after it, 47.1 ps after the timing ECO, which routes the
+  clock nets again (Table 8 of runs/top_clock_route.rst; target 40 ps).
+  The mean register stays within 2 ps of release 1.0's 504.0 ps (SS) and
+  313.4 ps (FF).
+- **ECOs routed from the guides.** Every detailed route of an ECO on this
+  top that started from the routed wires stopped with DRT-1231 and then
+  ended with violations, a route with no edit at all too. Since 3658b3b
+  flow/scripts/eco_route.tcl destroys every signal wire and the router
+  starts from the guides that the database keeps: both ECOs then routed to
+  0 violations in 53 and 50 minutes.
 - **Hold buffers.** Hold repair may use the kit's delay cell HB4xp67, and
-  global route keeps 10 ps of hold margin instead of 20 ps: the tree step
-  adds 729 hold cells and global route 213 (release 1.0: 1,718 and 1,739);
-  the timing ECO of the seventh whole run added 729 more (13 ps margin),
-  1,671 in all against release 1.0's 3,506, but did not route
-  (runs/top_clock_route.rst, Table 7).
+  global route keeps 10 ps of hold margin instead of 20 ps: 729 hold cells
+  after the tree, 213 at global route and 942 in the timing ECO, 1,884 in
+  all against release 1.0's 3,506 (target: half).
 - **Timing ECO against the tile's budgets.** flow/scripts/budget_view.py
   writes the tile's views for the top's repair with every input check and
-  clock-to-output time held to the tile's port budgets; the timing ECO and
-  the functional sessions of the top's Vt recovery read them, sign-off reads
+  clock-to-output time held to the tile's port budgets, and since 3ad532a
+  each pin's slew limit lowered by a tenth; the timing ECO and the
+  functional sessions of the top's Vt recovery read them, sign-off reads
   the views. The ECO keeps 16 ps of setup and 13 ps of hold in hand and a
-  design-wide 288 ps transition limit. On the seventh whole run's routed top its estimate
-  read hold +13.0 ps and setup -13.7 ps on the budget views, with 839 cells
-  resized and 729 hold buffers; its detailed route did not complete.
+  design-wide 288 ps transition limit.
 - **Tile port contract.** make tile-ports measures every tile pin group
   against the tile's budgets, and make tile-ports-fault shows it failing on
-  a planted late input. On the seventh whole run's routed top before its
-  timing ECO, five single-cycle input groups and scan_out miss at SS
-  (slot_sel into tile 3 at 741.2 ps against 550 ps) and four groups at FF
-  (runs/top_clock_route.rst, Table 6).
+  a planted late input. After both ECOs of section 10 every single-cycle
+  input group meets its budget at SS and FF (thr_data +0.4 ps, slot_sel
+  +4.4 ps at SS), with the eight tile clock pins within 12 ps of the
+  register mean; scan_out misses its 339 ps at SS (193.7 ps).
 - **Power.** make top-power gives the top's TT power by OpenSTA's groups,
-  the clock network apart, at one activity for every database. On the
-  routed top before its timing ECO, the clock network draws 8.720 mW against release 1.0's 8.742 mW and the whole top
-  80.485 against 83.877 mW (seventh whole run against release 1.0 rebuilt,
-  both before their ECOs); sign-off's power_mw of a release 1.1 top does
-  not exist.
+  the clock network apart, at one activity for every database: after both
+  ECOs the clock network draws 8.775 mW (release 1.0's routed top before its
+  ECO: 8.742 mW; the clock ECO's 38 buffers add 0.054 mW) and the top
+  81.085 mW (83.877 mW). Sign-off's power_mw of that top: 145.1 mW against
+  release 1.0's 145.79 mW.
 - **Hand-off and small fixes.** make handoff writes the top's shift-mode
   Liberty at SS and FF; the hand-off notes give the signed-off tile's clock
   figures (section 3.2); path excerpts name the end cell; run records give
@@ -83,37 +86,35 @@ the hand-off notes and views, and an empty signoff/pending.
 
 Open (release 1.1):
 
-- Release 1.1 is not made: no run of the top's flow has reached sign-off of
-  ffe_top and ffe_top_eco, so runs/signoff.csv holds release 1.0's figures
-  and no --record or --release run of release 1.1 exists. The flow of the
-  current commit stops at top_fix: the timing ECO's detailed route ends
-  with 842 violations (below). Release 1.0 builds from d8c6274.
-- The clock spread after routing (target 40 ps at SS): 75.6 ps at SS after
-  detailed routing in E4 and the seventh whole run. The clock ECO has not
-  completed on any run and is left out of the flow (runs/top_clock_route.rst,
-  sections 8 and 9, with the attempts not yet made). The SRAMs lead the
-  register mean by 66.0 ps at SS after detailed routing (designed 50 ps).
-- Detailed routing of every ECO on this top stops with DRT-1231 at
-  u_capture/later[252]/D in its third iteration (four times out of four,
-  clock and timing ECO alike, and a detailed route with no edit at all
-  stops there too, after 637 violations); the retry destroys that net's wires and
-  routes the whole design again, and the two retries that ran to their end
-  were left with 644 and 842 violations, the timing ECO's mostly M1 and M2
-  spacing to the supply rails in the west strip (runs/top_clock_route.rst, section 9).
-- The tile port contract (design review R5): on the seventh whole run's
-  routed top before its ECO, slot_sel, thr_data, tbl_load, soft_load and smp_data miss 550 ps at SS
-  (slot_sel at 741.2 ps) and scan_out its 339 ps; smp_data, scan_in,
-  dec_data and dec_valid miss at FF; four tile clock pins lie more than
-  12 ps from the register mean. The ECO's repair against the budgets is
-  not routed. Table 18 of the specification keeps its early figures until a
-  release run replaces them.
+- Release 1.1 is not made: no top of its flow has passed sign-off, so
+  runs/signoff.csv holds release 1.0's figures and no --record or
+  --release run of release 1.1 exists. Release 1.0 builds from d8c6274.
+- Hold after the timing ECO: +5.2 ps at FF in both modes (target 10 ps),
+  u_adapt/u_master/group_gen[1].entry_gen[2].value[8] to
+  u_adapt/tbl_data[112]/D, which read +13.2 ps before the ECO: routed again
+  from its guides, the clock below clock_gated_0_tap_2_1 arrives 5.8 ps
+  later. Keeping the clock nets' wires in the timing ECO's route did not
+  route (56,322 violations after its first iteration, DRT-0206).
+- The clock spread after the timing ECO (target 40 ps at SS): 47.1 ps at SS
+  and 48.7 ps at FF; the latest registers hang below clock_gated_0_tap_2_1,
+  which the clock ECO cannot make earlier. The SRAMs lead the register mean
+  by 54.5 ps at SS (designed 50 ps) and 36.1 ps at FF.
+- Hold buffers: 1,884, 53.7% of release 1.0's (target: half).
+- The clock network's TT power: 8.775 mW against release 1.0's 8.742 mW
+  before its ECO (target: no rise); release 1.0's figure after its timing
+  ECO was not measured.
+- The tile port contract (design review R5): scan_out's required time at SS
+  (193.7 ps against 339 ps, 13 pins). Table 18 of the specification keeps
+  its early figures until a release run replaces them.
 - The top's thin margins of release 1.0 (setup 6.0 ps, hold 4.9 ps, SS data
   slew 319.8 of 320 ps, TT clock slew 56.96 of 60 ps, port skew 38.5 of
-  44.45 ps) stand until a release 1.1 run replaces them.
-- A whole run now takes longer than release 1.0's 3 h 40 min on this kind
-  of machine: on the seventh whole run the timing ECO took two detailed
-  routes of about 40 and 47 minutes and failed, and the clock ECO 79
-  minutes and failed.
+  44.45 ps) stand until a release 1.1 run replaces them; the plain sign-off
+  of section 10 read setup +16.3 ps, hold +5.2 ps, TT clock slew 30.2 ps
+  and port skew 15.0 ps.
+- Run time: the clock ECO takes 56 minutes and the timing ECO 64 on this
+  machine, each with a detailed route of the whole design, against release
+  1.0's timing ECO of 46 minutes; a whole run of the current flow was not
+  timed.
 - views/ffe_top holds release 1.0's top views, without shift models; the
   views of a release 1.1 top replace them with its record.
 - The top's database files (.odb) from global route on differ in their sha1
