@@ -85,3 +85,4 @@ describes.
    "top, seventh run's top, clock ECO routed from the guides", "3658b3b", "ECO detailed route", "-", "-", "-", "-", "0", "-", "top_clock_route.rst"
    "top, seventh run's top, both ECOs routed from the guides", "3658b3b", "sign-off (FAIL: electrical, record)", "+16.3", "0", "+5.2", "0", "0", "3,675.8", "top_clock_route.rst"
    "top, timing ECO keeping the clock nets' wires", "3ad532a", "ECO detailed route (FAIL, DRT-0206)", "+10.0 (est., budget views)", "-", "+13.0 (est.)", "-", "56,322 (iteration 0)", "-", "top_clock_route.rst"
+   "top, timing ECO again, slew limits a tenth in hand", "8f49e06", "sign-off (FAIL: record only)", "+16.5", "0", "+5.5", "0", "0", "3,676.3", "top_clock_route.rst"

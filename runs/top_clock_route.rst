@@ -567,3 +567,71 @@ Two changes followed from that sign-off (commit 3ad532a):
   (clock_branch_delay_286_net and others), so commit 8f49e06 takes that
   part out again. The timing ECO routes the clock nets from their guides.
 
+The timing ECO was then run again on the same clock-ECO top with commit
+8f49e06's flow (the budget views' slew limits lowered by a tenth; the clock
+nets routed from their guides), in a copy of the build, 06:03 to 07:19, 76
+min (its detailed route 58.4 min: 8,938, 1,065, 664, 8 and 0 violations).
+Its estimate: setup +10.0 ps on the budget views (RSZ-0062), hold +13.0 ps,
+42 slew misses to 2 with 26 slew buffers; 496 cells resized (217 larger,
+279 to another Vt), 942 hold buffers again. Its plain sign-off (``make
+top-signoff NUM_CORES=12``, runs/excerpts/run7_eco_guides.txt, second part):
+
+- SIGNOFF FAIL ffe_top, 29 passed; failed: record alone (cell area 3,676.3
+  um2 against release 1.0's recorded 3,983.5 um2). Every other check of
+  the configuration passed, electrical among them (the worst tile pin
+  u_tile6/smp_data[17] at 185.3 ps of 200 ps at SS).
+- Setup +16.5 ps (output setup, u_tile7/scan_out[0] to the port
+  scan_out[14]; register setup +19.9 ps), hold +5.5 ps at FF in the shift
+  mode (u_adapt/tbl_data[240] to u_axi_port/s_axi_rdata[0]/SI) and +8.9 ps
+  in the functional mode (u_capture/ram_enable[2] to the SRAM's ce_in).
+  That SI pin read +14.2 ps on the clock-ECO top before the ECO
+  (hold_endpoints.tcl at a 40 ps margin), just above the 13 ps margin, so
+  no list named it; like tbl_data[112]/D in the first ECO (+13.2 to +5.2
+  ps), it lost 8.7 ps by sign-off.
+- TT clock slew 33.5 ps, port register skew at SS 16.0 ps; power 145.09
+  mW; wire length 769,740 um.
+- make clock-report: clk_core registers 484.6 to 527.9 ps at SS (43.3 ps,
+  mean 502.7 ps), 285.2 to 330.8 ps at FF (45.6 ps, mean 312.9 ps); SRAM
+  pins 448.3 ps at SS (54.4 ps ahead of the mean) and 277.0 ps at FF.
+- make tile-ports: slot_sel (551.8 ps, 1 pin) and thr_data (553.8 ps, 2
+  pins) miss 550 ps at SS by 1.8 and 3.8 ps, and scan_out its 339 ps as
+  before (193.3 ps); every group meets at FF, and the tile clock pins lie
+  within 12 ps of the register mean. The ECO had reached only +10.0 ps of
+  its 16 ps setup margin on the budget views.
+
+So the same clock-ECO top, routed again, gives the register skew within
+about 4 ps (47.1 and 43.3 ps at SS) and the worst hold within 0.3 ps, on
+another endpoint; the routing from the guides moves each result by a few ps
+either way.
+
+11 Open
+=======
+
+- Release 1.1 is not made: the top of section 10 fails only its record
+  check, which a --record run writes, but its hold (+5.5 ps at FF) is short
+  of the 10 ps target, and no record or release run of release 1.1 exists.
+- Hold after the timing ECO: endpoints just above the 13 ps margin before
+  the ECO lost 8 to 9 ps by sign-off (tbl_data[112]/D +13.2 to +5.2 ps,
+  whose capture clock, routed again from its guides, moved 5.8 ps;
+  s_axi_rdata[0]/SI +14.2 to +5.5 ps, not traced). The other analyses'
+  endpoints (shift mode, flat timing) also get their delay buffers at a
+  fixed 8 ps each and are not timed again in the ECO's session. Not tried:
+  a hold margin above 13 ps, timing the lists' endpoints again after
+  insertion in a session of their mode, and a second ECO on the routed
+  ECO's own extraction (a route from the guides again costs about 55
+  minutes; one from that database's wires was not tried).
+- The clock spread after the timing ECO, 43.3 to 47.1 ps at SS (target 40
+  ps): the latest registers hang below clock_gated_0_tap_2_1, which the
+  clock ECO's balance buffers cannot make earlier; the clock ECO's own
+  result, 40.7 ps, moves again when the timing ECO routes the clock nets.
+  Not tried: a lighter load or a larger buffer at that tap, a second round
+  of the clock ECO.
+- Hold buffers: 1,884 against release 1.0's 3,506 (53.7%; target half).
+- The clock network's TT power: 8.775 mW after both ECOs against release
+  1.0's 8.742 mW before its ECO (target: no rise).
+- Tile ports: scan_out at SS (193.3 ps against 339 ps), which the budget
+  views leave to the tile's own figures; slot_sel and thr_data within 4 ps
+  of their budget, either side, from one routing to the next.
+- Run time: the clock ECO takes 56 minutes and the timing ECO 64 to 76 on
+  this machine, against release 1.0's timing ECO of 46 minutes.
+

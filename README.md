@@ -23,7 +23,7 @@ it.
 | Release | Commit | Run | Result |
 |---|---|---|---|
 | 1.0 | d8c6274 | sixth whole run, `make signoff NUM_CORES=12` from an empty build with SIGNOFF_ARGS=--release (runs/make_signoff_run6.rst) | SIGNOFF PASS with --release on ffe_tile, ffe_tile_eco, ffe_top and ffe_top_eco, 33 of 33 steps |
-| 1.1 | not released | both ECOs of the seventh run's routed top, routed from the guides (runs/top_clock_route.rst, section 10) | not made: the top's plain sign-off of that build failed on one tile pin's slew (212.2 of 200 ps) and on the record (a new top's cell area) |
+| 1.1 | not released | both ECOs of the seventh run's routed top, routed from the guides, the timing ECO twice (runs/top_clock_route.rst, section 10) | not made: the plain sign-off of the second top (flow of 8f49e06) fails only its record check (a new top's cell area), with hold +5.5 ps against the 10 ps target; no --record or --release run |
 
 This round (release 1.1, in work):
 
@@ -64,10 +64,11 @@ This round (release 1.1, in work):
   design-wide 288 ps transition limit.
 - **Tile port contract.** make tile-ports measures every tile pin group
   against the tile's budgets, and make tile-ports-fault shows it failing on
-  a planted late input. After both ECOs of section 10 every single-cycle
-  input group meets its budget at SS and FF (thr_data +0.4 ps, slot_sel
-  +4.4 ps at SS), with the eight tile clock pins within 12 ps of the
-  register mean; scan_out misses its 339 ps at SS (193.7 ps).
+  a planted late input. After the first pair of ECOs of section 10 every
+  single-cycle input group meets its budget at SS and FF (thr_data +0.4
+  ps, slot_sel +4.4 ps at SS); after the second timing ECO thr_data and
+  slot_sel miss by 3.8 and 1.8 ps. The eight tile clock pins lie within 12
+  ps of the register mean; scan_out misses its 339 ps at SS (193.3 ps).
 - **Power.** make top-power gives the top's TT power by OpenSTA's groups,
   the clock network apart, at one activity for every database: after both
   ECOs the clock network draws 8.775 mW (release 1.0's routed top before its
@@ -86,32 +87,36 @@ the hand-off notes and views, and an empty signoff/pending.
 
 Open (release 1.1):
 
-- Release 1.1 is not made: no top of its flow has passed sign-off, so
-  runs/signoff.csv holds release 1.0's figures and no --record or
-  --release run of release 1.1 exists. Release 1.0 builds from d8c6274.
-- Hold after the timing ECO: +5.2 ps at FF in both modes (target 10 ps),
-  u_adapt/u_master/group_gen[1].entry_gen[2].value[8] to
-  u_adapt/tbl_data[112]/D, which read +13.2 ps before the ECO: routed again
-  from its guides, the clock below clock_gated_0_tap_2_1 arrives 5.8 ps
-  later. Keeping the clock nets' wires in the timing ECO's route did not
-  route (56,322 violations after its first iteration, DRT-0206).
-- The clock spread after the timing ECO (target 40 ps at SS): 47.1 ps at SS
-  and 48.7 ps at FF; the latest registers hang below clock_gated_0_tap_2_1,
-  which the clock ECO cannot make earlier. The SRAMs lead the register mean
+- Release 1.1 is not made: the second top of section 10 (flow of 8f49e06)
+  fails only its record check in a plain sign-off, but misses the hold
+  target, so runs/signoff.csv holds release 1.0's figures and no --record
+  or --release run of release 1.1 exists. Release 1.0 builds from d8c6274.
+- Hold after the timing ECO: +5.2 and +5.5 ps at FF on the two tops
+  (target 10 ps). Endpoints just above the ECO's 13 ps margin lost 8 to 9
+  ps by sign-off (tbl_data[112]/D: its capture clock, routed again from its
+  guides, moved 5.8 ps). Keeping the clock nets' wires in the timing ECO's
+  route did not route (56,322 violations after its first iteration,
+  DRT-0206).
+- The clock spread after the timing ECO (target 40 ps at SS): 47.1 and
+  43.3 ps at SS on the two tops (40.7 ps after the clock ECO); the latest
+  registers hang below clock_gated_0_tap_2_1, whose balance buffers also
+  serve heads that are not late, so the clock ECO leaves it late. The SRAMs
+  lead the register mean
   by 54.5 ps at SS (designed 50 ps) and 36.1 ps at FF.
 - Hold buffers: 1,884, 53.7% of release 1.0's (target: half).
 - The clock network's TT power: 8.775 mW against release 1.0's 8.742 mW
   before its ECO (target: no rise); release 1.0's figure after its timing
   ECO was not measured.
 - The tile port contract (design review R5): scan_out's required time at SS
-  (193.7 ps against 339 ps, 13 pins). Table 18 of the specification keeps
+  (193.3 ps against 339 ps, 13 pins); slot_sel and thr_data within 4 ps of
+  550 ps either side from one routing to the next. Table 18 of the specification keeps
   its early figures until a release run replaces them.
 - The top's thin margins of release 1.0 (setup 6.0 ps, hold 4.9 ps, SS data
   slew 319.8 of 320 ps, TT clock slew 56.96 of 60 ps, port skew 38.5 of
   44.45 ps) stand until a release 1.1 run replaces them; the plain sign-off
-  of section 10 read setup +16.3 ps, hold +5.2 ps, TT clock slew 30.2 ps
-  and port skew 15.0 ps.
-- Run time: the clock ECO takes 56 minutes and the timing ECO 64 on this
+  of section 10's second top read setup +16.5 ps, hold +5.5 ps, TT clock
+  slew 33.5 ps, port skew 16.0 ps and 185.3 ps at the worst tile pin.
+- Run time: the clock ECO takes 56 minutes and the timing ECO 64 to 76 on this
   machine, each with a detailed route of the whole design, against release
   1.0's timing ECO of 46 minutes; a whole run of the current flow was not
   timed.
