@@ -615,8 +615,13 @@ either way.
   whose capture clock, routed again from its guides, moved 5.8 ps;
   s_axi_rdata[0]/SI +14.2 to +5.5 ps, not traced). The other analyses'
   endpoints (shift mode, flat timing) also get their delay buffers at a
-  fixed 8 ps each and are not timed again in the ECO's session. Not tried:
-  a hold margin above 13 ps, timing the lists' endpoints again after
+  fixed 8 ps each and are not timed again in the ECO's session. A hold
+  margin of 20 ps costs too many cells: a trial without routing
+  (ECO_DRY_RUN=1, the hold lists and the ECO at 20 ps, on the clock-ECO
+  top, flow of 8f49e06) listed 1,007 shift-mode endpoints at FF, inserted
+  207 hold buffers by repair_timing and 1,298 before the listed endpoints,
+  and added 3,236 cells in all (968 at 13 ps). Not tried: timing the
+  lists' endpoints again after
   insertion in a session of their mode, and a second ECO on the routed
   ECO's own extraction (a route from the guides again costs about 55
   minutes; one from that database's wires was not tried).
