@@ -62,8 +62,9 @@ unless the name ends in _n.
 
 Samples and decisions are numbered in time order: sample 0 of a beat is
 the earliest symbol, and decision i belongs to sample i of the same beat.
-In functional mode scan_en and test_mode are 0. The scan chains are
-stitched by the back end, so scan_out is 0 in the RTL.
+In functional mode scan_en and test_mode are 0. The control port is used in
+functional mode only. With test_mode at 1 its responses are not defined.
+The scan chains are stitched by the back end, so scan_out is 0 in the RTL.
 
 3 Register map
 ==============
@@ -203,8 +204,8 @@ j mod 6. It takes the TAPS samples x_(j) to x_(j-TAPS+1) of the beat that the
 feeder holds before edge E_t (the beat most recently loaded, including the
 previous beat's samples that it needs), and the soft output and level that
 the equalizer computes from the same beat. If the update is applied, the
-master tables change at edge E_t + 8, and the tile tables at E_t + 11
-(section 5.2).
+master tables and UPDATES change at edge E_t + 8, and the tile tables at
+E_t + 11 (section 5.2).
 
 A tick is fresh when the feeder has loaded a valid beat at some edge from
 E_(t-1) to E_t - 1 (for t = 0, from the end of reset to E_0 - 1). A tick
@@ -212,7 +213,7 @@ that is not fresh applies no update. A beat that is held over a gap is
 therefore trained on at most once, and nothing is trained before the
 first valid beat after a reset.
 
-The reference REFd and TE are read at edge E_t + 7, and ADAPT_EN and
+STEP is read at edge E_t, REFd and TE at edge E_t + 7, and ADAPT_EN and
 FREEZE at edge E_t + 8. STEP, TE and REFk should
 only be changed while ADAPT_EN is 0 or FREEZE is 1. If one of them changes
 while updates are enabled, the next applied update may use the old or the
@@ -286,14 +287,16 @@ edge n-4. At each such edge the datapath valids, the feeder window and its
 history, the adaptation state, the master tables, every register of Table
 2, the capture state and the tile tables are cleared. dec_valid and dec_data are therefore 0 after edge n, until
 the first beat after the reset has passed the pipeline. The contents of
-the capture SRAMs are kept.
+the capture SRAMs are kept. A capture cut by a core reset whose first reset
+edge is F has written the entries i with C0 + i <= F - 2, and every other
+word keeps its contents.
 
 The control port accepts no transfer at a clk_cfg edge at which the core
 logic is reset. An access whose application edge A+1 is an edge at which
 the core logic is reset is answered SLVERR and changes nothing (a read
-returns zero data). The first access after the core reset ends is
-accepted at the first clk_cfg edge at which READY is seen high, and is
-handled normally.
+returns zero data). READY is 1 at the first clk_cfg edge after the last
+reset edge, so an access can be accepted there, and it is handled
+normally.
 
 7.2 Control port reset alone
 ----------------------------
@@ -331,3 +334,5 @@ set, and its decisions when bit i is set.
 CAP_CTRL.BUSY is 1 from edge W until the last entry has been written.
 DONE is set when BUSY falls, no later than edge C0 + 260, and is cleared by
 the next ARM or by a core reset.
+
+A word that no capture has written since power-up reads undefined data.

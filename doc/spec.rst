@@ -747,9 +747,10 @@ of the tiles. The second stage drives the READY outputs of the control port.
 It leads the fourth by two clk_core edges, one clk_cfg period, which is what a
 registered READY on clk_cfg needs to be low at every clk_cfg edge at which the
 core logic is reset. No transfer is accepted while the core logic is in
-reset, and READY returns at the first clk_cfg edge after the reset ends. When
-the first reset edge is not a clk_cfg edge, an access can still be accepted
-one clk_core edge before it, and that access is answered SLVERR.
+reset, and section 7.1 of the interface and register map gives the edge at
+which READY returns. When the first reset edge is not a clk_cfg edge, an
+access can still be accepted one clk_core edge before it, and that access is
+answered SLVERR.
 
 The read staging and the response registers of the control port are not
 cleared by a core reset. A read sampled before the first reset edge must
