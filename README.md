@@ -14,18 +14,19 @@ eight times, and a top (ffe_top) with the feeder, the adaptation unit, six
 ## Status
 
 Table 1 lists the releases. Release 1.1 (power, hold and margin recovery on
-ffe_top, physical only) is in work and not released. Commits after d8c6274
+ffe_top, physical only) is not released. Its work stopped before its
+targets were met and stands as the open items below. Commits after d8c6274
 change the top's flow, the project's own checks and the documentation. The
-RTL, the testbench and its cases, the tile's flow and the committed views are
-those of release 1.0. This README is current at the commit that last changed
-it.
+RTL, the testbench and its cases, the tile's flow and the committed views
+are those of release 1.0. This README is current at the commit that last
+changed it.
 
 | Release | Commit | Run | Result |
 |---|---|---|---|
 | 1.0 | d8c6274 | sixth whole run, `make signoff NUM_CORES=12` from an empty build with SIGNOFF_ARGS=--release (runs/make_signoff_run6.rst) | SIGNOFF PASS with --release on ffe_tile, ffe_tile_eco, ffe_top and ffe_top_eco, 33 of 33 steps |
 | 1.1 | not released | both ECOs of the seventh run's routed top, routed from the guides, the timing ECO twice (runs/top_clock_route.rst, section 10) | not made: the plain sign-off of the second top (flow of 8f49e06) fails only its record check (a new top's cell area), with hold +5.5 ps against the 10 ps target; no --record or --release run |
 
-This round (release 1.1, in work):
+Release 1.1's work, stopped before its targets were met:
 
 - **The routed clock spread, its cause.** Release 1.0's top was built again
   from its sources and measured at each stage (make clock-stages,
