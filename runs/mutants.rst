@@ -72,3 +72,43 @@ sign-off still lists them as survivors.
 The tile's rule that its table flops clear at every reset edge
 (specification section 13) is seen only at the tile's ports through the top.
 No testbench checks it, because the tile is tested only inside the top.
+
+5 A fault outside the draw
+==========================
+
+A one-line fault in the core reset of rtl/ffe_csr.sv, which sets the REFk
+registers to all ones (references <= '1 at line 152), passed every CI
+check at 6814458. With it in a copy of rtl/, built with Verilator as
+tests/multicycle_fault.sh builds the testbench, the ten testbench runs
+still end BENCH PASS with no mismatch. No run reads REFk after a reset
+before writing it.
+
+tests/reset_values/ffe_reset_values_tb.sv (make reset-values, Icarus)
+reads every register of Table 2 of the interface and register map except
+the RAM words, after power-up and again after a core reset alone. Before
+that reset every register is given a value other than zero: the
+thresholds, references, TE, CTRL and every master entry are written, a
+capture fills the valid record, and adaptation raises UPDATES. Each read
+must be OKAY with the reset value of section 3 (ID 0x46464509, every other
+register 0). make reset-values-fault plants that fault in a copy of rtl/
+and passes only when the test fails on REF0 after power-up and on REF3
+after the core reset. CI runs both.
+
+Table 2 gives the test's result on the design and on three faults, each a
+change of one line of rtl/ffe_csr.sv in a copy. The first fault and the
+design were run through make, the other two by hand, with the test as
+committed with this section.
+
+.. table:: Table 2. Reset-value test
+
+   ==================================  ===========================================  ===========
+   Fault                               Result                                       Wrong reads
+   ==================================  ===========================================  ===========
+   references <= '1 (line 152)         fails, REF0 to REF3 read 0x3FFF              8 of 126
+   thresholds <= '1 (line 151)         fails, THR0 to THR2 read 0x3FFF              6 of 126
+   updates <= '1 (line 177)            fails, UPDATES reads 0xFFFFFFFF              2 of 126
+   none                                passes                                       0 of 126
+   ==================================  ===========================================  ===========
+
+The test is not one of sign-off's benches, so sign-off's mutants check
+does not count it.

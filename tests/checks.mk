@@ -23,11 +23,11 @@ export FAKERAM_MODEL CELL_MODELS
 .PHONY: checks checks-faults xcheck xcheck-fault scan-tile scan-top scan-fault \
         vt-mix vt-mix-fault flat-timing-inputs flat-timing flat-timing-fault \
         clock-report clock-report-fault clock-stages clock-stages-fault tile-ports tile-ports-fault \
-        hier-compare-inputs hier-compare hier-compare-fault
+        hier-compare-inputs hier-compare hier-compare-fault reset-values reset-values-fault
 
-checks: xcheck scan-tile scan-top vt-mix flat-timing
+checks: xcheck reset-values scan-tile scan-top vt-mix flat-timing
 
-checks-faults: xcheck-fault scan-fault vt-mix-fault flat-timing-fault
+checks-faults: xcheck-fault reset-values-fault scan-fault vt-mix-fault flat-timing-fault
 
 # ============================================================================
 # Simulation models
@@ -46,6 +46,16 @@ $(CELL_MODELS): tests/scan/cell_models.py
 	mkdir -p $(@D)
 	python3 tests/scan/cell_models.py --kit $(KIT_VERILOG)/stdcell --out $@
 
+# A copy of rtl/ in folder $(1) in which the sed script $(3) changes exactly
+# one line of $(2)
+define plant_rtl_fault
+rm -rf $(1)
+mkdir -p $(1)
+cp -r rtl $(1)/rtl
+sed -i $(3) $(1)/rtl/$(2)
+test $$(diff rtl/$(2) $(1)/rtl/$(2) | grep -c '^<') -eq 1
+endef
+
 # ============================================================================
 # Four-state reset check
 # ============================================================================
@@ -57,14 +67,27 @@ xcheck: $(FAKERAM_MODEL)
 XCHECK_FAULT = $(CHECK_WORK)/xcheck_fault
 
 xcheck-fault: $(FAKERAM_MODEL)
-	rm -rf $(XCHECK_FAULT)
-	mkdir -p $(XCHECK_FAULT)
-	cp -r rtl $(XCHECK_FAULT)/rtl
-	sed -i '/^\s*s_axi_bvalid <= 1.b0;$$/d' $(XCHECK_FAULT)/rtl/ffe_axi_port.sv
-	test $$(diff rtl/ffe_axi_port.sv $(XCHECK_FAULT)/rtl/ffe_axi_port.sv | grep -c '^<') -eq 1
+	$(call plant_rtl_fault,$(XCHECK_FAULT),ffe_axi_port.sv,'/^\s*s_axi_bvalid <= 1.b0;$$/d')
 	! bash tests/xcheck/run_xcheck.sh $(XCHECK_FAULT)/rtl $(XCHECK_FAULT) > $(XCHECK_FAULT)/run.log 2>&1
 	grep 'UNKNOWN after edge .*: s_axi_bvalid$$' $(XCHECK_FAULT)/xcheck.log | head -n 3
 	@echo "xcheck-fault: the check failed on the planted fault"
+
+# ============================================================================
+# Register values after each reset
+# ============================================================================
+
+reset-values: $(FAKERAM_MODEL)
+	bash tests/reset_values/run_reset_values.sh rtl $(CHECK_WORK)/reset_values
+
+# Fault: the core reset sets the REFk registers to all ones.
+RESET_FAULT = $(CHECK_WORK)/reset_values_fault
+
+reset-values-fault: $(FAKERAM_MODEL)
+	$(call plant_rtl_fault,$(RESET_FAULT),ffe_csr.sv,"s/references <= '0;/references <= '1;/")
+	! bash tests/reset_values/run_reset_values.sh $(RESET_FAULT)/rtl $(RESET_FAULT) > $(RESET_FAULT)/run.log 2>&1
+	grep '^WRONG after power-up: REF0 ' $(RESET_FAULT)/run.log
+	grep '^WRONG after core reset: REF3 ' $(RESET_FAULT)/run.log
+	@echo "reset-values-fault: the check failed on the planted fault"
 
 # ============================================================================
 # Scan shift

@@ -70,6 +70,8 @@ function_checks() {
     -j $((cores / 2)) --out build/signoff/ci_tile_function
   step xcheck make xcheck
   step xcheck_fault make xcheck-fault
+  step reset_values make reset-values
+  step reset_values_fault make reset-values-fault
   step taps_sweep bash tests/taps_sweep.sh
   step taps_sweep_fault expect_failure env TAPS_SWEEP_FAULT=1 bash tests/taps_sweep.sh 12
 

@@ -123,6 +123,8 @@ eco_branch=$!
 step hier_compare make hier-compare HIER_STAGE=final
 step xcheck make xcheck
 step xcheck_fault make xcheck-fault
+step reset_values make reset-values
+step reset_values_fault make reset-values-fault
 step scan_tile make scan-tile "${final_dbs[@]}"
 step scan_top make scan-top "${final_dbs[@]}"
 step scan_fault make scan-fault "${final_dbs[@]}"

@@ -184,7 +184,7 @@ project's sign-off. Python packages are listed in requirements.txt.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: model tests, cases against their generator, testbench with coverage and mutants, the tile through global placement with its checks, top synthesis and floorplan, early sign-off of both levels |
+| `make test` | the CI checks: model tests, cases against their generator, testbench with coverage and mutants, the four-state and reset-value runs, the tile through global placement with its checks, top synthesis and floorplan, early sign-off of both levels |
 | `make signoff` | both levels from their sources to GDS (the top on the frozen tile's committed views in views/ffe_tile_frozen, beside the tile's build), their timing and leakage recovery ECOs, `signoff run` on each of the four configurations, the hand-off views and the project's own checks with their planted faults; summary in build/signoff_all/summary.txt. Give NUM_CORES=12, the count at which the build repeats the recorded one |
 | `make frozen-views` | copies the frozen tile's views from build/ffe_tile/views into views/ffe_tile_frozen, after a change to the tile |
 | `make tile-final`, `make top-final` | one level to GDS (build/ffe_tile, build/ffe_top); `-place`, `-cts`, `-route` stop earlier |
@@ -193,7 +193,7 @@ project's sign-off. Python packages are listed in requirements.txt.
 | `make top-clock` | the branch balance on the routed and extracted top, into the flow variant clock, which the timing ECO reads (FFE_TOP_CLOCK_ECO=0 leaves it out) |
 | `make top-fix` | the timing ECO on the routed top (slew, setup and hold), into the flow variant fix, which the top's sign-off reads |
 | `make tile-signoff`, `make top-signoff` | `signoff run` on one level, into build/LEVEL/signoff |
-| `make checks`, `make checks-faults` | the project's own checks: four-state reset run, scan shift of every chain, Vt mix, flat timing, and each check on its planted fault |
+| `make checks`, `make checks-faults` | the project's own checks: four-state reset run, register values after each reset (runs/mutants.rst, section 5), scan shift of every chain, Vt mix, flat timing, and each check on its planted fault |
 | `make clock-report` | insertion delay and skew of both routed levels at SS and FF |
 | `make clock-stages` | the top's clock at each stage of one build (tree, route balance, global route, detailed route, clock ECO, timing ECO), each with its own parasitics |
 | `make top-power` | the top's TT power by OpenSTA's groups (clock network, registers, other cells, SRAMs) at one default activity, for the variants in FFE_TOP_POWER_ODBS |
